@@ -1,0 +1,279 @@
+Sawfish-TR interface
+====================
+
+This document gives what is seen at the ports and registers of ``sawfish_tr``. The function behind them, the pipeline and the reset rules are in the Sawfish-TR specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - edge
+     - description
+   * - clk_core
+     - in
+     - 1
+     -
+     - southwest corner
+     - core clock, 1.125 GHz
+   * - core_rst_n
+     - in
+     - 1
+     - asynchronous
+     - southwest corner
+     - core reset, active low
+   * - chn_xi, chn_xq, chn_yi, chn_yq
+     - in
+     - 28 each
+     - clk_core
+     - west
+     - four 7-bit samples, sample 0 (oldest) in bits 6 to 0
+   * - chn_valid
+     - in
+     - 1
+     - clk_core
+     - west
+     - the cycle carries a word
+   * - eq_xi, eq_xq, eq_yi, eq_yq
+     - out
+     - 32 each
+     - clk_core
+     - east
+     - four 8-bit samples, sample 0 in bits 7 to 0, zero in an invalid slot
+   * - eq_sym_valid
+     - out
+     - 2
+     - clk_core
+     - east
+     - bit 0 marks samples 0 and 1, bit 1 samples 2 and 3
+   * - clk_apb
+     - in
+     - 1
+     -
+     - south
+     - APB clock, 200 MHz, asynchronous to clk_core
+   * - apb_presetn
+     - in
+     - 1
+     - asynchronous
+     - south
+     - APB reset, active low
+   * - apb_psel, apb_penable, apb_pwrite
+     - in
+     - 1 each
+     - clk_apb
+     - south
+     - APB control
+   * - apb_paddr
+     - in
+     - 14
+     - clk_apb
+     - south
+     - byte address
+   * - apb_pwdata
+     - in
+     - 32
+     - clk_apb
+     - south
+     - write data
+   * - apb_prdata
+     - out
+     - 32
+     - clk_apb
+     - south
+     - read data, zero outside the cycle that completes a read
+   * - apb_pready
+     - out
+     - 1
+     - clk_apb
+     - south
+     - high only in the cycle that completes an access
+   * - apb_pslverr
+     - out
+     - 1
+     - clk_apb
+     - south
+     - error, high only with apb_pready
+   * - apb_irq
+     - out
+     - 1
+     - clk_apb
+     - south
+     - interrupt, level
+   * - scan_clk
+     - in
+     - 1
+     -
+     - south, west end
+     - test clock, shift mode only
+   * - scan_mode, scan_en
+     - in
+     - 1 each
+     - static
+     - south, west end
+     - test controls, 0 in functional mode
+   * - scan_in
+     - in
+     - 8
+     - scan_clk
+     - south, west end
+     - chain inputs
+   * - scan_out
+     - out
+     - 8
+     - scan_clk
+     - south, west end
+     - chain outputs (tied low before stitching)
+
+APB transfers
+-------------
+
+The slave follows APB3. A transfer starts with ``apb_psel`` high and ``apb_penable`` low, and completes in the first access cycle with ``apb_pready`` high. Every transfer has wait states while it crosses to clk_core and back, typically 6 to 10 clk_apb cycles, and longer where a memory access waits. ``apb_pslverr`` is high in the completing cycle of a transfer that fails.
+
+A transfer fails, and has no effect, when:
+
+- its address is not in the register map, or ``apb_paddr[1:0]`` is not zero;
+- it writes a read-only location;
+- the core domain is in reset when the transfer starts or while it waits (a write may still land in the second case).
+
+Reserved bits read as zero and ignore writes.
+
+Register map
+------------
+
+Addresses are byte addresses. Every register resets with ``core_rst_n`` and keeps its value through an APB reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x53540001
+     - block identifier and version
+   * - 0x004
+     - CONTROL
+     - RW
+     - 0x0
+     - [0] loop_open: the NCO adds FREQ_OVERRIDE in place of the loop step. [1] clear: writing 1 zeroes phase, integrator and step, reads 0
+   * - 0x008
+     - LOOP_GAIN
+     - RW
+     - 0x402
+     - [3:0] kp_shift, [11:8] ki_shift
+   * - 0x00C
+     - FREQ_OVERRIDE
+     - RW
+     - 0x0
+     - [15:0] signed step in 2^-20 sample per cycle
+   * - 0x010, 0x014, 0x018, 0x01C
+     - SKEW_XI, SKEW_XQ, SKEW_YI, SKEW_YQ
+     - RW
+     - 0x0
+     - [9:0] signed skew in 1/256 sample
+   * - 0x020
+     - PHASE
+     - RO
+     - 0x0
+     - [22:0] NCO phase, sign-extended
+   * - 0x024
+     - FREQUENCY
+     - RO
+     - 0x0
+     - [23:0] integrator, sign-extended
+   * - 0x028
+     - SLIP_COUNT
+     - RW
+     - 0x0
+     - [15:0] inserts, [31:16] discards, each saturating. A write of any value clears both
+   * - 0x02C
+     - IRQ_STATUS
+     - W1C
+     - 0x0
+     - [0] discard, [1] training done, [2] capture done
+   * - 0x030
+     - IRQ_ENABLE
+     - RW
+     - 0x1
+     - [2:0] enables for IRQ_STATUS
+   * - 0x040
+     - TRAIN_CONTROL
+     - RW
+     - 0xE400
+     - [5:0] leaf, [9:8] XI component, [11:10] XQ component, [13:12] YI component, [15:14] YQ component. Writing 1 to [31] arms, and [31] reads 0
+   * - 0x044
+     - TRAIN_STATUS
+     - RO
+     - 0x0
+     - [0] busy, [1] done, [2] invalid. Done and invalid clear at an arm
+   * - 0x048, 0x04C, 0x050, 0x054
+     - TRAIN_PEAK_XI to TRAIN_PEAK_YQ
+     - RO
+     - 0x0
+     - [4:0] peak bin, [31:16] signed peak value
+   * - 0x060
+     - CAPTURE_CONTROL
+     - RW
+     - 0x0
+     - writing 1 to [0] arms. Reads [0] busy, [1] done, [2] invalid. Done and invalid clear at an arm
+   * - 0x800 + 0x80 r + 4 b
+     - ACCUMULATOR
+     - RO
+     - 0x0
+     - rail r (0 XI, 1 XQ, 2 YI, 3 YQ), bin b = 2 lag + phase (0 to 31), signed 16-bit value sign-extended
+   * - 0x1000 + 0x400 r + 4 a
+     - TAP_TABLE
+     - RW
+     - none
+     - rail r, phase a (0 to 255): tap t in bits 8t+7 to 8t
+   * - 0x2000 + 0x800 p + 8 w + 4 h
+     - REFERENCE
+     - RW
+     - none
+     - polarization p (0 X, 1 Y), word w (0 to 255), half h (0 bits 31 to 0, 1 bits 63 to 32)
+   * - 0x3000 + 0x400 p + 8 m + 4 h
+     - CAPTURE
+     - RO
+     - none
+     - polarization p, word m (0 to 127), half h
+
+A write of the low half of a REFERENCE word is held in a staging register of that bank, and the write of the high half writes the whole word. Reads return each half from the bank. The SRAMs have no initial contents, so a location read before it is written returns unknown data.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - APB access to a tap table while the rail reads it
+     - The access takes the table's port for one cycle. That rail's word in that cycle reuses its previous coefficients and offset, corrected by the word's slip step (specification, Tap-table access from APB).
+   * - APB access to a reference bank while the correlator reads it
+     - The correlator reads first. The APB access waits for a cycle in which the correlator does not read that bank.
+   * - APB read of a capture buffer while capture is armed
+     - Capture writes first. The read waits for a cycle without a capture write to that buffer, so it can wait until capture is done. The data read is the word as it stands at that cycle.
+   * - APB access while core_rst_n is asserted
+     - ``apb_pslverr`` without effect, except a write already in flight, which may land.
+   * - APB access while apb_presetn is asserted
+     - Not accepted. ``apb_pready`` stays low.
+   * - training arm while training is busy
+     - Ignored. The running measurement completes and TRAIN_CONTROL's other fields are latched only at an accepted arm.
+   * - capture arm while capture is busy
+     - Ignored.
+   * - CONTROL.clear, a skew, gain or override write during traffic
+     - Takes effect at one clk_core edge within the access. The order against the datapath within the access is free.
+   * - IRQ_STATUS write of 1 in the cycle that sets the same bit
+     - The bit stays set.
+   * - SLIP_COUNT write in the cycle of a slip
+     - The counter is cleared and that slip is not counted.

@@ -1,0 +1,344 @@
+Sawfish-TR specification
+========================
+
+Sawfish-TR recovers symbol timing and per-rail skew for one 2.25 GBd digital subcarrier of the hub receiver. It takes four rails (XI, XQ, YI, YQ) of 7-bit samples from the channelizer at four samples per rail per cycle, resamples them with a polyphase interpolator steered by a timing loop, and hands 8-bit samples at two samples per symbol to the equalizer. A training correlator measures the integer symbol offset and the residual skew of each rail, and firmware reaches everything over APB.
+
+The block is one flat level, ``sawfish_tr``, in ASAP7. clk_core runs at 1.125 GHz (889 ps), which is the ADC rate of 72 GS/s divided by 64. Ports and registers are specified in the interface document (Sawfish-TR interface); this document gives the function, the pipeline and the implementation targets.
+
+Number formats
+--------------
+
+All samples, taps and loop quantities are two's complement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - width
+     - unit
+   * - input sample ``x``
+     - 7
+     - ADC code
+   * - tap ``c``
+     - 8
+     - 1/64 (64 is unity gain)
+   * - interpolated sample ``y``
+     - 8
+     - ADC code times two
+   * - detector error ``err``
+     - 20
+     - product of samples
+   * - integrator ``integ``
+     - 24
+     - 2^-28 sample per cycle
+   * - loop step ``step``
+     - 16
+     - 2^-20 sample per cycle
+   * - NCO phase ``phase``
+     - 23
+     - 2^-20 sample, range -2 to +2 samples
+   * - rail skew ``skew``
+     - 10
+     - 1/256 sample, range -2 to +2 samples
+
+``>>>`` is an arithmetic shift right (rounding towards minus infinity). ``sat_N(v)`` clamps v to the range of an N-bit signed number.
+
+Data flow
+---------
+
+Each cycle with ``chn_valid`` high delivers one word: four samples on each rail, sample 0 the oldest. A cycle with ``chn_valid`` low delivers nothing. Words are numbered by the clk_core edge ``k`` at which the input register captures them. Every stage below carries the word's valid bit, and the stages that hold loop state are enabled only by it.
+
+Input window
+~~~~~~~~~~~~
+
+The window holds the last five valid words of each rail, W0 (oldest) to W4 (newest), as 20 samples numbered 0 (W0 sample 0) to 19 (W4 sample 3). Word k enters W4 at edge k+3, and only if it is valid. The window registers reset to zero.
+
+NCO and slip
+~~~~~~~~~~~~
+
+The NCO phase is the read point relative to window sample 8, in units of 2^-20 sample. It is updated at edge k+1 for word k, and only if word k is valid::
+
+    sum = phase + step_used                      (24 bits)
+    if   sum >=  2^21 : phase = sum - 2^21 ; insert = 1
+    elif sum <  -2^21 : phase = sum + 2^21 ; discard = 1
+    else              : phase = sum
+
+``step_used`` is the loop filter's ``step`` register, or the FREQ_OVERRIDE register while CONTROL.loop_open is 1. The accumulate and both comparisons complete in one cycle.
+
+A phase beyond +2 samples means that the leaf is slower than nominal and the read point has run one symbol ahead. Moving it back by two samples repeats the previous symbol, so word k's slot 0 is sent invalid (insert). A phase below -2 samples means that the leaf is faster than nominal, and moving the read point forward skips one symbol (discard). A discard increments the discard counter, sets IRQ_STATUS.discard and is flagged with the word to the correlator and capture. Both slots of a discarded word are valid.
+
+Tap-table address
+~~~~~~~~~~~~~~~~~
+
+At edge k+2 each rail r forms its address from the phase after the update for word k::
+
+    coarse    = phase >>> 12                     (11 bits, 1/256 sample)
+    position  = coarse + skew[r]                 (12 bits)
+    address   = position[7:0]
+    offset    = position[11:8]                   (signed, -4 to +3)
+
+The table is read with this address at edge k+3. The coefficient register captures the read word at edge k+4, and the selected samples of rail r are registered at the same edge: output sample ``j`` (0 to 3) of word k multiplies tap ``t`` (0 to 3, bits 8t+7 to 8t of the table word) with window sample ``7 + offset + j + t``. The window used is its content after edge k+3.
+
+Tap-table access from APB
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An APB read or write of a tap table takes that table's port for exactly one cycle, at some edge k+3 within the access. Word k of that rail then reuses the coefficient register's previous value, and its offset is the rail's previous offset plus the slip step of word k (minus two for an insert, plus two for a discard, else zero). The other three rails are not affected. The read point thus stays within the fraction of a sample that the previous coefficients describe, including at a phase wrap and in a slip cycle.
+
+Interpolator
+~~~~~~~~~~~~
+
+For each rail and output sample j::
+
+    product[t] = x[7 + offset + j + t] * c[t]             edge k+5 (15 bits)
+    sum        = product[0] + ... + product[3]            edge k+6 (17 bits)
+    y[j]       = sat_8((sum + 16) >>> 5)                   edge k+7
+
+The sample register at edge k+7 holds ``y`` for all 16 outputs with the word's valid, insert and discard flags.
+
+Output
+~~~~~~
+
+At edge k+8 the output register drives ``eq_*`` and ``eq_sym_valid``. Slot 0 (samples 0 and 1) is valid if word k is valid and not an insert. Slot 1 (samples 2 and 3) is valid if word k is valid. The samples of an invalid slot are driven to zero. Port latency is therefore eight cycles from ``chn_*`` to ``eq_*``.
+
+Timing detector
+~~~~~~~~~~~~~~~
+
+The detector uses the Gardner form of the symbol-rate spectral line, at two samples per symbol. Samples 0 and 2 of each word are on time, samples 1 and 3 are the midpoints after them. For each rail r, with ``previous2`` and ``previous3`` the samples 2 and 3 of the rail's last valid word (zero after reset)::
+
+    edge k+8  difference_a = previous2 - y[0]     middle_a = previous3
+              difference_b = y[0] - y[2]          middle_b = y[1]
+              previous2 = y[2]  previous3 = y[3]
+    edge k+9  product_a = middle_a * difference_a    product_b = middle_b * difference_b
+    edge k+10 err = sum over the four rails of (product_a + product_b)
+
+Every register of the detector loads only when word k is valid. A positive ``err`` means that the samples are taken early. The detector runs on every valid word, including an insert, whose repeated slot contributes a product near zero.
+
+Loop filter
+~~~~~~~~~~~
+
+At edge k+11, if word k is valid::
+
+    integ = sat_24(integ + (err >>> LOOP_GAIN.ki_shift))
+    step  = sat_16((err >>> LOOP_GAIN.kp_shift) + (integ >>> 8))
+
+where the new ``integ`` is used for ``step``. ``step`` is the register that the NCO adds at edge k'+1 for every later valid word k'. Writing 1 to CONTROL.clear sets ``phase``, ``integ`` and ``step`` to zero in one cycle.
+
+Loop latency
+~~~~~~~~~~~~
+
+The NCO update at edge k+12, for word k+11, is the first to use word k's error. Counting from the table read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+   * - k+3 (E0)
+     - table read, window shift
+   * - k+4 (E1)
+     - coefficient and selected-sample registers
+   * - k+5 (E2)
+     - products
+   * - k+6 (E3)
+     - tap sums
+   * - k+7 (E4)
+     - interpolator sample register
+   * - k+8 to k+10 (E5 to E7)
+     - detector stages
+   * - k+11 (E8)
+     - loop filter
+   * - k+12 (E9)
+     - NCO phase and slip flags
+   * - k+13 (E10)
+     - tap-table address
+   * - k+14 (E11)
+     - next table read
+
+The loop is 11 cycles from read to read, and 7 cycles from the interpolator sample register to the next table read, against the limit of 11. The input and its valid bit reach the NCO two cycles ahead of the window, so that the accumulate for a word is enabled by that word's own valid bit.
+
+Training correlator
+-------------------
+
+Firmware arms the correlator with a leaf index (0 to 63) and a reference component for each rail. It then correlates the next 143 valid symbols of all four rails against the leaf's 128-symbol training block, at 16 symbol-spaced lags, with the on-time and the midpoint sample of each symbol.
+
+Symbols are the valid slots at the output register, in order, slot 0 before slot 1. Symbol ``n`` (from 0) of rail r has an on-time sample (sample 0 or 2 of its word) and a midpoint sample (sample 1 or 3). Invalid slots are not counted.
+
+The reference banks hold the training blocks, one bank per polarization. Leaf L uses words 4L to 4L+3. Bit 2i of word 4L+w is the I component of symbol 32w+i, and bit 2i+1 the Q component. A bit of 0 stands for +1 and a bit of 1 for -1. The four components are numbered 0 (X bank, I), 1 (X bank, Q), 2 (Y bank, I) and 3 (Y bank, Q), and ``reference[c][m]`` is component c of symbol m, taken as zero outside 0 to 127. For each rail r with component ``select[r]``, lag L (0 to 15) and phase p (0 on time, 1 midpoint)::
+
+    accumulator[r][2L+p] = sum over n = 0 to 142 of reference[select[r]][n-L] * sample_p(r, n)
+
+Each accumulator is 16 bits, which holds the largest sum (128 x 128) without overflow. After symbol 142 the correlator searches each rail's 32 bins for the largest absolute value, taking the lowest bin on a tie, and reports the bin and its signed value. It then sets TRAIN_STATUS.done and IRQ_STATUS.training.
+
+- A discarded symbol inside the window shifts the rest of the block by one lag. Any word with its discard flag that reaches the correlator between the first and the last symbol of the window sets TRAIN_STATUS.invalid.
+- The bins are one input sample apart. The fractional skew of a rail is found by firmware from the peak bin b and its neighbours, which are all readable: ``delta = (A[b+1] - A[b-1]) / (2 * (2*A[b] - A[b-1] - A[b+1]))`` samples, added to b. The difference between two rails' results is their residual skew.
+- Before carrier and polarization recovery a rail can hold any of the four transmitted components with either sign. Firmware repeats the measurement over up to four training blocks with the selections rotated, and keeps for each rail the selection with the largest absolute peak. The sign of the peak gives the sign of the component.
+- An arm while the correlator is busy is ignored.
+- The correlator reads each bank at most once per 16 valid symbols, and only while armed.
+
+Capture
+-------
+
+An arm of capture stores the next 256 valid symbols of each polarization, packed two to a 64-bit word, into the capture buffer of that polarization. A symbol of polarization X is 32 bits: XI on time in bits 7 to 0, XI midpoint in 15 to 8, XQ on time in 23 to 16 and XQ midpoint in 31 to 24 (Y alike). Symbol 2m goes to bits 31 to 0 of word m and symbol 2m+1 to bits 63 to 32. A word is written once both its symbols are known. Capture then sets CAPTURE_CONTROL.done and IRQ_STATUS.capture. A discard flag seen between the first and the last captured symbol sets CAPTURE_CONTROL.invalid. An arm while capture is busy is ignored.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - domain
+   * - clk_core
+     - sampling PLL, southwest corner
+     - 0.889 ns
+     - datapath, SRAMs, register file, core side of the APB bridge
+   * - clk_apb
+     - control-plane fabric
+     - 5.0 ns
+     - APB slave and the APB side of the bridge, asynchronous to clk_core
+   * - scan_clk
+     - tester
+     - 10.0 ns
+     - every flop in shift mode
+
+A clock multiplexer at each root selects scan_clk while ``scan_mode`` is 1. The correlator and capture logic are clocked through clock gates whose enable is the unit's busy state or the core reset, so that they see clock edges while reset is asserted. The gates pass every edge while ``scan_en`` is 1.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - scan_mode
+     - scan_en
+     - clocks
+   * - func
+     - 0
+     - 0
+     - clk_core, clk_apb
+   * - shift
+     - 1
+     - 1
+     - scan_clk through both root multiplexers
+
+Eight scan chains are stitched after placement. Seven carry clk_core flops with lengths within 10% of each other, and the eighth, shorter one carries the clk_apb flops. Reset and clock-domain synchronizers are not on a chain. ASAP7 scan flops have only an inverted output, so every chain inverts at each stage. In shift mode the synchronized resets are held inactive.
+
+Resets
+------
+
+Each domain has its own active-low reset. It is asserted asynchronously at the reset synchronizer, released through two synchronizer stages, and then distributed through two register stages. Every other flop resets synchronously or not at all, because ASAP7 scan flops have no asynchronous reset.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+``core_rst_n`` low clears the datapath state (window, valid flags, phase, integrator, step, detector history), returns every register to its reset value, stops the correlator and capture, clears the counters and IRQ_STATUS, and drives ``eq_sym_valid`` and the ``eq_*`` samples to zero. SRAM contents are kept. The APB side learns of the core reset through a level synchronizer. While it sees the core in reset, it ends a waiting access with ``apb_pslverr`` and answers every new access with ``apb_pslverr`` at once. A write in flight when the reset arrives may land, and still returns ``apb_pslverr``. After its own reset, the core side accepts a request only once it has seen the request low.
+
+Words captured at the input register from the sixth clk_core edge after ``core_rst_n`` rises are processed normally. Words captured earlier may be dropped, and are then sent with both slots invalid.
+
+APB reset alone
+~~~~~~~~~~~~~~~
+
+``apb_presetn`` low ends any access without a response, drops the request to the core side, and drives ``apb_pready``, ``apb_pslverr``, ``apb_prdata`` and ``apb_irq`` low. The datapath, registers, SRAMs and counters are not affected, and an interrupt still pending in the core domain shows again on ``apb_irq`` after the reset. A write whose request reached the core side before the reset may land. After its reset the APB side raises a request only once it sees the acknowledge low.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - covers
+   * - core_rst_n
+     - 3 clk_apb + 4 clk_core periods (18.6 ns)
+     - the APB side's two-stage synchronizer of the core reset with one cycle of margin, and the core's two distribution stages with two gated clock edges
+   * - apb_presetn
+     - 4 clk_apb periods (20 ns)
+     - the two-stage release and two distribution stages on clk_apb
+
+Both resets may be asserted together and in any order.
+
+APB bridge
+----------
+
+APB transfers cross to the core domain through one four-phase request and acknowledge handshake. The address, write data and direction are held stable while the request is up, and the read data and error while the acknowledge is up. These payload registers have no reset and load only for a new transfer, so a read whose acknowledge was captured before a core reset returns its true data. The interrupt crosses as a level (OR of IRQ_STATUS and IRQ_ENABLE) through a synchronizer to ``apb_irq``.
+
+Implementation targets
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+   * - clk_core period
+     - 0.889 ns, setup at SS 0.63 V 100 C with extracted parasitics and 5% OCV, hold at SS and FF
+   * - clock uncertainty
+     - 25 ps setup, 8 ps hold
+   * - channelizer input delay
+     - 320 ps
+   * - equalizer output delay
+     - 355 ps
+   * - APB input and output delay
+     - 2.5 ns
+   * - other ports, and every port in shift
+     - 25% of the clock period
+   * - port driver and load
+     - BUFx4_ASAP7_75t_R, 4 fF
+   * - clk_core insertion delay
+     - 350 ps at most from the corner pin, before intentional offsets
+   * - clk_core skew
+     - 80 ps, excluding intentional offsets
+   * - intentional offsets
+     - each under 100 ps, listed with its path
+   * - loop latency
+     - 11 cycles at most from the interpolator sample register to the next table read
+   * - hold buffers
+     - under 8% of standard-cell area
+   * - SLVT cells
+     - at most 28% of cells
+   * - starting utilization
+     - 53%
+   * - static IR drop
+     - 3% per rail, with 1.5 mW per 256x32, 2.5 mW per 256x64 and 2.0 mW per 128x64 SRAM
+   * - throughput
+     - 2 symbols per polarization per cycle at the nominal rate
+   * - routing
+     - signals on M1 to M7, power on M8 and M9
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - count
+     - written by
+     - read by
+   * - tap tables, one per rail
+     - fakeram7_256x32
+     - 4
+     - APB
+     - the rail's address, every cycle
+   * - reference banks, one per polarization
+     - fakeram_256x64
+     - 2
+     - APB
+     - correlator, and APB
+   * - capture buffers, one per polarization
+     - fakeram7_128x64
+     - 2
+     - capture
+     - APB
+
+The project models each macro itself: a plain write, no initial contents, and a read port that holds its word in cycles without a read. The kit's models OR a write into the old word, and fakeram7_128x64 has none. Every SRAM is on clk_core.
+
+Size
+----
+
+The sizing parameter is ``TAPS``, the taps per phase (4, within the accepted 3 to 6). A table word holds TAPS taps of 8 bits, so 4 keeps the 256x32 macros.
