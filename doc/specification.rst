@@ -264,7 +264,7 @@ Both resets may be asserted together and in any order.
 APB bridge
 ----------
 
-APB transfers cross to the core domain through one four-phase request and acknowledge handshake. The address, write data and direction are held stable while the request is up, and the read data and error while the acknowledge is up. These payload registers have no reset and load only for a new transfer, so a read whose acknowledge was captured before a core reset returns its true data. The interrupt crosses as a level (OR of IRQ_STATUS and IRQ_ENABLE) through a synchronizer to ``apb_irq``.
+APB transfers cross to the core domain through one four-phase request and acknowledge handshake. The address, write data and direction are held stable while the request is up, and the read data and error while the acknowledge is up. These payload registers have no reset and load only for a new transfer, so a read whose acknowledge was captured before a core reset returns its true data. The interrupt crosses as a level (high while any IRQ_STATUS bit is set together with its IRQ_ENABLE bit) through a synchronizer to ``apb_irq``.
 
 Implementation targets
 ----------------------
