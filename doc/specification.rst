@@ -121,7 +121,7 @@ At edge k+11, if word k is valid::
     integ = sat_24(integ + (err >>> LOOP_GAIN.ki_shift))
     step  = sat_16((err >>> LOOP_GAIN.kp_shift) + (integ >>> 8))
 
-where the new ``integ`` is used for ``step``. ``step`` is the register that the NCO adds at edge k'+1 for every later valid word k'. Writing 1 to CONTROL.clear sets ``phase``, ``integ`` and ``step`` to zero in one cycle.
+where the new ``integ`` is used for ``step``. ``step`` is the register that the NCO adds at edge k'+1 for every later valid word k'. Writing 1 to CONTROL.clear sets ``phase``, ``integ`` and ``step`` to zero in one cycle. At that edge the clear replaces the NCO and filter updates, so no slip is decided there.
 
 Loop latency
 ~~~~~~~~~~~~
