@@ -268,7 +268,7 @@ Requests that meet
    * - APB access while apb_presetn is asserted
      - Not accepted. ``apb_pready`` stays low.
    * - training arm while training is busy
-     - Ignored. The running measurement completes and TRAIN_CONTROL's other fields are latched only at an accepted arm.
+     - Ignored. The running measurement completes with the fields latched at its own arm. The write still stores the new fields, which read back and are used at the next accepted arm.
    * - capture arm while capture is busy
      - Ignored.
    * - CONTROL.clear, a skew, gain or override write during traffic
