@@ -266,7 +266,7 @@ Requests that meet
    * - APB access while core_rst_n is asserted
      - ``apb_pslverr`` without effect, except a write already in flight, which may land.
    * - APB access while apb_presetn is asserted
-     - Not accepted. ``apb_pready`` stays low.
+     - Not accepted. ``apb_pready`` stays low from the third clk_apb edge after ``apb_presetn`` falls until the reset ends, and an access that starts meanwhile is answered after it.
    * - training arm while training is busy
      - Ignored. The running measurement completes with the fields latched at its own arm. The write still stores the new fields, which read back and are used at the next accepted arm.
    * - capture arm while capture is busy

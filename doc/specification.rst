@@ -161,7 +161,7 @@ Training correlator
 
 Firmware arms the correlator with a leaf index (0 to 63) and a reference component for each rail. It then correlates the next 143 valid symbols of all four rails against the leaf's 128-symbol training block, at 16 symbol-spaced lags, with the on-time and the midpoint sample of each symbol.
 
-Symbols are the valid slots at the output register, in order, slot 0 before slot 1. Symbol ``n`` (from 0) of rail r has an on-time sample (sample 0 or 2 of its word) and a midpoint sample (sample 1 or 3). Invalid slots are not counted.
+Symbols are the valid slots at the output register, in order, slot 0 before slot 1. Symbol ``n`` (from 0) of rail r has an on-time sample (sample 0 or 2 of its word) and a midpoint sample (sample 1 or 3). Invalid slots are not counted. Counting starts with the slots that the output register drives at the second clk_core edge after the correlator takes the arm, so every word that enters ``chn_*`` after the arming APB write has completed is counted.
 
 The reference banks hold the training blocks, one bank per polarization. Leaf L uses words 4L to 4L+3. Bit 2i of word 4L+w is the I component of symbol 32w+i, and bit 2i+1 the Q component. A bit of 0 stands for +1 and a bit of 1 for -1. The four components are numbered 0 (X bank, I), 1 (X bank, Q), 2 (Y bank, I) and 3 (Y bank, Q), and ``reference[c][m]`` is component c of symbol m, taken as zero outside 0 to 127. For each rail r with component ``select[r]``, lag L (0 to 15) and phase p (0 on time, 1 midpoint)::
 
@@ -169,16 +169,16 @@ The reference banks hold the training blocks, one bank per polarization. Leaf L 
 
 Each accumulator is 16 bits, which holds the largest sum (128 x 128) without overflow. After symbol 142 the correlator searches each rail's 32 bins for the largest absolute value, taking the lowest bin on a tie, and reports the bin and its signed value. It then sets TRAIN_STATUS.done and IRQ_STATUS.training.
 
-- A discarded symbol inside the window shifts the rest of the block by one lag. Any word with its discard flag that reaches the correlator between the first and the last symbol of the window sets TRAIN_STATUS.invalid.
+- A discarded symbol inside the window shifts the rest of the block by one lag. A word that carries the discard flag and holds at least one counted symbol sets TRAIN_STATUS.invalid, the words of the first and the last symbol included.
 - The bins are one input sample apart. The fractional skew of a rail is found by firmware from the peak bin b and its neighbours, which are all readable: ``delta = (A[b+1] - A[b-1]) / (2 * (2*A[b] - A[b-1] - A[b+1]))`` samples, added to b. The difference between two rails' results is their residual skew.
 - Before carrier and polarization recovery a rail can hold any of the four transmitted components with either sign. Firmware repeats the measurement over up to four training blocks with the selections rotated, and keeps for each rail the selection with the largest absolute peak. The sign of the peak gives the sign of the component.
-- An arm while the correlator is busy is ignored.
+- An arm while the correlator is busy is ignored. An accepted arm clears the accumulators and the peak results, and the accumulators hold partial sums while the correlator is busy.
 - The correlator reads each bank at most once per 16 valid symbols, and only while armed.
 
 Capture
 -------
 
-An arm of capture stores the next 256 valid symbols of each polarization, packed two to a 64-bit word, into the capture buffer of that polarization. A symbol of polarization X is 32 bits: XI on time in bits 7 to 0, XI midpoint in 15 to 8, XQ on time in 23 to 16 and XQ midpoint in 31 to 24 (Y alike). Symbol 2m goes to bits 31 to 0 of word m and symbol 2m+1 to bits 63 to 32. A word is written once both its symbols are known. Capture then sets CAPTURE_CONTROL.done and IRQ_STATUS.capture. A discard flag seen between the first and the last captured symbol sets CAPTURE_CONTROL.invalid. An arm while capture is busy is ignored.
+An arm of capture stores the next 256 valid symbols of each polarization, packed two to a 64-bit word, into the capture buffer of that polarization. It starts with the slots that the output register drives at the clk_core edge at which capture takes the arm, so every word that enters ``chn_*`` after the arming APB write has completed is captured. A symbol of polarization X is 32 bits: XI on time in bits 7 to 0, XI midpoint in 15 to 8, XQ on time in 23 to 16 and XQ midpoint in 31 to 24 (Y alike). Symbol 2m goes to bits 31 to 0 of word m and symbol 2m+1 to bits 63 to 32. A word is written once both its symbols are known. Capture then sets CAPTURE_CONTROL.done and IRQ_STATUS.capture. A word that carries the discard flag and holds at least one captured symbol sets CAPTURE_CONTROL.invalid. An arm while capture is busy is ignored.
 
 Clocks
 ------
@@ -234,14 +234,14 @@ Each domain has its own active-low reset. It is asserted asynchronously at the r
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-``core_rst_n`` low clears the datapath state (window, valid flags, phase, integrator, step, detector history), returns every register to its reset value, stops the correlator and capture, clears the counters and IRQ_STATUS, and drives ``eq_sym_valid`` and the ``eq_*`` samples to zero. SRAM contents are kept. The APB side learns of the core reset through a level synchronizer. While it sees the core in reset, it ends a waiting access with ``apb_pslverr`` and answers every new access with ``apb_pslverr`` at once. A write in flight when the reset arrives may land, and still returns ``apb_pslverr``. After its own reset, the core side accepts a request only once it has seen the request low.
+``core_rst_n`` low clears the datapath state (window, valid flags, phase, integrator, step, detector history), returns every register to its reset value, stops the correlator and capture, clears the counters and IRQ_STATUS, and drives ``eq_sym_valid`` and the ``eq_*`` samples to zero. SRAM contents are kept. The APB side learns of the core reset through a level synchronizer. While it sees the core in reset, it ends a waiting access with ``apb_pslverr`` and answers every new access with ``apb_pslverr`` at once. A write in flight when the reset arrives may land, and still returns ``apb_pslverr``. An acknowledge that the APB side sees in the same cycle as the flag still completes the access with its true result. The flag releases two clk_core and two to three clk_apb edges after ``core_rst_n`` rises, and an access that starts before then still fails. After its own reset, the core side accepts a request only once it has seen the request low.
 
 Words captured at the input register from the sixth clk_core edge after ``core_rst_n`` rises are processed normally. Words captured earlier may be dropped, and are then sent with both slots invalid.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
 
-``apb_presetn`` low ends any access without a response, drops the request to the core side, and drives ``apb_pready``, ``apb_pslverr``, ``apb_prdata`` and ``apb_irq`` low. The datapath, registers, SRAMs and counters are not affected, and an interrupt still pending in the core domain shows again on ``apb_irq`` after the reset. A write whose request reached the core side before the reset may land. After its reset the APB side raises a request only once it sees the acknowledge low.
+``apb_presetn`` low ends any access without a response, drops the request to the core side, and drives ``apb_pready``, ``apb_pslverr``, ``apb_prdata`` and ``apb_irq`` low. The reset reaches the APB side through its synchronizer and two register stages, so these outputs are low from the third clk_apb edge after ``apb_presetn`` falls, and an access may still complete before that edge. An access that starts while the reset is being released waits and is answered once it ends. The datapath, registers, SRAMs and counters are not affected, and an interrupt still pending in the core domain shows again on ``apb_irq`` after the reset. A write whose request reached the core side before the reset may land. After its reset the APB side raises a request only once it sees the acknowledge low.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
