@@ -27,15 +27,18 @@ module loop_filter (
   end
 
   // STEP
-  // The step takes the integrator after this word's update.
+  // The step takes the top 16 bits of the new integrator. To keep one adder on this path, they are
+  // formed from the top bits of both addends and the carry out of their low bytes. When the integrator
+  // saturates, the proportional term has the sign of the overflow, so the unsaturated sum saturates the
+  // step the same way.
   logic signed [19:0] proportional_error;
-  logic signed [15:0] integral_step;
+  logic               low_carry;
   logic signed [20:0] step_sum;
   logic signed [15:0] step_next;
 
   assign proportional_error = error >>> kp_shift;
-  assign integral_step = integral_next[23:8];
-  assign step_sum = 21'(proportional_error) + 21'(integral_step);
+  assign low_carry = integrator[7:0] > ~integral_error[7:0];  // a + b overflows 8 bits when a > 255 - b
+  assign step_sum = 21'(proportional_error) + 21'(signed'(integrator[23:8])) + 21'(signed'(integral_error[19:8])) + 21'(low_carry);
 
   always_comb begin
     if (step_sum[20:15] == {6{step_sum[15]}})
