@@ -92,8 +92,10 @@ module training_correlator (
   logic [7:0] second_plus [RAILS][2];
   logic [8:0] second_minus [RAILS][2];
 
-  logic [SPAN-1:0] window_enable;
-  logic [SPAN-1:0] window_sign [RAILS];
+  logic enable_now;
+  logic enable_after;
+  logic [SPAN-1:0] window_add [RAILS];
+  logic [SPAN-1:0] window_subtract [RAILS];
 
   logic [15:0] accumulator [RAILS*BINS];
 
@@ -273,27 +275,30 @@ module training_correlator (
   end
 
   // WINDOW
-  // Bit k holds the reference of the symbol k places before the newest
-  always_ff @(posedge gated_clock) begin
-    if (state == START) begin
-      window_enable <= '0;
-    end else if (take_first && take_second) begin
-      window_enable <= {window_enable[SPAN-3:0], count < 8'(BLOCK), count < 8'(BLOCK - 1)};
-    end else if (take_second) begin
-      window_enable <= {window_enable[SPAN-2:0], count < 8'(BLOCK)};
-    end
-  end
+  // Bit k tells whether the symbol k places before the newest meets +1 or -1,
+  // kept decoded so that the accumulate stage starts from flop outputs
+  assign enable_now = count < 8'(BLOCK);
+  assign enable_after = count < 8'(BLOCK - 1);
 
-  for (genvar rail = 0; rail < RAILS; rail++) begin : g_sign
+  for (genvar rail = 0; rail < RAILS; rail++) begin : g_window
     logic [1:0] select;
+    logic sign_now;
+    logic sign_after;
 
     assign select = select_held[2*rail +: 2];
+    assign sign_now = reference_now[select];
+    assign sign_after = reference_after[select];
 
     always_ff @(posedge gated_clock) begin
-      if (take_first && take_second) begin
-        window_sign[rail] <= {window_sign[rail][SPAN-3:0], reference_now[select], reference_after[select]};
+      if (state == START) begin
+        window_add[rail] <= '0;
+        window_subtract[rail] <= '0;
+      end else if (take_first && take_second) begin
+        window_add[rail] <= {window_add[rail][SPAN-3:0], enable_now & ~sign_now, enable_after & ~sign_after};
+        window_subtract[rail] <= {window_subtract[rail][SPAN-3:0], enable_now & sign_now, enable_after & sign_after};
       end else if (take_second) begin
-        window_sign[rail] <= {window_sign[rail][SPAN-2:0], reference_now[select]};
+        window_add[rail] <= {window_add[rail][SPAN-2:0], enable_now & ~sign_now};
+        window_subtract[rail] <= {window_subtract[rail][SPAN-2:0], enable_now & sign_now};
       end
     end
   end
@@ -307,16 +312,8 @@ module training_correlator (
         logic [8:0] first_term;
         logic [8:0] second_term;
 
-        always_comb begin
-          first_term = '0;
-          if (window_enable[lag+1]) begin
-            first_term = window_sign[rail][lag+1] ? first_minus[rail][phase] : {first_plus[rail][phase][7], first_plus[rail][phase]};
-          end
-          second_term = '0;
-          if (window_enable[lag]) begin
-            second_term = window_sign[rail][lag] ? second_minus[rail][phase] : {second_plus[rail][phase][7], second_plus[rail][phase]};
-          end
-        end
+        assign first_term = {9{window_add[rail][lag+1]}} & {first_plus[rail][phase][7], first_plus[rail][phase]} | {9{window_subtract[rail][lag+1]}} & first_minus[rail][phase];
+        assign second_term = {9{window_add[rail][lag]}} & {second_plus[rail][phase][7], second_plus[rail][phase]} | {9{window_subtract[rail][lag]}} & second_minus[rail][phase];
 
         always_ff @(posedge gated_clock) begin
           if (reset || accepted) begin
