@@ -243,7 +243,7 @@ module training_correlator (
   end
 
   // REFERENCE STREAM
-  // Bits 1:0 of each current word are the I and Q signs of symbol count
+  // Bits 1:0 of the current words hold the I and Q signs of symbol count
   assign at_word_end = count[4:0] == 5'd31;
   assign reference_now = {current_y[1:0], current_x[1:0]};
   assign reference_after = at_word_end ? {next_y[1:0], next_x[1:0]} : {current_y[3:2], current_x[3:2]};
