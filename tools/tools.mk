@@ -1,0 +1,65 @@
+# TOOLS
+GATESYN ?= gatesyn
+LAYPNR ?= $(shell command -v laypnr)
+EQCHECK ?= eqcheck
+POPPY ?= poppy
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+# SYNTHESIS
+# $(call run_synthesis,OUT_DIR,SDC,RTL_FILES)
+run_synthesis = $(GATESYN) --run-record $(1)/run_record.json tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 \
+	|| { grep -v SV-265 $(1)/synth.log | tail -n 20; exit 1; }
+
+# LAYOUT
+# The flow's own synthesis step is skipped: its two inputs are marked up to date with -o, and the netlist comes
+# from SYNTH_NETLIST_FILES. DONT_USE_CELLS goes on the command line because the platform sets it with '='.
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(abspath $(BUILD)) \
+	SAWFISH_NETLIST=$(abspath $(NETLIST)) \
+	OPENROAD_EXE=$(LAYPNR) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE_CELLS)' \
+	-o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
+
+# $(call run_layout_script,SCRIPT,LOG) runs a Tcl script on the flow's results
+run_layout_script = FLOW_RESULTS=$(abspath $(FLOW_RESULTS)) CHECK_DIR=$(abspath $(CHECK_DIR)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(LAYPNR) -exit -threads 8 $(1) > $(2) 2>&1
+
+# EQUIVALENCE
+# $(call run_reference,OUT_DIR,RTL_FILES)
+run_reference = $(GATESYN) ref --top sawfish_tr \
+	$(foreach lib,$(EQ_LIBS),--lib $(lib)) \
+	--remove-port scan_out -o $(1)/reference.v $(2) > $(1)/reference.log 2>&1
+# $(call run_equivalence,JOB_DIR) runs in the job's real folder, since eqcheck refuses symbolic links in its
+# paths. Only exit 0 passes: 2 means no answer.
+run_equivalence = cd $$(realpath $(1)) && { $(EQCHECK) --config job.yaml > job.log 2>&1 || { tail -n 20 job.log; exit 1; }; } && tail -n 1 job.log
+
+EQ_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) \
+	$(foreach macro,fakeram7_256x32 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# $(call prepare_equivalence,NETLIST,STAGES,JOB_DIR): the netlist without its scan outputs, the stages of its
+# synthesis and the job file. Scan shift is held off, since the RTL has no scan path.
+define prepare_equivalence
+	sed -e 's/, *scan_out *)/)/' -e '/^ *output *\[7:0\] *scan_out *;/d' -e 's/(scan_out\[[0-9]\])/()/' $(1) > $(3)/in/netlist.v
+	cp -r $(2) $(3)/in/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
+	  "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+	  "verilog_design1_top: 'sawfish_tr'" \
+	  "verilog_design2_top: 'sawfish_tr'" \
+	  "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['clk_core', 'clk_apb', 'scan_clk']" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/stages']" \
+	  "threads: 8" \
+	  "budget_wall_s: 1800" \
+	  "report_json: 'report.json'" > $(3)/job.yaml
+endef
+comma := ,
