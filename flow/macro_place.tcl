@@ -1,0 +1,81 @@
+# MACRO PLACEMENT
+# All macros are placed here and locked, so the macro placer that follows has nothing left to move. Positions
+# are in um from the core's lower-left corner, snapped to sites and rows.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x [expr {double([$core xMin]) / $dbu}]
+set core_y [expr {double([$core yMin]) / $dbu}]
+set side [expr {double([$core dx]) / $dbu}]
+
+proc macro_size {name} {
+    set master [[[ord::get_db_block] findInst $name] getMaster]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+proc place_at {name x y orientation} {
+    global core_x core_y
+    set x [expr {round(($core_x + $x) / 0.054) * 0.054}]
+    set y [expr {round(($core_y + $y) / 0.27) * 0.27}]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+}
+
+# The second macro of a pair goes exactly against the first, to its east or on top of it, off the site grid
+# if need be.
+proc place_beside {name partner side orientation} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set box [[$block findInst $partner] getBBox]
+    if {$side eq "east"} {
+        set location [list [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+    } else {
+        set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    }
+    place_macro -macro_name $name -location $location -orientation $orientation -exact
+}
+
+# Tap tables: two columns of two, mirrored so that their pins face east. The XI/XQ column stands past the west
+# band, the XI/XQ multiplier strips fill the gap to the YI/YQ column, and the YI/YQ strips lie east of that.
+set west_band 18.0
+set strip_gap 30.0
+set column_bottom 12.0
+lassign [macro_size u_tap_table_xi.u_ram] table_width table_height
+set west_column $west_band
+set east_column [expr {$west_column + $table_width + $strip_gap}]
+place_at u_tap_table_xq.u_ram $west_column $column_bottom MY
+place_beside u_tap_table_xi.u_ram u_tap_table_xq.u_ram north MY
+place_at u_tap_table_yq.u_ram $east_column $column_bottom MY
+place_beside u_tap_table_yi.u_ram u_tap_table_yq.u_ram north MY
+
+# Reference banks on the north edge and capture buffers on the south edge, both towards the east. Each pair
+# stands back to back, so that one faces west and the other east, with the east band left for the output
+# registers.
+set east_band 18.0
+lassign [macro_size u_reference_bank_x.u_ram] bank_width bank_height
+set bank_x [expr {$side - $east_band - 2 * $bank_width}]
+place_at u_reference_bank_x.u_ram $bank_x [expr {$side - $bank_height}] R0
+place_beside u_reference_bank_y.u_ram u_reference_bank_x.u_ram east MY
+lassign [macro_size u_capture_buffer_x.u_ram] buffer_width buffer_height
+set buffer_x [expr {$side - $east_band - 2 * $buffer_width}]
+place_at u_capture_buffer_x.u_ram $buffer_x 0 R0
+place_beside u_capture_buffer_y.u_ram u_capture_buffer_x.u_ram east MY
+
+# HOLD BUFFER BANDS
+# Every fakeram input needs about 50 ps of hold, so a band along each pin edge is kept half empty for the
+# buffers that hold repair will add there.
+set band $::env(MACRO_HOLD_BAND)
+set halo [lindex $::env(MACRO_PLACE_HALO) 0]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [expr {double([$box xMin]) / $dbu}]
+    set x1 [expr {double([$box xMax]) / $dbu}]
+    set y0 [expr {double([$box yMin]) / $dbu}]
+    set y1 [expr {double([$box yMax]) / $dbu}]
+    if {[$inst getOrient] eq "MY"} {
+        create_blockage -region [list [expr {$x1 + $halo}] $y0 [expr {$x1 + $halo + $band}] $y1] -max_density 50
+    } else {
+        create_blockage -region [list [expr {$x0 - $halo - $band}] $y0 [expr {$x0 - $halo}] $y1] -max_density 50
+    }
+}
