@@ -1,0 +1,171 @@
+Layout flow
+===========
+
+Sawfish-TR is laid out flat, as one block of about 40,000 synthesized cells and eight SRAM macros, in ASAP7
+at a clk_core period of 889 ps. These notes derive the outline, the macro places and the margins, and
+list what each step of the flow does. The tools behind each step are named in ``tools/README.rst``.
+
+The figures below come from ``make synth``, ``make place`` and ``make check-floorplan`` on the RTL of commit
+9d12fac.
+
+Outline
+-------
+
+The core is square and sized from the synthesized cell area at the starting utilization of 53%. Every plain
+flop is counted as its scan twin, since the swap follows right after the floorplan.
+
+=====================================  ==============
+Item                                   Value
+=====================================  ==============
+Synthesized cells                      40,370
+Cell area with scan twins              6,369.3 um2
+Macro area (4 + 2 + 2 macros)          3,531.3 um2
+Core area at 53%                       18,680 um2
+Core side (rounded up to 0.54 um)      137.16 um
+Core margin                            2.16 um
+Die side                               141.48 um
+Utilization at the floorplan           53.2%
+=====================================  ==============
+
+The macro area is 4 x (8.36 x 42.0) + 2 x (16.72 x 42.0) + 2 x (16.72 x 21.6) um2. The side is rounded up
+to two rows, which is also ten sites, so that the rows start and end on both grids. The margin of 2.16 um
+is eight rows and a whole number of M5 tracks, and leaves room for the pins outside the rows. The
+utilization at the floorplan counts the taps and endcaps too. The plan's figure of about 138 um was made
+from an estimate of 6,500 um2 of cells. The outline is to be fixed at RTL freeze by writing the side found
+then into the flow.
+
+Macros
+------
+
+Positions are from the core's lower-left corner.
+
+=====================  =============  ===========  ============  =========================================
+Macro                  Orientation    x (um)       y (um)        Reason
+=====================  =============  ===========  ============  =========================================
+u_tap_table_xq.u_ram   MY             18.0         11.9          west column, pins east to its strip
+u_tap_table_xi.u_ram   MY             18.0         53.9          on top of XQ
+u_tap_table_yq.u_ram   MY             56.4         11.9          east column, past the XI/XQ strips
+u_tap_table_yi.u_ram   MY             56.4         53.9          on top of YQ
+u_reference_bank_x     R0             85.7         95.0          north edge, pins west
+u_reference_bank_y     MY             102.4        95.0          back to back with X, pins east
+u_capture_buffer_x     R0             85.7         0             south edge, pins west
+u_capture_buffer_y     MY             102.4        0             back to back with X, pins east
+=====================  =============  ===========  ============  =========================================
+
+- The west band is 18 um wide. It holds the boundary registers and the input window, and its rows stay
+  longer than 14 um, below which a row beside a macro gets no tap.
+- The gap between the two tap-table columns is 30 um, for the multiplier strips of XI and XQ. Each rail
+  has about a quarter of the 14,000 interpolator cells, some 450 um2, which fills about 18 um over the
+  84 um of a column at 60% density. The rest is for the coefficient and address registers at the pins and
+  for the hold buffers.
+- The columns start 12 um above the south edge, so that the channel is wider than 10 um.
+- Both pairs on the north and south edges end 18 um short of the east edge, which keeps the east band for
+  the output registers. Each pair stands back to back, so that neither faces its neighbour.
+- Every macro is flush with a core edge or another macro, or at least 10 um from it. A sliver under one row
+  left by track snapping counts as flush.
+- Rows are cut 2 um round each macro. During global placement a 4 um band beyond the halo on each pin edge is
+  held at 50% density, to leave room for the hold buffers that every fakeram input needs (about five an
+  input at 50 ps). The bands are removed before legalisation.
+
+Pins
+----
+
+==========================================  ======================  =======
+Ports                                       Edge                    Layer
+==========================================  ======================  =======
+``chn_*``                                   west                    M4
+``eq_*``                                    east                    M4
+``clk_core``, ``core_rst_n``                south, first 4 um       M5
+``scan_*``                                  south, 5 to 20 um       M5
+``apb_*``, ``clk_apb``                      south, from 22 um on    M5
+==========================================  ======================  =======
+
+Each bus keeps its bits together and in order.
+
+Power grid
+----------
+
+====================  ===========  ===========  ===========  ======================================
+Layer                 Width (um)   Pitch (um)   Direction    Joins
+====================  ===========  ===========  ===========  ======================================
+M1, M2                0.018        0.54         rails        the cell rows
+M5                    0.12         5.4          vertical     M2, and the macros' M4 pins
+M6                    0.288        5.4          horizontal   M5
+M7                    0.544        21.6         vertical     M6, cut pitch 0.078 um
+M8                    1.6          21.6         horizontal   M7
+M9                    1.6          21.6         vertical     M8, cut pitch 0.114 um; block pins
+====================  ===========  ===========  ===========  ======================================
+
+Over each macro a grid of its own adds M5 straps at 2.7 um, joined to the macro's M4 supply bars and to the
+M6 straps above. The via pitches on M6 to M7 and M8 to M9 keep the kit's spacing rules, which the default
+via arrays break. M8 and M9 get a resistance in the final report, because the platform gives them none.
+
+Scan
+----
+
+Every plain flop outside the synchronizers is swapped for its SDFH twin after the floorplan. After the
+first global placement the flops are stitched by location into eight chains, none of which mixes the two
+clock trees. The clk_core flops are cut into seven vertical stripes of equal count, and each chain runs up
+the west half of its stripe and down the east half. The clk_apb flops make the eighth chain. The
+synchronizer flops (``reset_sync`` and ``sync_cell`` instances) are never swapped, so they stay off the
+chains. Each link goes from QN to SI, so every chain inverts.
+
+=========  ===========  =======
+Chain      Clock        Flops
+=========  ===========  =======
+0 to 6     clk_core     984 or 985
+7          clk_apb      87
+=========  ===========  =======
+
+``scan_en`` reaches the SE pins through the buffer tree that repair builds.
+
+Constraints
+-----------
+
+Sign-off reads ``constraints/sawfish_tr.func.sdc`` and ``constraints/sawfish_tr.shift.sdc``, one for each
+mode, each with its own case analysis on ``scan_mode`` and ``scan_en``. Synthesis and layout read
+``constraints/sawfish_tr.flow.sdc``, which sources the functional file, frees both test controls and adds
+scan_clk behind the root muxes. The flow then sees the shift paths as well as the functional ones, so that
+the chains get hold repair with the rest, and scan_clk is made exclusive of the functional clocks since the
+muxes never pass both.
+
+Steps and hooks
+---------------
+
+==============================  ================================  ==========================================
+Step                            File                              What it does
+==============================  ================================  ==========================================
+before the floorplan            ``flow/floorplan_size.tcl``       sizes the square core from the netlist
+floorplan                       ``flow/pins.tcl``                 places the pins by edge and bus
+after the floorplan             ``flow/scan_swap.tcl``            swaps flops for their scan twins
+macro placement                 ``flow/macro_place.tcl``          places and locks the macros, adds the hold bands
+taps                            ``flow/tapcell.tcl``              cuts rows round the macros, places taps
+power grid                      ``flow/pdn.tcl``                  builds the grid above
+after global placement          ``flow/scan_stitch.tcl``          stitches the eight chains
+before detailed placement       ``flow/hold_bands_release.tcl``   removes the hold bands
+final report                    ``flow/layer_rc.tcl``             gives M8 and M9 a resistance
+==============================  ================================  ==========================================
+
+``flow/scan_flops.tcl`` holds what the swap and the sizing share. Each stage leaves its database, and
+``make floorplan`` and ``make place`` write a DEF beside each one.
+
+Checks
+------
+
+``make ci-flow`` runs the flow through global placement and fails on an unconstrained endpoint, a
+constraint that matches nothing, a macro off the core or grid or over another, or a supply pin on no
+supply net (``scripts/check_placed.tcl``). It then runs ``scripts/check_floorplan.tcl`` on the floorplan
+and on the latest placed stage. That script holds them to the starting utilization, the macro channels,
+halos, edges and orientations, the pin edges, the signal layers M2 to M7 and the supply layers M8 and M9,
+and, once stitched, to the eight chains. ``make test-checks`` shows it failing on a floorplan whose XQ tap
+table faces west (``tests/cases/tap_tables_facing_west.tcl``).
+
+What was run
+------------
+
+- The RTL of commit 9d12fac went through ``make synth``, ``make eqcheck`` (equivalent), ``make ci-flow`` and
+  ``make place``. Both checks passed on the floorplan and after detailed placement, where utilization was
+  54.2%. The worst setup slack there was -14 ps under ideal clocks at the slow corner, on an interpolator
+  tap sum, which the repair after the clock tree is to take up; the flow repairs no timing before it.
+- The clock tree, routing and the sign-off command's early run were not run, and the equivalence check has
+  not yet been run on the stitched netlist.
