@@ -40,9 +40,10 @@ EQ_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wi
 	$(foreach macro,fakeram7_256x32 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 # $(call prepare_equivalence,NETLIST,STAGES,JOB_DIR): the netlist without its scan outputs, the stages of its
-# synthesis and the job file. Scan shift is held off, since the RTL has no scan path.
+# synthesis and the job file. Scan shift is held off, since the RTL has no scan path. The layout's netlist
+# drives scan_out by assign statements, which go too, and may put the port on a header line of its own.
 define prepare_equivalence
-	sed -e 's/, *scan_out *)/)/' -e '/^ *output *\[7:0\] *scan_out *;/d' -e 's/(scan_out\[[0-9]\])/()/' $(1) > $(3)/in/netlist.v
+	perl -0pe 's/,\s*scan_out\s*\)/)/' $(1) | sed -e '/^ *output *\[7:0\] *scan_out *;/d' -e 's/(scan_out\[[0-9]\])/()/' -e '/^ *assign scan_out\[[0-9]\] *=/d' > $(3)/in/netlist.v
 	cp -r $(2) $(3)/in/stages
 	printf '%s\n' \
 	  "input_paths:" \
