@@ -23,6 +23,14 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(FLOW_DONT_USE_CELLS)' \
 	-o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
 
+# The router's tree builder spends skew on timing unless bounded; a bound of 0 asks for no skew on purpose,
+# so that every offset is one that the flow adds and lists.
+FLOW_MAKE += CLOCK_TREE_EXTRA_ARGS='-max_skew 0'
+
+# $(call global_route_clean,LOG) fails unless the last pass of global routing left no gcell edge short of
+# tracks. Edges over the router's reserve but with free tracks pass.
+global_route_clean = ! grep -E '(GRT-9010|GRT-9038)' $(1) | tail -n 1 | grep -Ev '(all have free tracks| 0 edges short of tracks)'
+
 # $(call run_layout_script,SCRIPT,LOG) runs a Tcl script on the flow's results
 run_layout_script = FLOW_RESULTS=$(abspath $(FLOW_RESULTS)) CHECK_DIR=$(abspath $(CHECK_DIR)) PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(LAYPNR) -exit -threads 8 $(1) > $(2) 2>&1
