@@ -15,7 +15,7 @@ EQ_DIR := $(BUILD)/equivalence
 # Weak cells as in the platform, scan flops (placed only by the swap), and the Q-output flops without a scan twin
 FLOW_DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
 
-.PHONY: synth floorplan place eqcheck ci-flow check-floorplan test-checks clean-flow
+.PHONY: synth floorplan place cts route finish layout equivalence equivalence-final ci-flow check-floorplan check-clock check-cells test-checks picture clean-flow
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -47,6 +47,29 @@ place: $(FLOW_RESULTS)/1_2_yosys.v
 	$(FLOW_MAKE) place
 	$(call STAGE_DEFS,[23]_*.odb)
 
+cts: place
+	$(FLOW_MAKE) cts
+	$(call STAGE_DEFS,4_*.odb)
+
+# Detailed routing starts only from a global route whose last pass leaves no gcell edge short of tracks. Edges
+# over the router's reserve but with free tracks are listed in the congestion report and pass.
+FLOW_REPORTS := $(BUILD)/reports/asap7/$(DESIGN)/base
+route: cts
+	$(FLOW_MAKE) $(abspath $(FLOW_RESULTS))/5_1_grt.odb
+	test $(FLOW_REPORTS)/congestion_post_recover_power.rpt -nt $(FLOW_RESULTS)/4_cts.odb
+	grep -c 'violation type' $(FLOW_REPORTS)/congestion_post_recover_power.rpt || true
+	$(call global_route_clean,$(FLOW_LOGS)/5_1_grt.log)
+	$(FLOW_MAKE) route
+	$(call STAGE_DEFS,5_*.odb)
+
+# Fill, the final database with its DEF, netlist and extracted parasitics, and the merged GDS
+finish: route
+	$(FLOW_MAKE) finish
+
+# From synthesis to the final DEF, with the layout checks
+layout: finish
+	$(MAKE) check-floorplan check-clock check-cells
+
 # CI: through global placement, then the checks that must hold there
 ci-flow: $(FLOW_RESULTS)/1_2_yosys.v
 	$(FLOW_MAKE) floorplan
@@ -67,20 +90,67 @@ check-floorplan:
 	  tail -n 1 $(CHECK_DIR)/check_floorplan_$$stage.log; \
 	done
 
-# The floorplan check must reject a floorplan whose XQ tap table faces west.
+# CLOCK AND CELL CHECKS
+# Insertion delay, skew and offsets of clk_core at every corner: on the tree as built, before repair, and on
+# the final layout with its extracted parasitics. The tap-table clock pins carry the listed offsets.
+CLOCK_CHECK_ENV = CLOCK_CHECK_SDC=$(abspath constraints/$(DESIGN).func.sdc) CLOCK_CHECK_PARASITICS=$(abspath flow/parasitics.tcl) \
+	CLOCK_OFFSET_PINS='u_tap_table_*.u_ram/clk'
+check-clock:
+	mkdir -p $(CHECK_DIR)
+	CLOCK_CHECK_DEF=$(abspath $(FLOW_RESULTS))/4_1_tree.def $(CLOCK_CHECK_ENV) \
+	  $(call run_layout_script,scripts/check_clock.tcl,$(CHECK_DIR)/check_clock_tree.log) || { grep FAIL $(CHECK_DIR)/check_clock_tree.log; exit 1; }
+	grep -A 15 '^corner' $(CHECK_DIR)/check_clock_tree.log
+	CLOCK_CHECK_DEF=$(abspath $(FLOW_RESULTS))/6_final.def CLOCK_CHECK_SPEF=$(abspath $(FLOW_RESULTS))/6_final.spef $(CLOCK_CHECK_ENV) \
+	  $(call run_layout_script,scripts/check_clock.tcl,$(CHECK_DIR)/check_clock_final.log) || { grep FAIL $(CHECK_DIR)/check_clock_final.log; exit 1; }
+	grep -A 15 '^corner' $(CHECK_DIR)/check_clock_final.log
+
+# Utilization, hold-buffer share of the standard-cell area and SLVT share of the cells, on the final DEF.
+# Utilization after routing is held to 65%, the ceiling kept for routability.
+CELLS_CHECK_ENV = CELLS_CHECK_DEF=$(abspath $(FLOW_RESULTS))/6_final.def UTILIZATION_LIMIT=65
+check-cells:
+	mkdir -p $(CHECK_DIR)
+	$(CELLS_CHECK_ENV) $(call run_layout_script,scripts/check_cells.tcl,$(CHECK_DIR)/check_cells.log) || { grep FAIL $(CHECK_DIR)/check_cells.log; exit 1; }
+	grep -E '^(cells|utilization|hold|SLVT|check_cells)' $(CHECK_DIR)/check_cells.log
+
+# Each check must reject its bad case: the floorplan check an XQ tap table facing west, the clock check a
+# tap-table clock behind six extra buffers, the cell check a layout turned to SLVT.
 test-checks:
 	mkdir -p $(CHECK_DIR)
 	! FLOORPLAN_CASE=$(abspath tests/cases/tap_tables_facing_west.tcl) FLOORPLAN_ODB=$(abspath $(FLOW_RESULTS))/2_floorplan.odb \
 	  $(FLOORPLAN_CHECK_ENV) $(call run_layout_script,scripts/check_floorplan.tcl,$(CHECK_DIR)/bad_case.log)
 	grep 'pins facing west' $(CHECK_DIR)/bad_case.log
+	! CLOCK_CASE=$(abspath tests/cases/clock_late_table.tcl) CLOCK_CHECK_DEF=$(abspath $(FLOW_RESULTS))/4_1_tree.def $(CLOCK_CHECK_ENV) \
+	  $(call run_layout_script,scripts/check_clock.tcl,$(CHECK_DIR)/bad_clock_case.log)
+	grep 'FAIL: u_tap_table_xi.u_ram/clk offset' $(CHECK_DIR)/bad_clock_case.log
+	! CELLS_CASE=$(abspath tests/cases/cells_all_slvt.tcl) $(CELLS_CHECK_ENV) \
+	  $(call run_layout_script,scripts/check_cells.tcl,$(CHECK_DIR)/bad_cells_case.log)
+	grep 'FAIL: SLVT cells' $(CHECK_DIR)/bad_cells_case.log
+
+# PICTURE
+# The final DEF, cells and macros only, drawn off screen at a resolution where cells show, then scaled down
+picture:
+	mkdir -p $(CHECK_DIR)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(abspath $(FLOW_RESULTS))/6_final.def \
+	  PICTURE_PNG=$(abspath $(CHECK_DIR))/layout_full.png PICTURE_RESOLUTION=0.14 \
+	  openroad -exit -no_init scripts/layout_picture.tcl > $(CHECK_DIR)/picture.log 2>&1 || { tail -n 20 $(CHECK_DIR)/picture.log; exit 1; }
+	convert $(CHECK_DIR)/layout_full.png -resize 600x600 -colors 64 doc/layout.png
+	ls -l doc/layout.png
 
 # EQUIVALENCE
 # The synthesized netlist against the RTL
-eqcheck: $(NETLIST)
+equivalence: $(NETLIST)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(call run_reference,$(EQ_DIR)/in,$(RTL_FILES))
 	$(call prepare_equivalence,$(NETLIST),$(SYNTH_DIR)/stages,$(EQ_DIR))
 	$(call run_equivalence,$(EQ_DIR))
 
+# The final netlist, with its scan chains stitched, against the RTL, with scan shift held off
+EQ_FINAL_DIR := $(BUILD)/equivalence_final
+equivalence-final: $(FLOW_RESULTS)/6_final.v
+	rm -rf $(EQ_FINAL_DIR) && mkdir -p $(EQ_FINAL_DIR)/in
+	$(call run_reference,$(EQ_FINAL_DIR)/in,$(RTL_FILES))
+	$(call prepare_equivalence,$(FLOW_RESULTS)/6_final.v,$(SYNTH_DIR)/stages,$(EQ_FINAL_DIR))
+	$(call run_equivalence,$(EQ_FINAL_DIR))
+
 clean-flow:
-	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(CHECK_DIR) $(EQ_DIR)
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(CHECK_DIR) $(EQ_DIR) $(EQ_FINAL_DIR)

@@ -43,9 +43,9 @@ Positions are from the core's lower-left corner.
 Macro                  Orientation    x (um)       y (um)        Reason
 =====================  =============  ===========  ============  =========================================
 u_tap_table_xq.u_ram   MY             18.0         11.9          west column, pins east to its strip
-u_tap_table_xi.u_ram   MY             18.0         53.9          on top of XQ
+u_tap_table_xi.u_ram   MY             18.0         54.0          on top of XQ
 u_tap_table_yq.u_ram   MY             56.4         11.9          east column, past the XI/XQ strips
-u_tap_table_yi.u_ram   MY             56.4         53.9          on top of YQ
+u_tap_table_yi.u_ram   MY             56.4         54.0          on top of YQ
 u_reference_bank_x     R0             85.7         95.0          north edge, pins west
 u_reference_bank_y     MY             102.4        95.0          back to back with X, pins east
 u_capture_buffer_x     R0             85.7         0             south edge, pins west
@@ -61,6 +61,9 @@ u_capture_buffer_y     MY             102.4        0             back to back wi
 - The columns start 12 um above the south edge, so that the channel is wider than 10 um.
 - Both pairs on the north and south edges end 18 um short of the east edge, which keeps the east band for
   the output registers. Each pair stands back to back, so that neither faces its neighbour.
+- The upper table of each column stands 0.144 um (three M4 tracks) above the lower one. Its lowest pin
+  (``rd_out[0]``) lies 48 nm above its edge, and with the tables abutting the wire into it broke the M4
+  spacing to the lower table's obstruction.
 - Every macro is flush with a core edge or another macro, or at least 10 um from it. A sliver under one row
   left by track snapping counts as flush.
 - Rows are cut 2 um round each macro. During global placement a 4 um band beyond the halo on each pin edge is
@@ -96,7 +99,8 @@ M8                    1.6          21.6         horizontal   M7
 M9                    1.6          21.6         vertical     M8, cut pitch 0.114 um; block pins
 ====================  ===========  ===========  ===========  ======================================
 
-Over each macro a grid of its own adds M5 straps at 2.7 um, joined to the macro's M4 supply bars and to the
+The M8 and M9 straps of each pair stand 1 um apart, which the spacing rule asks of wires 1 um wide and
+wider. Over each macro a grid of its own adds M5 straps at 2.7 um, joined to the macro's M4 supply bars and to the
 M6 straps above. The via pitches on M6 to M7 and M8 to M9 keep the kit's spacing rules, which the default
 via arrays break. M8 and M9 get a resistance in the final report, because the platform gives them none.
 
@@ -118,6 +122,67 @@ Chain      Clock        Flops
 =========  ===========  =======
 
 ``scan_en`` reaches the SE pins through the buffer tree that repair builds.
+
+Clock tree
+----------
+
+clk_core enters at the south-west corner pin. Its root mux (the OA222 that synthesis made of
+``u_core_clock_mux``) is moved onto the first row above the pin and fixed there, and the clk_apb mux likewise
+stands at its own pin. From the root mux a trunk of two BUFx16f buffers runs along the diagonal to the core
+centre, and the tree builder takes every clock from its source through that fixed trunk. The clock gates
+hang on the trunk's last net, and the builder balances the gated branches against the free ones. Clock
+cells are SLVT, and clock wires are estimated with M5's resistance and capacitance
+(``flow/parasitics.tcl``), since the platform's clock value is far above what the tree's layers have.
+
+We used the stock builder below our own trunk, which the plan allows as the fallback. The plan's own
+H-tree with a gate at every tap was not built, for two reasons:
+
+- An always-enabled gate on each free branch leaves its registers untimed in the flow's timer, which
+  passes no rising edge through an ICG whose enable is tied high. Repair would then not see those paths.
+- Given a list of nets below an own trunk, the builder leaves gated branches unbalanced. In the first trial
+  (``runs/tree_trials.rst``) that gave 196 ps of skew at SS, against 27 ps with the builder taking the
+  clocks from their sources through the trunk.
+
+The SRAM clock pins are taken off the tree before it is built, since the builder would give the macros a
+tree of their own. Afterwards each SRAM gets a copy of the nearest leaf buffer of the ungated tree, fed from
+that buffer's own input net and placed at the macro's clock pin. The four tap tables are fed one level
+further up, which takes their clocks 12 to 21 ps early (``doc/clock_offsets.rst``).
+
+=============================  =======  =======  =======
+Tree as built, before repair   SS       TT       FF
+=============================  =======  =======  =======
+Insertion delay (ps)           314.0    237.2    200.4
+Skew (ps)                      37.3     29.9     29.9
+=============================  =======  =======  =======
+
+=============================  =======  =======  =======
+Final layout, extracted        SS       TT       FF
+=============================  =======  =======  =======
+Insertion delay (ps)           269.4    202.9    168.5
+Skew (ps)                      28.0     19.9     18.0
+=============================  =======  =======  =======
+
+Insertion is counted from the clk_core pin to each rising-edge register and SRAM clock pin, midway between
+early and late, and skew over the same pins, the tap tables left out. The tree figures use placement
+estimates, the final ones the flow's extracted parasitics. The limits are the specification's (350 ps and
+80 ps).
+
+Repair and routing
+------------------
+
+The flow's repair after the tree is skipped (``SKIP_CTS_REPAIR_TIMING``). ``flow/post_cts.tcl`` hangs the
+SRAMs on the tree, sets ``::clock_tree_built``, reads the flow SDC again so that the port delays count from
+the built tree, writes the tree as built (``4_1_tree.odb``), repairs setup and hold at both corners with a
+hold margin of 10 ps, and legalizes. Global routing repairs once more on its own parasitics.
+
+Signals route on M2 to M7. Over a tap-table column M2 and M4 are blocked, so every net that crosses a column
+runs on M6, and M6 and M4 hold back 15% of their capacity for the detailed router in place of the
+platform's 25% (``flow/global_route.tcl``). ``make route`` stops before detailed routing unless the last
+global route leaves no gcell edge short of tracks. The final global route still has one gcell edge one
+track over that reserve, with free tracks, at the east pin edge of the YI/YQ column
+(``runs/global_route_overflow.rst``). Fill cells follow detailed routing, and the final report writes the
+database, the DEF and the netlist before extraction, then reports slack at each corner on its own
+(``flow/final_timing.tcl``). KLayout merges the GDS.
 
 Constraints
 -----------
@@ -143,11 +208,18 @@ taps                            ``flow/tapcell.tcl``              cuts rows roun
 power grid                      ``flow/pdn.tcl``                  builds the grid above
 after global placement          ``flow/scan_stitch.tcl``          stitches the eight chains
 before detailed placement       ``flow/hold_bands_release.tcl``   removes the hold bands
+every stage from the tree       ``flow/parasitics.tcl``           sets the layer and clock wire values
+before the tree                 ``flow/clock_tree.tcl``           root muxes, SRAM pins off, trunk, tree
+after the tree                  ``flow/post_cts.tcl``             SRAM pins on, SDC again, repair
+before global routing           ``flow/global_route.tcl``         M4 and M6 capacity reserve
 final report                    ``flow/layer_rc.tcl``             gives M8 and M9 a resistance
+after the final report          ``flow/final_timing.tcl``         slack at each corner
 ==============================  ================================  ==========================================
 
 ``flow/scan_flops.tcl`` holds what the swap and the sizing share. Each stage leaves its database, and
-``make floorplan`` and ``make place`` write a DEF beside each one.
+``make floorplan``, ``place``, ``cts`` and ``route`` write a DEF beside each one. ``make finish`` adds fill,
+the final database, DEF, netlist and parasitics (``6_final.*``) and the GDS, and ``make layout`` runs
+everything from synthesis to the final DEF with the layout checks.
 
 Checks
 ------
@@ -160,12 +232,22 @@ halos, edges and orientations, the pin edges, the signal layers M2 to M7 and the
 and, once stitched, to the eight chains. ``make test-checks`` shows it failing on a floorplan whose XQ tap
 table faces west (``tests/cases/tap_tables_facing_west.tcl``).
 
+``make check-clock`` measures clk_core insertion, skew and the tap-table offsets at SS, TT and FF on the
+tree as built and on the final layout with its parasitics (``scripts/check_clock.tcl``). ``make
+check-cells`` holds the final DEF to a utilization of 65%, hold buffers under 8% of the standard-cell area
+and SLVT cells at most 28% of the cells (``scripts/check_cells.tcl``). ``make test-checks`` also shows the
+clock check failing on a tap-table clock behind six extra buffers
+(``tests/cases/clock_late_table.tcl``) and the cell check on a layout turned to SLVT
+(``tests/cases/cells_all_slvt.tcl``). ``make picture`` draws ``doc/layout.png`` from the final DEF.
+
 What was run
 ------------
 
-- The RTL of commit 9d12fac went through ``make synth``, ``make eqcheck`` (equivalent), ``make ci-flow`` and
+- The RTL of commit 9d12fac went through ``make synth``, ``make equivalence`` (equivalent), ``make ci-flow`` and
   ``make place``. Both checks passed on the floorplan and after detailed placement, where utilization was
   54.2%. The worst setup slack there was -14 ps under ideal clocks at the slow corner, on an interpolator
   tap sum, which the repair after the clock tree is to take up; the flow repairs no timing before it.
-- The clock tree, routing and the sign-off command's early run were not run, and the equivalence check has
-  not yet been run on the stitched netlist.
+- The same RTL went through ``make finish``, ``check-clock``, ``check-cells`` and ``test-checks``
+  (``runs/final_layout.rst``). After routing, with extracted parasitics, the worst setup slack is +15.3 ps
+  at SS and the worst hold slack +30.1 ps at SS and +10.2 ps at FF. The router left no violation.
+- The sign-off command was not run on the routed layout.

@@ -47,9 +47,30 @@ export SCAN_CHAINS = 8
 export SYNCHRONIZER_LIST = $(dir $(SAWFISH_NETLIST))synchronizers.txt
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/hold_bands_release.tcl
 
+# CLOCK TREE
+# The root muxes stand at their pins, a trunk of two buffers runs from the corner to the core centre, and the
+# tree builder takes it from there. Clock cells are SLVT, which shortens the insertion delay.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export CLOCK_MUX_CELL = OA222x2_ASAP7_75t_SL
+export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
+export CLOCK_TRUNK_STOPS = 2
+export CLOCK_ROOT_CELL = BUFx16f_ASAP7_75t_SL
+export CLOCK_TREE_CELLS = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+# Tree levels by which the tap-table clocks are taken early
+export TAP_TABLE_CLOCK_LEVELS = 1
+
 # REPAIR
+# The flow's own repair after the tree is skipped, so that the SDC is read again with the tree first.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl
 

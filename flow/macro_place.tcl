@@ -22,15 +22,18 @@ proc place_at {name x y orientation} {
 }
 
 # The second macro of a pair goes exactly against the first, to its east or on top of it, off the site grid
-# if need be.
+# if need be. A table on top of another stands three M4 tracks clear of it, since its lowest pin (rd_out[0])
+# lies 48 nm above its edge and a wire there breaks the spacing to the lower table's obstruction.
+set stack_gap 0.144
 proc place_beside {name partner side orientation} {
+    global stack_gap
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set box [[$block findInst $partner] getBBox]
     if {$side eq "east"} {
         set location [list [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
     } else {
-        set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+        set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMax]) / $dbu + $stack_gap}]]
     }
     place_macro -macro_name $name -location $location -orientation $orientation -exact
 }

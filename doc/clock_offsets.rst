@@ -1,0 +1,34 @@
+Intentional clock offsets
+=========================
+
+The clk_core tree of Sawfish-TR is balanced, and the builder is asked for no skew on purpose. The only
+offsets are those below, each made by feeding an SRAM clock pin from one tree level above the leaf that
+serves the registers next to it. An offset counts from the mean arrival at the balanced registers and SRAM
+pins, and a negative offset is an early clock. Each must stay under 100 ps.
+
+Offsets
+-------
+
+======================  ============================================  =========  =========  =========
+Clock pin               Path that needs it                            SS (ps)    TT (ps)    FF (ps)
+======================  ============================================  =========  =========  =========
+u_tap_table_xi.u_ram    hold at the table inputs (50 ps at each pin)  -16.7      -12.7      -11.2
+u_tap_table_xq.u_ram    hold at the table inputs                      -13.7      -11.8      -11.6
+u_tap_table_yi.u_ram    hold at the table inputs                      -19.0      -16.8      -16.6
+u_tap_table_yq.u_ram    hold at the table inputs                      -16.5      -11.8      -10.0
+======================  ============================================  =========  =========  =========
+
+Figures are from ``make check-clock`` on the final layout with its extracted parasitics
+(``runs/final_layout.rst``).
+
+Reason
+------
+
+Every fakeram input needs 50 ps of hold at every corner, and the write data, address and enables of the
+tap tables come from registers on the same tree, so each input needs about five hold buffers. An early
+table clock moves that hold margin into the path. The table read into the coefficient registers gains the
+same time, and the address path into the table, which starts at registers beside the pins, loses it.
+
+With the tables on the leaf level the repair after the tree inserted 2,862 hold buffers, and with the
+tables one level up 2,711, so the offset saved 151 (both runs with a hold margin of 20 ps and no repair at
+global route, ``runs/global_route_overflow.rst``). No other clock pin carries an offset.

@@ -1,0 +1,93 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+proc to_um {value} { expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]} }
+
+proc clock_driver {net_name} {
+    set net [[ord::get_db_block] findNet $net_name]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    utl::error FLW 920 "$net_name has no driver"
+}
+
+# ROOT MUX AT THE CORNER PIN
+# The clk_core mux stands on the first row above the pin, so that the tree starts where the clock enters.
+set root_net u_core_clock_mux.clock_out
+set root_mux [clock_driver $root_net]
+$root_mux swapMaster [[ord::get_db] findMaster $::env(CLOCK_MUX_CELL)]
+set pin_box [[$block findBTerm clk_core] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set mux_width [[$root_mux getMaster] getWidth]
+set site_width [expr {round(0.054 * $dbu)}]
+set mux_x [expr {($pin_x - $mux_width / 2) / $site_width * $site_width}]
+$root_mux setLocation $mux_x [$core yMin]
+$root_mux setPlacementStatus PLACED
+detailed_placement
+$root_mux setPlacementStatus FIRM
+set ::clock_root_mux [$root_mux getName]
+utl::info FLW 921 [format "root mux %s at (%.2f, %.2f)" [$root_mux getName] [to_um [lindex [$root_mux getLocation] 0]] [to_um [lindex [$root_mux getLocation] 1]]]
+
+# The clk_apb mux likewise stands at its own pin.
+set apb_mux [clock_driver u_apb_clock_mux.clock_out]
+$apb_mux swapMaster [[ord::get_db] findMaster $::env(CLOCK_MUX_CELL)]
+set pin_box [[$block findBTerm clk_apb] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set mux_x [expr {($pin_x - [[$apb_mux getMaster] getWidth] / 2) / $site_width * $site_width}]
+$apb_mux setLocation $mux_x [$core yMin]
+$apb_mux setPlacementStatus PLACED
+detailed_placement
+$apb_mux setPlacementStatus FIRM
+
+# The port nets reach the muxes over a few microns, where buffers would only add latency.
+set_dont_touch [get_nets {clk_core clk_apb scan_clk}]
+
+# SRAM CLOCK PINS OFF THE TREE
+# The tree builder would give the macros a tree of their own with its own latency. Their clock pins are taken
+# off here and hung on the register tree once it is built.
+set ::sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm clk]
+    lappend ::sram_clock_pins [list [$inst getName] [[$iterm getNet] getName]]
+    $iterm disconnect
+}
+utl::info FLW 922 "[llength $::sram_clock_pins] SRAM clock pins taken off the tree"
+
+# TRUNK
+# From the root mux a chain of strong buffers runs to the core centre. The tree builder starts below it and
+# clusters the registers from there.
+set trunk_cell $::env(CLOCK_TRUNK_CELL)
+set trunk_stops $::env(CLOCK_TRUNK_STOPS)
+set mux_box [$root_mux getBBox]
+set start_x [to_um [$mux_box xMax]]
+set start_y [to_um [$mux_box yMax]]
+set centre_x [to_um [expr {([$core xMin] + [$core xMax]) / 2}]]
+set centre_y [to_um [expr {([$core yMin] + [$core yMax]) / 2}]]
+set ::clock_trunk_buffers {}
+for {set stop 1} {$stop <= $trunk_stops} {incr stop} {
+    set share [expr {double($stop) / $trunk_stops}]
+    set x [expr {$start_x + $share * ($centre_x - $start_x)}]
+    set y [expr {$start_y + $share * ($centre_y - $start_y)}]
+    # Each buffer goes after the last, so the loads stay on the net at the far end.
+    set buffer [insert_buffer -net $root_net -buffer_cell $trunk_cell -location [list $x $y] \
+        -buffer_name clock_trunk_$stop -net_name clock_trunk_net_$stop]
+    lappend ::clock_trunk_buffers [get_full_name $buffer]
+}
+detailed_placement
+foreach name $::clock_trunk_buffers {
+    set inst [$block findInst $name]
+    $inst setPlacementStatus FIRM
+    set_dont_touch [get_cells $name]
+    set input_net [[$inst findITerm A] getNet]
+    set_dont_touch [get_nets [$input_net getName]]
+    utl::info FLW 923 [format "trunk buffer %s at (%.2f, %.2f) after net %s" $name \
+        [to_um [lindex [$inst getLocation] 0]] [to_um [lindex [$inst getLocation] 1]] [$input_net getName]]
+}
+
+# TREE BELOW THE TRUNK
+# The builder starts from each clock's source and passes the fixed trunk. It is given no list of nets, since
+# with one it would leave the gated branches unbalanced against the free ones.
+set ::env(CTS_ARGS) [list -root_buf $::env(CLOCK_ROOT_CELL) -buf_list $::env(CLOCK_TREE_CELLS) -apply_ndr root_only]
+if {[info exists ::env(CLOCK_TREE_EXTRA_ARGS)]} { lappend ::env(CTS_ARGS) {*}$::env(CLOCK_TREE_EXTRA_ARGS) }

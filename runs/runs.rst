@@ -1,0 +1,21 @@
+Runs
+====
+
+Layout runs of sawfish_tr on the RTL of commit 9d12fac. WNS and hold are the worst setup and hold slack of
+clk_core in ps, at SS for setup and over SS and FF for hold. Overflow counts gcell edges over the global
+router's reserve after its last pass (none was short of tracks in any run). Cell area excludes fill, decap
+and taps.
+
+=====================  ==============  ========  ========  ========  ========  =======  =========  ========
+Run                    Stage reached   WNS       TNS       Hold      Overflow  DRC      Area um2   Cells
+=====================  ==============  ========  ========  ========  ========  =======  =========  ========
+tree_trials            clock tree      n/a       n/a       n/a       n/a       n/a      n/a        n/a
+first_route            global route    +5.8      0         +10.0     5         n/a      6,790      n/a
+global_route_overflow  global route    +5.2      0         +10.3     1 to 262  n/a      n/a        n/a
+router_violations      detailed route  n/a       n/a       n/a       3         16       n/a        n/a
+final_layout           final           +15.3     0         +10.2     1         0        6,896.5    46,268
+=====================  ==============  ========  ========  ========  ========  =======  =========  ========
+
+The slack of first_route and global_route_overflow is that after the repair that follows the tree, on
+placement estimates. That of final_layout is from the flow's final report with extracted parasitics, each
+corner on its own.
