@@ -1,0 +1,48 @@
+include = "signoff/sawfish_tr.limits.toml"
+design = "design.json"
+patience = 2
+
+[files]
+synth = "build/flow/synth/sawfish_tr.v"
+def = "build/flow/results/asap7/sawfish_tr/base/6_final.def"
+gds = "build/flow/results/asap7/sawfish_tr/base/6_final.gds"
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sawfish_tr.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sawfish_tr.shift.sdc"]
+
+# Scan flops replace the plain ones after the floorplan and are stitched after global placement.
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# The slave registers its response, so the setup cycle alone starts a transfer and the access phase follows
+# by protocol.
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the response is registered, so it always falls in the access phase that follows the setup cycle"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_presetn"]
+modes = ["func"]
+reason = "asynchronous resets, asserted at the reset synchronizers and released through them"
