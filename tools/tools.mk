@@ -72,3 +72,13 @@ define prepare_equivalence
 	  "report_json: 'report.json'" > $(3)/job.yaml
 endef
 comma := ,
+
+# TOOL CHECK
+# The four tools must be on PATH, at the versions that tools/README.rst records.
+.PHONY: tool-check
+tool-check:
+	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+	@$(GATESYN) --version | head -n 1
+	@$(LAYPNR) -version | head -n 1
+	@$(POPPY) --version | head -n 1
+	@$(EQCHECK) --version | head -n 1
