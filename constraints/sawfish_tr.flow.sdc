@@ -22,3 +22,10 @@ set_input_delay {*}$scan_outside -max 2500 -add_delay [get_ports scan_in*]
 set_input_delay {*}$scan_outside -min 0 -add_delay [get_ports scan_in*]
 set_output_delay {*}$scan_outside -max 2500 -add_delay [get_ports scan_out*]
 set_output_delay {*}$scan_outside -min 0 -add_delay [get_ports scan_out*]
+
+# SHIFT-MODE BUDGETS OF THE FUNCTIONAL OUTPUTS
+# In shift mode every output is timed against the mean arrival of scan_clk, which the clk_core tree sets.
+# The clk_apb output flops sit on the shorter clk_apb tree, so they need hold repair against it too.
+set functional_outputs [get_ports {eq_xi* eq_xq* eq_yi* eq_yq* eq_sym_valid* apb_prdata* apb_pready apb_pslverr apb_irq}]
+set_output_delay {*}$scan_outside -max 2500 -add_delay $functional_outputs
+set_output_delay {*}$scan_outside -min 0 -add_delay $functional_outputs

@@ -40,8 +40,30 @@ $apb_mux setPlacementStatus PLACED
 detailed_placement
 $apb_mux setPlacementStatus FIRM
 
-# The port nets reach the muxes over a few microns, where buffers would only add latency.
-set_dont_touch [get_nets {clk_core clk_apb scan_clk}]
+# CLOCK PORT BUFFERS
+# Every switching port must meet a buffer first, so each clock port drives one buffer at its pin, which then
+# drives the muxes. scan_clk feeds both muxes from its own buffer.
+set port_buffer_cell $::env(CLOCK_PORT_BUFFER_CELL)
+set port_buffers {}
+set port_buffer_nets {}
+foreach port {clk_core clk_apb scan_clk} {
+    set pin_box [[$block findBTerm $port] getBBox]
+    set x [to_um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    set y [to_um [expr {[$core yMin] + round(0.27 * $dbu)}]]
+    set buffer [insert_buffer -net $port -buffer_cell $port_buffer_cell -location [list $x $y] \
+        -buffer_name ${port}_port_buffer -net_name ${port}_buffered]
+    lappend port_buffers [get_full_name $buffer]
+    utl::info FLW 924 "port buffer [get_full_name $buffer] on $port"
+}
+detailed_placement
+foreach name $port_buffers {
+    set inst [$block findInst $name]
+    $inst setPlacementStatus FIRM
+    lappend port_buffer_nets [[[$inst findITerm Y] getNet] getName]
+}
+
+# The port nets reach their buffers over a few microns, where more buffers would only add latency.
+set_dont_touch [get_nets [concat {clk_core clk_apb scan_clk} $port_buffer_nets]]
 
 # SRAM CLOCK PINS OFF THE TREE
 # The tree builder would give the macros a tree of their own with its own latency. Their clock pins are taken

@@ -53,6 +53,7 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/hold_bands_release.tcl
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export CLOCK_MUX_CELL = OA222x2_ASAP7_75t_SL
+export CLOCK_PORT_BUFFER_CELL = BUFx12f_ASAP7_75t_SL
 export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
 export CLOCK_TRUNK_STOPS = 2
 export CLOCK_ROOT_CELL = BUFx16f_ASAP7_75t_SL
