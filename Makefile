@@ -3,6 +3,7 @@ BUILD ?= build/flow
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
 include tools/tools.mk
+include tools/simulation.mk
 
 SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
@@ -15,7 +16,53 @@ EQ_DIR := $(BUILD)/equivalence
 # Weak cells as in the platform, scan flops (placed only by the swap), and the Q-output flops without a scan twin
 FLOW_DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
 
-.PHONY: synth floorplan place cts route finish layout equivalence equivalence-final ci-flow check-floorplan check-clock check-cells test-checks picture clean-flow
+.PHONY: ci function early equivalence-placed signoff synth floorplan place cts route finish layout equivalence equivalence-final ci-flow check-floorplan check-clock check-cells test-checks picture clean-flow
+
+# CONTINUOUS INTEGRATION
+# The bench on the RTL with its mutants, the flow through global placement with its checks, the placed and
+# stitched netlist proved equal to the RTL, the constraints held to the specification's limits on the placed
+# DEF, and the project's own checks with their bad cases.
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+CI_DIR := build/ci
+PLACED_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
+PLACED_NETLIST := $(FLOW_RESULTS)/3_3_place_gp.v
+
+ci: function ci-flow equivalence-placed early reset-xcheck
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PLACED_NETLIST)
+	$(MAKE) --no-print-directory test-floorplan-check
+	$(MAKE) --no-print-directory test-own-checks SCAN_NETLIST=$(PLACED_NETLIST)
+	@echo "ci passed"
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/function
+
+$(PLACED_NETLIST): $(PLACED_ODB)
+	STAGE_ODB=$(abspath $(PLACED_ODB)) NETLIST_OUT=$(abspath $@) $(call run_layout_script,scripts/write_netlist.tcl,$@.log)
+
+early: $(PLACED_ODB)
+	$(call STAGE_DEFS,3_3_place_gp.odb)
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.def --out $(CI_DIR)/early
+
+# The placed netlist has its scan chains, so shift is held off and the scan outputs are left out.
+EQ_PLACED_DIR := $(BUILD)/equivalence_placed
+equivalence-placed: $(PLACED_NETLIST)
+	rm -rf $(EQ_PLACED_DIR) && mkdir -p $(EQ_PLACED_DIR)/in
+	$(call run_reference,$(EQ_PLACED_DIR)/in,$(RTL_FILES))
+	$(call prepare_equivalence,$(PLACED_NETLIST),$(SYNTH_DIR)/stages,$(EQ_PLACED_DIR))
+	$(call run_equivalence,$(EQ_PLACED_DIR))
+
+test-floorplan-check:
+	mkdir -p $(CHECK_DIR)
+	! FLOORPLAN_CASE=$(abspath tests/cases/tap_tables_facing_west.tcl) FLOORPLAN_ODB=$(abspath $(FLOW_RESULTS))/2_floorplan.odb \
+	  $(FLOORPLAN_CHECK_ENV) $(call run_layout_script,scripts/check_floorplan.tcl,$(CHECK_DIR)/bad_case.log)
+	grep 'pins facing west' $(CHECK_DIR)/bad_case.log
+
+# SIGN-OFF
+# From a clean build to GDS, then the whole sign-off and the project's own checks. Outside CI.
+signoff:
+	$(MAKE) --no-print-directory layout
+	$(MAKE) --no-print-directory equivalence-final own-checks test-checks test-own-checks
+	signoff run $(SIGNOFF_CONFIG)
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -154,3 +201,5 @@ equivalence-final: $(FLOW_RESULTS)/6_final.v
 
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(CHECK_DIR) $(EQ_DIR) $(EQ_FINAL_DIR)
+
+include checks.mk

@@ -46,3 +46,23 @@ scheme = "reset"
 from = ["core_rst_n", "apb_presetn"]
 modes = ["func"]
 reason = "asynchronous resets, asserted at the reset synchronizers and released through them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_apb_bridge.acknowledge", "u_register_file.interrupt"]
+reason = "four-phase handshake levels and the interrupt level, each through a two-stage sync_cell"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.released"]
+reason = "the core reset level, carried to clk_apb by u_core_reset_flag_sync as the core-reset flag of the bridge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.core_address", "u_apb_bridge.core_write", "u_apb_bridge.core_write_data"]
+reason = "APB payload, held stable while the request is up and taken only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.result_data", "u_apb_bridge.result_error"]
+reason = "core result, held while the acknowledge is up and taken only after the synchronized acknowledge"
