@@ -42,10 +42,10 @@ own-checks: reset-xcheck scan-shift
 test-own-checks: $(CELL_MODEL_DIR)/.done
 	mkdir -p $(CHECKS_BUILD)/bad_rtl
 	sed -f tests/cases/scan_chain_cut.sed $(SCAN_NETLIST) > $(CHECKS_BUILD)/scan_cut.v
-	! $(MAKE) --no-print-directory -f Makefile -f tools/simulation.mk -f checks.mk scan-shift SCAN_NETLIST=$(CHECKS_BUILD)/scan_cut.v CHECKS_BUILD=$(CHECKS_BUILD)/bad_scan > /dev/null 2>&1
+	! $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(CHECKS_BUILD)/scan_cut.v CHECKS_BUILD=$(CHECKS_BUILD)/bad_scan > /dev/null 2>&1
 	grep -q 'SCAN SHIFT CHECK FAIL' $(CHECKS_BUILD)/bad_scan/scan_shift.log
 	rm -rf $(CHECKS_BUILD)/bad_rtl && mkdir -p $(CHECKS_BUILD)/bad_rtl && cp -r rtl $(CHECKS_BUILD)/bad_rtl/
 	patch -s -d $(CHECKS_BUILD)/bad_rtl -p1 < tests/cases/reset_x_lost_irq_reset.patch
-	! $(MAKE) --no-print-directory -f Makefile -f tools/simulation.mk -f checks.mk reset-xcheck RTL_FILES="$$(echo $(CHECKS_BUILD)/bad_rtl/rtl/*.sv)" CHECKS_BUILD=$(CHECKS_BUILD)/bad_reset > /dev/null 2>&1
+	! $(MAKE) --no-print-directory reset-xcheck RTL_FILES="$$(echo $(CHECKS_BUILD)/bad_rtl/rtl/*.sv)" CHECKS_BUILD=$(CHECKS_BUILD)/bad_reset > /dev/null 2>&1
 	grep -q 'RESET X CHECK FAIL' $(CHECKS_BUILD)/bad_reset/reset_x.log
 	@echo "own checks fail on their bad cases"
