@@ -27,6 +27,8 @@ export NUM_CORES = 8
 # FLOORPLAN
 export FLOORPLAN_UTILIZATION = 53
 export FLOORPLAN_CORE_MARGIN = 2.16
+# Fixed at RTL freeze from the synthesized area at 53%: 137.16 um square core, 141.48 um square die
+export FROZEN_CORE_SIDE = 137.16
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_size.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl

@@ -23,10 +23,17 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 set utilization [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
-set side [expr {ceil(sqrt(($cell_area + $macro_area) / $utilization) / 0.54) * 0.54}]
+set derived_side [expr {ceil(sqrt(($cell_area + $macro_area) / $utilization) / 0.54) * 0.54}]
+utl::info FLW 900 [format "core side %.2f um from %.1f um2 of cells (scan twins counted) and %.1f um2 of macros at %.0f%%" \
+    $derived_side $cell_area $macro_area $::env(FLOORPLAN_UTILIZATION)]
+
+# The outline was fixed at RTL freeze and never grows. A netlist that needs more than the frozen side is
+# placed at a higher utilization and reported.
+set side $::env(FROZEN_CORE_SIDE)
+if {$derived_side > $side} {
+    utl::warn FLW 901 [format "the netlist needs a side of %.2f um at the starting utilization, above the frozen %.2f um" $derived_side $side]
+}
 set margin $::env(FLOORPLAN_CORE_MARGIN)
 set die [expr {$side + 2 * $margin}]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $side}] [expr {$margin + $side}]]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die $die]
-utl::info FLW 900 [format "core side %.2f um from %.1f um2 of cells (scan twins counted) and %.1f um2 of macros at %.0f%%" \
-    $side $cell_area $macro_area $::env(FLOORPLAN_UTILIZATION)]
