@@ -16,7 +16,7 @@ EQ_DIR := $(BUILD)/equivalence
 # Weak cells as in the platform, scan flops (placed only by the swap), and the Q-output flops without a scan twin
 FLOW_DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
 
-.PHONY: ci function early equivalence-placed signoff synth floorplan place cts route finish layout equivalence equivalence-final ci-flow check-floorplan check-clock check-cells test-checks picture clean-flow
+.PHONY: ci function early equivalence-placed signoff synth floorplan place cts route finish layout equivalence equivalence-final ci-flow check-floorplan check-clock check-cells test-checks picture clean-flow handoff test-handoff-check
 
 # CONTINUOUS INTEGRATION
 # The bench on the RTL with its mutants, the flow through global placement with its checks, the placed and
@@ -116,6 +116,63 @@ finish: route
 # From synthesis to the final DEF, with the layout checks
 layout: finish
 	$(MAKE) check-floorplan check-clock check-cells
+
+# HAND-OFF VIEWS
+# What chip integration receives, taken from the final layout: GDS, abstract, a timing model for each corner,
+# netlist, parasitics, the constraints of both modes and the pin order. The check holds the abstract, the
+# models and the pin order to the RTL top's ports.
+HANDOFF_DIR := build/handoff
+VIEWS_SCRATCH := build/views_scratch
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_VIEWS := $(DESIGN).gds $(DESIGN).lef $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).lib) \
+	$(DESIGN).v $(DESIGN).spef $(DESIGN).func.sdc $(DESIGN).shift.sdc $(DESIGN).pins
+HANDOFF_CHECK_ENV = HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_VIEWS='$(HANDOFF_VIEWS)' RTL_TOP=$(abspath rtl/$(DESIGN).sv)
+
+handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
+	HANDOFF_LEF=$(abspath $(HANDOFF_DIR)/$(DESIGN).lef) $(HANDOFF_CHECK_ENV) \
+	  $(call run_layout_script,scripts/check_handoff.tcl,$(VIEWS_SCRATCH)/check_handoff.log) || { grep -E 'FAIL|Error' $(VIEWS_SCRATCH)/check_handoff.log; exit 1; }
+	tail -n 1 $(VIEWS_SCRATCH)/check_handoff.log
+
+$(addprefix $(HANDOFF_DIR)/$(DESIGN).,gds v spef): $(HANDOFF_DIR)/$(DESIGN).%: $(FLOW_RESULTS)/6_final.%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(addprefix $(HANDOFF_DIR)/$(DESIGN).,func.sdc shift.sdc): $(HANDOFF_DIR)/%: constraints/%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN).lef: $(FLOW_RESULTS)/6_final.odb scripts/write_abstract.tcl
+	mkdir -p $(@D) $(VIEWS_SCRATCH)
+	ABSTRACT_ODB=$(abspath $<) ABSTRACT_LEF=$(abspath $@) \
+	  $(call run_layout_script,scripts/write_abstract.tcl,$(VIEWS_SCRATCH)/abstract.log) || { tail -n 20 $(VIEWS_SCRATCH)/abstract.log; exit 1; }
+
+$(HANDOFF_DIR)/$(DESIGN).pins: $(FLOW_RESULTS)/6_final.def scripts/write_pin_order.tcl
+	mkdir -p $(@D) $(VIEWS_SCRATCH)
+	PIN_ORDER_DEF=$(abspath $<) PIN_ORDER_FILE=$(abspath $@) \
+	  $(call run_layout_script,scripts/write_pin_order.tcl,$(VIEWS_SCRATCH)/pin_order.log) || { tail -n 20 $(VIEWS_SCRATCH)/pin_order.log; exit 1; }
+
+# The timing models come from the functional constraints without their port drivers, since the model would
+# otherwise count the clock port's driving cell into every arc. Each corner is written in a session of its
+# own, with that corner's cells and the SRAMs' typical views.
+VIEW_SDC := $(VIEWS_SCRATCH)/$(DESIGN).view.sdc
+$(VIEW_SDC): constraints/$(DESIGN).func.sdc
+	mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+	! grep -n 'set_driving_cell' $@
+
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef $(VIEW_SDC) scripts/write_timing_view.tcl
+	mkdir -p $(@D)
+	VIEW_CORNER=$* VIEW_ODB=$(abspath $<) VIEW_SPEF=$(abspath $(FLOW_RESULTS))/6_final.spef VIEW_SDC=$(abspath $(VIEW_SDC)) VIEW_LIB=$(abspath $@) \
+	  $(call run_layout_script,scripts/write_timing_view.tcl,$(VIEWS_SCRATCH)/timing_view_$*.log) || { tail -n 20 $(VIEWS_SCRATCH)/timing_view_$*.log; exit 1; }
+
+# The check must reject an abstract that lacks a port (scan_out[7]), and for that reason alone.
+test-handoff-check: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
+	mkdir -p $(VIEWS_SCRATCH)
+	sed -f tests/cases/abstract_port_missing.sed $(HANDOFF_DIR)/$(DESIGN).lef > $(VIEWS_SCRATCH)/bad_abstract.lef
+	! HANDOFF_LEF=$(abspath $(VIEWS_SCRATCH))/bad_abstract.lef $(HANDOFF_CHECK_ENV) \
+	  $(call run_layout_script,scripts/check_handoff.tcl,$(VIEWS_SCRATCH)/bad_handoff_case.log)
+	grep 'FAIL: abstract lacks port scan_out\[7\]' $(VIEWS_SCRATCH)/bad_handoff_case.log
+	grep -q 'check_handoff: 1 failures' $(VIEWS_SCRATCH)/bad_handoff_case.log
 
 # CI: through global placement, then the checks that must hold there
 ci-flow: $(FLOW_RESULTS)/1_2_yosys.v
