@@ -12,14 +12,14 @@ Offsets
 ======================  ============================================  =========  =========  =========
 Clock pin               Path that needs it                            SS (ps)    TT (ps)    FF (ps)
 ======================  ============================================  =========  =========  =========
-u_tap_table_xi.u_ram    hold at the table inputs (50 ps at each pin)  -16.7      -12.7      -11.2
-u_tap_table_xq.u_ram    hold at the table inputs                      -13.7      -11.8      -11.6
-u_tap_table_yi.u_ram    hold at the table inputs                      -19.0      -16.8      -16.6
-u_tap_table_yq.u_ram    hold at the table inputs                      -16.5      -11.8      -10.0
+u_tap_table_xi.u_ram    hold at the table inputs (50 ps at each pin)  -36.0      -26.0      -20.9
+u_tap_table_xq.u_ram    hold at the table inputs                      -28.0      -19.6      -15.4
+u_tap_table_yi.u_ram    hold at the table inputs                      -32.5      -24.3      -20.4
+u_tap_table_yq.u_ram    hold at the table inputs                      -21.2      -16.0      -13.6
 ======================  ============================================  =========  =========  =========
 
-Figures are from ``make check-clock`` on the final layout with its extracted parasitics
-(``runs/final_layout.rst``).
+Figures are from ``make check-clock`` on the final layout of the flow at commit abba3e8 (RTL of commit
+9d12fac), with its extracted parasitics.
 
 Reason
 ------
