@@ -104,8 +104,8 @@ Budgets
    * - R13
      - Under an own trunk the tree builder does not balance gated against free branches, and one gate stage alone is 40 to 56 ps at the slow corner.
      - moderate
-     - Gates at the tree taps with an always-enabled gate on every free branch, or the stock builder below the trunk as fallback.
-     - skew measured after the tree, before repair
+     - Gates at the tree taps with an always-enabled gate on every free branch, or the stock builder below the trunk as fallback. The fallback is built, because with a list of tap nets the builder left the gated branches unbalanced (196 ps of skew at SS in a trial, against 27 ps with the fallback).
+     - skew measured after the tree, before repair (``make check-clock``)
    * - R14
      - Back-to-back tap tables faced two tables away from their multipliers, adding 25 to 35 um to the tightest stage.
      - minor

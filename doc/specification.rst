@@ -342,3 +342,28 @@ Size
 ----
 
 The sizing parameter is ``TAPS``, the taps per phase (4, within the accepted 3 to 6). A table word holds TAPS taps of 8 bits, so 4 keeps the 256x32 macros.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9d12fac, with TAPS = 4. The outline was fixed then from the synthesized area
+at the starting utilization of 53% (Sawfish-TR layout flow, Outline), and never grows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - die
+     - 141.48
+     - 141.48
+     - 20,017
+   * - core
+     - 137.16
+     - 137.16
+     - 18,813
+
+Any later RTL change needs a reason from a report, a review or a failing test, and is recorded with it.
+
