@@ -19,7 +19,7 @@ FLOW_DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
 .PHONY: ci function early equivalence-placed signoff synth floorplan place cts route finish layout equivalence equivalence-final ci-flow check-floorplan check-clock check-cells test-checks picture clean-flow handoff test-handoff-check
 
 # CONTINUOUS INTEGRATION
-# The bench on the RTL with its mutants, the flow through global placement with its checks, the placed and
+# The bench on the RTL with its coverage and mutants, the flow through global placement with its checks, the placed and
 # stitched netlist proved equal to the RTL, the constraints held to the specification's limits on the placed
 # DEF, and the project's own checks with their bad cases.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
@@ -34,7 +34,7 @@ ci: function ci-flow equivalence-placed early reset-xcheck
 	@echo "ci passed"
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
 $(PLACED_NETLIST): $(PLACED_ODB)
 	STAGE_ODB=$(abspath $(PLACED_ODB)) NETLIST_OUT=$(abspath $@) $(call run_layout_script,scripts/write_netlist.tcl,$@.log)
