@@ -186,6 +186,7 @@ package sawfish_tr_model_pkg;
     int peak_bin[4];
     int peak_value[4];
     int train_done_age;
+    int train_wait;                  // edges before counting starts
 
     // CAPTURE
     bit capture_busy;
@@ -304,6 +305,7 @@ package sawfish_tr_model_pkg;
       train_leaf = 0;
       train_count = 0;
       train_done_age = 0;
+      train_wait = 0;
       for (int r = 0; r < 4; r++) begin
         train_select[r] = r;
         peak_bin[r] = 0;
@@ -425,6 +427,7 @@ package sawfish_tr_model_pkg;
       peak_bin = from.peak_bin;
       peak_value = from.peak_value;
       train_done_age = from.train_done_age;
+      train_wait = from.train_wait;
       capture_busy = from.capture_busy;
       capture_done = from.capture_done;
       capture_invalid = from.capture_invalid;
@@ -535,7 +538,7 @@ package sawfish_tr_model_pkg;
       if (train_busy != other.train_busy || train_done != other.train_done) return 0;
       if (train_invalid != other.train_invalid || train_count != other.train_count) return 0;
       if (train_leaf != other.train_leaf || train_select != other.train_select) return 0;
-      if (train_done_age != other.train_done_age) return 0;
+      if (train_done_age != other.train_done_age || train_wait != other.train_wait) return 0;
       if (accumulator != other.accumulator || peak_bin != other.peak_bin) return 0;
       if (peak_value != other.peak_value || train_reference != other.train_reference) return 0;
       if (capture_busy != other.capture_busy || capture_done != other.capture_done) return 0;
@@ -655,24 +658,23 @@ package sawfish_tr_model_pkg;
         32'h02C: irq_status = irq_status & ~(data & 7 & ~irq_set_now);
         32'h030: irq_enable = data & 7;
         32'h040: begin
-          if (data[31] && !train_busy) begin
-            train_control = data & 32'hFF3F;
+          train_control = data & 32'hFF3F;
+          if (data[31] && !train_busy)
             arm_training();
-          end else if (!train_busy) begin
-            train_control = data & 32'hFF3F;
-          end
         end
-        32'h060: begin
-          if (data[0] && !capture_busy) begin
-            capture_busy = 1;
-            capture_done = 0;
-            capture_invalid = 0;
-            capture_count = 0;
-            capture_done_age = 0;
-          end
-        end
+        32'h060: arm_capture(data);
         default: ;
       endcase
+    endfunction
+
+    function void arm_capture(int unsigned data);
+      if (data[0] && !capture_busy) begin
+        capture_busy = 1;
+        capture_done = 0;
+        capture_invalid = 0;
+        capture_count = 0;
+        capture_done_age = 0;
+      end
     endfunction
 
     function void arm_training();
@@ -687,7 +689,10 @@ package sawfish_tr_model_pkg;
         end
         for (int b = 0; b < 32; b++)
           accumulator[r][b] = 0;
+        peak_bin[r] = 0;
+        peak_value[r] = 0;
       end
+      train_wait = 1;
       train_busy = 1;
       train_done = 0;
       train_invalid = 0;
@@ -699,7 +704,7 @@ package sawfish_tr_model_pkg;
     function void train_symbol(int slot, bit discard_word);
       int n;
       n = train_count;
-      if (discard_word && slot == 0 && n > 0)
+      if (discard_word)
         train_invalid = 1;
       for (int r = 0; r < 4; r++)
         for (int lag = 0; lag < 16; lag++) begin
@@ -737,7 +742,7 @@ package sawfish_tr_model_pkg;
     // CAPTURE SYMBOL
     function void capture_symbol(int slot, bit discard_word);
       int unsigned symbol[2];
-      if (discard_word && slot == 0 && capture_count > 0)
+      if (discard_word)
         capture_invalid = 1;
       for (int p = 0; p < 2; p++)
         symbol[p] = ((eq[2 * p][2 * slot] & 255)) |
@@ -775,6 +780,7 @@ package sawfish_tr_model_pkg;
       int bank;
       int word;
       bit has_early;
+      bit clear_now;
 
       irq_set_now = 0;
       capture_wrote_now = 0;
@@ -815,9 +821,13 @@ package sawfish_tr_model_pkg;
       endcase
 
       old_step = loop_step;
+      clear_now = kind == ACCESS_REGISTER_WRITE && address == 32'h004 && data[1];
 
-      // loop filter, edge k+11
-      if (e10_valid) begin
+      // loop filter, edge k+11; a clear replaces the update
+      if (clear_now) begin
+        integ = 0;
+        loop_step = 0;
+      end else if (e10_valid) begin
         integ = saturate(longint'(integ) + (err >>> ki_shift), 24);
         loop_step = saturate(longint'(err >>> kp_shift) + (integ >>> 8), 16);
       end
@@ -855,15 +865,22 @@ package sawfish_tr_model_pkg;
           previous3[r] = sample[r][3];
         end
 
-      // correlator and capture take the symbols of the output register
+      // Correlator and capture take the symbols of the output register. Capture
+      // starts with the slots of the edge that takes its arm, training two edges later.
+      if (kind == ACCESS_REGISTER_WRITE && address == 32'h060)
+        arm_capture(data);
       if (train_done && train_done_age < DONE_SLACK)
         train_done_age++;
       if (capture_done && capture_done_age < DONE_SLACK)
         capture_done_age++;
+      if (train_busy && train_wait > 0)
+        train_wait--;
+      else
+        for (int slot = 0; slot < 2; slot++)
+          if (eq_sym_valid[slot] && train_busy)
+            train_symbol(slot, y7_discard);
       for (int slot = 0; slot < 2; slot++)
         if (eq_sym_valid[slot]) begin
-          if (train_busy)
-            train_symbol(slot, y7_discard);
           if (capture_busy)
             capture_symbol(slot, y7_discard);
         end
@@ -958,7 +975,10 @@ package sawfish_tr_model_pkg;
       n1_x = in_x;
       n1_insert = 0;
       n1_discard = 0;
-      if (in_valid) begin
+      if (clear_now) begin
+        phase = 0;
+        loop_step_delayed = 0;
+      end else if (in_valid) begin
         int sum;
         sum = phase + step_used;
         if (sum >= (1 << 21)) begin

@@ -30,7 +30,7 @@ module sawfish_tr_tb;
 
   // PORTS
   logic clk_core = 0;
-  logic core_rst_n = 0;
+  logic core_rst_n = 1;
   logic [27:0] chn_xi = 0;
   logic [27:0] chn_xq = 0;
   logic [27:0] chn_yi = 0;
@@ -42,7 +42,7 @@ module sawfish_tr_tb;
   logic [31:0] eq_yq;
   logic [1:0] eq_sym_valid;
   logic clk_apb = 0;
-  logic apb_presetn = 0;
+  logic apb_presetn = 1;
   logic apb_psel = 0;
   logic apb_penable = 0;
   logic apb_pwrite = 0;
@@ -286,7 +286,9 @@ module sawfish_tr_tb;
   realtime apb_release_time;
   realtime core_fall_time;
   realtime core_rise_time;
-  int apb_reset_edges;
+  int apb_reset_edges;             // clk_apb edges since apb_presetn fell
+  int apb_edges_since_core_rise;
+  int apb_edges_since_apb_rise;
   bit apb_compare;
   bit previous_pready;
   bit apb_reset_during_access;
@@ -294,20 +296,22 @@ module sawfish_tr_tb;
   realtime transfer_setup_time;
   event transfer_started;
 
-  always @(posedge clk_apb)
+  always @(posedge clk_apb) begin
     apb_edge_time = $realtime;
+    apb_reset_edges = apb_presetn ? 0 : apb_reset_edges + 1;
+    apb_edges_since_core_rise = core_rst_n ? apb_edges_since_core_rise + 1 : 0;
+    apb_edges_since_apb_rise = apb_presetn ? apb_edges_since_apb_rise + 1 : 0;
+  end
 
   // Checked after the master's drive at the falling edge, against the outputs of the rising edge before
   always @(negedge clk_apb) begin
     #1.0;
     if (!apb_presetn) begin
-      apb_reset_edges++;
-      if (apb_reset_edges >= 4 && apb_compare)
+      if (apb_reset_edges >= 3 && apb_compare)
         check({apb_pready, apb_pslverr, apb_prdata, apb_irq} === 0,
               $sformatf("APB outputs are not low %0d clk_apb cycles into an APB reset: pready %b pslverr %b prdata %08h irq %b",
                         apb_reset_edges, apb_pready, apb_pslverr, apb_prdata, apb_irq));
     end else begin
-      apb_reset_edges = 0;
       if (apb_compare) begin
         if ($isunknown({apb_pready, apb_pslverr, apb_irq}))
           fail("an APB control output is unknown");
@@ -338,6 +342,8 @@ module sawfish_tr_tb;
     realtime start;
     realtime finish;
     bit core_reset_before;
+    bit core_reset_must_fail;
+    int apb_edges_since_core_rise_at_start;
     bit core_reset_during;
     int waits;
     legal = address_access(address);
@@ -360,20 +366,26 @@ module sawfish_tr_tb;
         boards[i].end_access(1.0e30, 2, 0, 0);
       abandoned_open = 0;
     end
-    core_reset_before = !core_rst_n || (core_rise_time > 0 && start - core_rise_time < 4 * APB_PERIOD);
+    // The core-reset flag releases at the second or third clk_apb edge after core_rst_n rises.
+    // An access that starts while the APB side leaves its own reset waits for it instead.
+    apb_edges_since_core_rise_at_start = apb_edges_since_core_rise;
+    core_reset_must_fail = (!core_rst_n || (core_rise_time > 0 && apb_edges_since_core_rise + 1 <= 2)) &&
+                           apb_edges_since_apb_rise >= 5;
+    core_reset_before = core_reset_must_fail || (core_rise_time > 0 && apb_edges_since_core_rise + 1 == 3);
     core_fall_time = core_rst_n ? 0 : core_fall_time;
     apb_reset_during_access = 0;
     if (!expect_error)
       foreach (boards[i])
-        boards[i].begin_access(kind, address, data, transfer_setup_time, start, immediate);
+        if (!board_diverged[i])
+          boards[i].begin_access(kind, address, data, transfer_setup_time, start, immediate);
     @(negedge clk_apb);
     apb_penable <= 1;
     waits = 0;
     forever begin
       @(negedge clk_apb);
-      if (apb_reset_during_access || !apb_presetn)
-        break;
       if (apb_pready === 1)
+        break;
+      if (apb_reset_during_access)
         break;
       waits++;
       if (waits > 4000) begin
@@ -385,7 +397,7 @@ module sawfish_tr_tb;
     core_reset_during = core_fall_time >= transfer_setup_time;
 
     // abandoned at an APB reset: a write that reached the core side may land
-    if (apb_reset_during_access || !apb_presetn) begin
+    if (apb_pready !== 1) begin
       apb_psel <= 0;
       apb_penable <= 0;
       outcome = 2;
@@ -394,6 +406,9 @@ module sawfish_tr_tb;
     end
 
     read_data = apb_prdata;
+    if (!expect_error && core_reset_must_fail && !core_reset_during && apb_pslverr !== 1)
+      fail($sformatf("%s of %04h started before the core-reset flag released and did not fail (core_rst_n rose at %0.3f ns, setup sampled at %0.3f ns, clk_apb edge %0d after the rise)",
+                     pick(write, "write", "read"), address, core_rise_time, start, apb_edges_since_core_rise_at_start + 1));
     if (apb_pslverr === 1) begin
       outcome = 1;
       if (!expect_error && !core_reset_before && !core_reset_during)
@@ -412,6 +427,9 @@ module sawfish_tr_tb;
         finish_run();
       end
     end
+    if (verbose && core_rise_time > 0 && apb_edges_since_core_rise_at_start < 6)
+      $display("  after core reset: setup sampled at clk_apb edge %0d after the rise (%0.3f ns), pslverr %b",
+               apb_edges_since_core_rise_at_start + 1, start - core_rise_time, apb_pslverr);
     if (verbose)
       $display("%0.3f ns: %s %04h took %0d APB cycles, outcome %0d, %0d model copies, first landing %0.3f",
                $realtime, pick(write, "write", "read"), address, waits + 2, outcome, boards[0].copies.size(),
@@ -472,8 +490,10 @@ module sawfish_tr_tb;
     traffic = 0;
     core_compare = 1;
     apb_compare = 0;
+    #0.2;
     core_rst_n = 0;
     apb_presetn = 0;
+    core_fall_time = $realtime;
     fork
       begin
         #(core_reset_minimum);

@@ -268,7 +268,7 @@ package sawfish_tr_tb_pkg;
     function void end_access(realtime finish, int outcome, int unsigned read_data, bit check_read);
       candidate kept[$];
       string seen;
-      if (!access_active)
+      if (!access_active || failed)
         return;
       foreach (copies[i]) begin
         candidate c;

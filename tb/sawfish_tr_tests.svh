@@ -1,5 +1,5 @@
   // COMMON STEPS
-  int aim_histogram[16];
+  int aim_histogram[2][16];
 
   // Edge number of the clk_core edge at time t, among the last 256
   function automatic longint edge_at(realtime t);
@@ -148,6 +148,10 @@
     check(waited < limit, "no slip word found");
   endtask
 
+  function automatic int direction_kind();
+    return lead().freq_override > 0 ? 1 : -1;
+  endfunction
+
   task automatic test_gaps();
     int unsigned phase_before;
     int unsigned frequency_before;
@@ -180,6 +184,24 @@
       check(lead().insert_count + lead().discard_count - slips_before >= 6, "fewer slips than gaps placed");
       $display("CHECK %s: one-cycle gaps before, after and around six slip words, output matched",
                pick(direction == 0, "inserts", "discards"));
+
+      // a clear that lands on a slip word's NCO edge replaces its update, so no slip is decided
+      begin
+        int hits;
+        int attempts;
+        bit hit;
+        hits = 0;
+        attempts = 0;
+        while (hits == 0 && attempts < 30) begin
+          placed_access(CONTROL, 3, 1, 0, direction_kind(), 1, 1, hit);
+          hits += hit;
+          attempts++;
+          apb_read(SLIP_COUNT, data);
+        end
+        check(hits > 0, $sformatf("no clear landed on a slip word's NCO edge in %0d tries", attempts));
+        $display("CHECK a clear in traffic landed on %s word's edge (%0d tries): no slip decided, SLIP_COUNT and output matched",
+                 pick(direction == 0, "an insert", "a discard"), attempts);
+      end
     end
 
     // a 3,000-cycle gap in closed loop moves no phase
@@ -224,7 +246,15 @@
 
   task automatic steal_attempt(int r, int kind, bit write, output bit hit);
     int unsigned address;
-    int unsigned word;
+    address = TAP_TABLE + 32'h400 * r + 4 * $urandom_range(255);
+    placed_access(address, lead().tap_table[r][(address % 32'h400) / 4], write, r, kind, 3, 0, hit);
+  endtask
+
+  // Holds the next word of the wanted kind until the access is expected to land
+  // lead edges after the word enters, which is the read edge for a tap-table
+  // steal (3) and the NCO edge for a register write (1).
+  task automatic placed_access(int unsigned address, int unsigned word, bit write, int r, int kind, int lead,
+                               int histogram, output bit hit);
     int unsigned data;
     int outcome;
     int aim;
@@ -244,12 +274,10 @@
       return;
     hold_until_edge = core_edges + 100000;
 
-    aim = 6;
+    aim = 11;
     for (int k = 0; k < 16; k++)
-      if (aim_histogram[k] > aim_histogram[aim])
+      if (aim_histogram[histogram][k] > aim_histogram[histogram][aim])
         aim = k;
-    address = TAP_TABLE + 32'h400 * r + 4 * $urandom_range(255);
-    word = lead().tap_table[r][(address % 32'h400) / 4];
     fork
       apb_transfer(write, address, word, data, outcome);
       begin
@@ -259,7 +287,7 @@
         while (core_edge_time + (first_edge - core_edges) * core_period <= transfer_setup_time + APB_PERIOD / 2.0)
           first_edge++;
         target = first_edge + aim;
-        hold_until_edge = target - 3;
+        hold_until_edge = target - lead;
       end
     join
     traffic = 1;
@@ -274,7 +302,7 @@
     if (agreed) begin
       landed = edge_at(landing);
       if (landed >= first_edge && landed - first_edge < 16)
-        aim_histogram[landed - first_edge]++;
+        aim_histogram[histogram][landed - first_edge]++;
       hit = (landed == target);
     end
     // a stolen insert word changes only the integrator while the loop is open
@@ -401,6 +429,7 @@
 
     // an arm while busy is ignored, and a reference read waits for the correlator
     apb_write(TRAIN_CONTROL, 32'h8000_E400 | ((leaf_index + 1) % 64));
+    read_expect(TRAIN_CONTROL, 32'hE400 | ((leaf_index + 1) % 64), "TRAIN_CONTROL after a write while busy");
     apb_read(REFERENCE + 8 * (4 * leaf_index) + 4, data);
     polls = 0;
     do begin
@@ -477,6 +506,32 @@
     end
     $display("CHECK component rotation over four selections: each rail's own component wins, YQ's sign is negative");
 
+    // an arm in traffic counts from whichever edge takes it, within the write
+    leaf.training_armed = 1;
+    leaf.training_start = leaf.generated + 20;
+    apb_write(TRAIN_CONTROL, 32'h8000_E400 | 5);
+    do
+      apb_read(TRAIN_STATUS, data);
+    while (!data[1]);
+    for (int r = 0; r < 4; r++)
+      apb_read(TRAIN_PEAK + 4 * r, data);
+    leaf.training_armed = 0;
+    $display("CHECK training armed in traffic: result matched the copy of the landing edge");
+
+    // silence ties every bin, and the lowest bin wins
+    leaf.amplitude = 0.0;
+    cycles(20);
+    quiesce();
+    idle_write(TRAIN_CONTROL, 32'h8000_E400 | 6);
+    traffic = 1;
+    do
+      apb_read(TRAIN_STATUS, data);
+    while (!data[1]);
+    for (int r = 0; r < 4; r++)
+      read_expect(TRAIN_PEAK + 4 * r, 0, "peak of a silent block");
+    leaf.amplitude = 36.0;
+    $display("CHECK a silent block ties every bin and reports bin 0");
+
     // a slip inside the block, in open loop so that it falls at word 64
     for (int direction = 0; direction < 2; direction++) begin
       int slips_before;
@@ -546,6 +601,25 @@
     cycles(2000);
     capture_block(1, 60);
     capture_block(-1, 0);
+
+    // an arm in traffic captures from the edge that takes it; word 0 settles which
+    idle_write(CONTROL, 0);
+    traffic = 1;
+    cycles(300);
+    apb_write(CAPTURE_CONTROL, 1);
+    do begin
+      int unsigned data;
+      apb_read(CAPTURE_CONTROL, data);
+      if (data[1])
+        break;
+    end while (1);
+    for (int m = 0; m < 128; m += 9)
+      for (int h = 0; h < 2; h++) begin
+        int unsigned data;
+        apb_read(CAPTURE + 8 * m + 4 * h, data);
+        apb_read(CAPTURE + 32'h400 + 8 * m + 4 * h, data);
+      end
+    $display("CHECK capture armed in traffic: buffer words matched the copy of the landing edge");
     $display("CHECK capture arms while busy were ignored, buffer reads during capture waited and matched");
   endtask
 
@@ -614,6 +688,7 @@
 
   task automatic test_reset_apb();
     int unsigned data;
+    int outcome;
     traffic_run();
     cycles(1000);
 
@@ -628,6 +703,18 @@
     #40.0;
     check(apb_irq === 1, "apb_irq did not show the pending interrupt again after an APB reset");
     $display("CHECK APB reset in mid-traffic: registers and the pending interrupt kept");
+
+    // an access that starts during an APB reset is answered after it
+    fork
+      apb_reset_pulse(apb_reset_minimum);
+      begin
+        #7.0;
+        apb_transfer(0, IRQ_ENABLE, 0, data, outcome);
+      end
+    join
+    check(outcome == 0 && data == 7, $sformatf("access started during an APB reset: outcome %0d, data %08h", outcome, data));
+    check($realtime > apb_release_time, "access started during an APB reset was answered before the reset ended");
+    $display("CHECK an access started during an APB reset was answered after it, with its data");
     reset_sweep(0, 1, 60);
     cycles(200);
   endtask
