@@ -99,9 +99,9 @@ module sawfish_tr_tb;
   scoreboard boards[$];
   bit board_diverged[$];
   longint board_diverged_edge[$];
-  int failures;
-  int checks;
-  bit verbose;
+  int failures = 0;
+  int checks = 0;
+  bit verbose = 0;
 
   // CLOCKS
   initial begin
@@ -154,23 +154,23 @@ module sawfish_tr_tb;
   endtask
 
   // CORE SIDE
-  longint core_edges;
-  realtime core_edge_time;
-  bit core_low_at_edge;
-  int x_applied[4][4];
-  bit valid_applied;
-  bit traffic;                    // words flow
-  int gap_percent;                // random one-cycle gaps
-  longint hold_until_edge;        // no word before this edge
-  int edges_in_reset;
-  bit release_pending;
-  bit core_compare;
-  longint symbols_counted;
-  bit counting_symbols;
-  realtime last_irq_change;
-  int irq_level_seen;
+  longint core_edges = 0;
+  realtime core_edge_time = 0;
+  bit core_low_at_edge = 0;
+  int x_applied[4][4] = '{default: '{default: 0}};
+  bit valid_applied = 0;
+  bit traffic = 0;                // words flow
+  int gap_percent = 0;            // random one-cycle gaps
+  longint hold_until_edge = 0;    // no word before this edge
+  int edges_in_reset = 0;
+  bit release_pending = 0;
+  bit core_compare = 0;
+  longint symbols_counted = 0;
+  bit counting_symbols = 0;
+  realtime last_irq_change = 0;
+  int irq_level_seen = 0;
   event tick_done;
-  realtime edge_times[256];
+  realtime edge_times[256] = '{default: 0};
 
   always @(posedge clk_core) begin
     core_edge_time = $realtime;
@@ -282,18 +282,18 @@ module sawfish_tr_tb;
   endfunction
 
   // APB SIDE
-  realtime apb_edge_time;
-  realtime apb_release_time;
-  realtime core_fall_time;
-  realtime core_rise_time;
-  int apb_reset_edges;             // clk_apb edges since apb_presetn fell
-  int apb_edges_since_core_rise;
-  int apb_edges_since_apb_rise;
-  bit apb_compare;
-  bit previous_pready;
-  bit apb_reset_during_access;
-  bit abandoned_open;             // an abandoned write may still land
-  realtime transfer_setup_time;
+  realtime apb_edge_time = 0;
+  realtime apb_release_time = 0;
+  realtime core_fall_time = 0;
+  realtime core_rise_time = 0;
+  int apb_reset_edges = 0;         // clk_apb edges since apb_presetn fell
+  int apb_edges_since_core_rise = 0;
+  int apb_edges_since_apb_rise = 0;
+  bit apb_compare = 0;
+  bit previous_pready = 0;
+  bit apb_reset_during_access = 0;
+  bit abandoned_open = 0;         // an abandoned write may still land
+  realtime transfer_setup_time = 0;
   event transfer_started;
 
   always @(posedge clk_apb) begin
@@ -566,7 +566,7 @@ module sawfish_tr_tb;
   initial begin
     real limit_us;
     if (!$value$plusargs("watchdog_us=%f", limit_us))
-      limit_us = 1500.0;
+      limit_us = 400.0;
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: the run did not finish in %0.0f us", limit_us));
     finish_run();

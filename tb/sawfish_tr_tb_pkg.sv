@@ -108,11 +108,6 @@ package sawfish_tr_tb_pkg;
       end
     endfunction
 
-    // Symbol time of the next sample on a rail
-    function real rail_time(int r, int ahead = 0);
-      return symbol_time + (ahead - rail_delay[r]) / (2.0 * (1.0 + ppm * 1.0e-6));
-    endfunction
-
     function void next_word(output int x[4][4]);
       real spacing;
       spacing = 1.0 / (2.0 * (1.0 + ppm * 1.0e-6));
@@ -224,14 +219,6 @@ package sawfish_tr_tb_pkg;
       if (!failed) begin
         failed = 1;
         failure = message;
-      end
-    endfunction
-
-    // Direct loading, for the model-only checks
-    function void load_tap(int rail, int index, int unsigned word);
-      foreach (copies[i]) begin
-        copies[i].model.tap_table[rail][index] = word;
-        copies[i].model.tap_known[rail][index] = 1;
       end
     endfunction
 

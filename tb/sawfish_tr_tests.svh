@@ -1,5 +1,5 @@
   // COMMON STEPS
-  int aim_histogram[2][16];
+  int aim_histogram[2][16] = '{default: '{default: 0}};
 
   // Edge number of the clk_core edge at time t, among the last 256
   function automatic longint edge_at(realtime t);
