@@ -381,7 +381,10 @@ module sawfish_tr_tb;
     @(negedge clk_apb);
     apb_penable <= 1;
     waits = 0;
+    // The slave may answer in the first access cycle, so pready is looked at before waiting.
     forever begin
+      if (apb_pready === 1)
+        break;
       @(negedge clk_apb);
       if (apb_pready === 1)
         break;
