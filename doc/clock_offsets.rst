@@ -12,13 +12,13 @@ Offsets
 ======================  ============================================  =========  =========  =========
 Clock pin               Path that needs it                            SS (ps)    TT (ps)    FF (ps)
 ======================  ============================================  =========  =========  =========
-u_tap_table_xi.u_ram    hold at the table inputs (50 ps at each pin)  -36.0      -26.0      -20.9
-u_tap_table_xq.u_ram    hold at the table inputs                      -28.0      -19.6      -15.4
-u_tap_table_yi.u_ram    hold at the table inputs                      -32.5      -24.3      -20.4
-u_tap_table_yq.u_ram    hold at the table inputs                      -21.2      -16.0      -13.6
+u_tap_table_xi.u_ram    hold at the table inputs (50 ps at each pin)  -20.7      -15.9      -13.8
+u_tap_table_xq.u_ram    hold at the table inputs                      -9.8       -8.6       -8.5
+u_tap_table_yi.u_ram    hold at the table inputs                      -16.5      -12.2      -10.3
+u_tap_table_yq.u_ram    hold at the table inputs                      -15.5      -11.7      -10.0
 ======================  ============================================  =========  =========  =========
 
-Figures are from ``make check-clock`` on the final layout of the flow at commit abba3e8 (RTL of commit
+Figures are from ``make check-clock`` on the final layout of the flow at commit 7b4fd01, with the outline fixed at RTL freeze (RTL of commit
 9d12fac), with its extracted parasitics.
 
 Reason

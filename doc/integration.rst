@@ -2,7 +2,7 @@ Integration notes
 =================
 
 Sawfish-TR is hardened as one flat ASAP7 block, ``sawfish_tr``, with its eight SRAM macros inside. Every
-layout figure here comes from the final layout of the flow at commit abba3e8 on the RTL of commit 9d12fac.
+layout figure here comes from the final layout of the flow at commit 7b4fd01, with the outline fixed at RTL freeze, on the RTL of commit 9d12fac.
 
 Outline
 -------
@@ -10,8 +10,8 @@ Outline
 ========================  ===========================================
 Item                      Value
 ========================  ===========================================
-Die                       140.94 x 140.94 um, origin at the lower left
-Core (cell rows)          136.62 x 136.62 um, 2.16 um inside each edge
+Die                       141.48 x 141.48 um, origin at the lower left
+Core (cell rows)          137.16 x 137.16 um, 2.16 um inside each edge
 Signal routing            M2 to M7
 Supply                    M8 and M9
 ========================  ===========================================
@@ -28,30 +28,30 @@ the south edge). The pin order file gives every bit with its centre.
 ============================================  ===  ======  ========  =====  =====  ================
 Ports                                         Dir  Width   Clock     Edge   Layer  Position (um)
 ============================================  ===  ======  ========  =====  =====  ================
-``chn_xi``                                    in   28      clk_core  west   M4     8.27 to 10.86
-``chn_xq``                                    in   28      clk_core  west   M4     96.49 to 99.08
-``chn_valid``                                 in   1       clk_core  west   M4     104.36
-``chn_yi``                                    in   28      clk_core  west   M4     108.88 to 111.47
-``chn_yq``                                    in   28      clk_core  west   M4     124.04 to 126.64
-``eq_xq``                                     out  32      clk_core  east   M4     18.83 to 21.80
-``eq_yq``                                     out  32      clk_core  east   M4     21.90 to 24.88
-``eq_xi``                                     out  32      clk_core  east   M4     30.06 to 33.04
-``eq_yi``                                     out  32      clk_core  east   M4     48.40 to 51.37
-``eq_sym_valid``                              out  2       clk_core  east   M4     48.30 and 73.36
+``chn_xi``                                    in   28      clk_core  west   M4     17.29 to 19.88
+``chn_xq``                                    in   28      clk_core  west   M4     121.93 to 124.52
+``chn_valid``                                 in   1       clk_core  west   M4     68.65
+``chn_yi``                                    in   28      clk_core  west   M4     104.65 to 107.24
+``chn_yq``                                    in   28      clk_core  west   M4     96.40 to 98.99
+``eq_xq``                                     out  32      clk_core  east   M4     26.99 to 29.96
+``eq_yq``                                     out  32      clk_core  east   M4     23.92 to 26.89
+``eq_xi``                                     out  32      clk_core  east   M4     20.84 to 23.82
+``eq_yi``                                     out  32      clk_core  east   M4     41.20 to 44.17
+``eq_sym_valid``                              out  2       clk_core  east   M4     30.06 and 33.13
 ``clk_core``                                  in   1                 south  M5     3.85
 ``core_rst_n``                                in   1       async     south  M5     3.95
-``scan_out``                                  out  8       scan_clk  south  M5     5.00 to 5.68
-``scan_in``                                   in   8       scan_clk  south  M5     5.77 to 6.44
-``scan_en``, ``scan_mode``                    in   1 each  static    south  M5     12.97, 19.88
-``scan_clk``                                  in   1                 south  M5     19.98
-``clk_apb``                                   in   1                 south  M5     22.09
-``apb_presetn``                               in   1       async     south  M5     27.28
-``apb_pwdata``                                in   32      clk_apb   south  M5     55.50 to 58.48
-``apb_irq``, ``apb_pready``, ``apb_pslverr``  out  1 each  clk_apb   south  M5     66.44 to 68.75
-``apb_pwrite``, ``apb_psel``                  in   1 each  clk_apb   south  M5     66.54, 66.83
-``apb_paddr``                                 in   14      clk_apb   south  M5     69.32 to 70.57
-``apb_prdata``                                out  32      clk_apb   south  M5     75.28 to 78.25
-``apb_penable``                               in   1       clk_apb   south  M5     118.76
+``scan_out``                                  out  8       scan_clk  south  M5     5.77 to 6.44
+``scan_in``                                   in   8       scan_clk  south  M5     5.00 to 5.68
+``scan_en``, ``scan_mode``                    in   1 each  static    south  M5     12.97, 14.60
+``scan_clk``                                  in   1                 south  M5     14.51
+``clk_apb``                                   in   1                 south  M5     22.19
+``apb_presetn``                               in   1       async     south  M5     22.09
+``apb_pwdata``                                in   32      clk_apb   south  M5     54.44 to 57.42
+``apb_irq``, ``apb_pready``, ``apb_pslverr``  out  1 each  clk_apb   south  M5     63.56 to 67.79
+``apb_pwrite``, ``apb_psel``                  in   1 each  clk_apb   south  M5     64.91, 65.77
+``apb_paddr``                                 in   14      clk_apb   south  M5     70.00 to 71.24
+``apb_prdata``                                out  32      clk_apb   south  M5     76.62 to 79.60
+``apb_penable``                               in   1       clk_apb   south  M5     22.28
 ============================================  ===  ======  ========  =====  =====  ================
 
 The north edge has no pins. The scan outputs are timed on scan_clk in shift and on their chain's clock
@@ -61,7 +61,7 @@ Supplies
 --------
 
 ``VDD`` and ``VSS`` are pins on M9 only. Each has seven vertical straps 1.6 um wide, from y = 2.15 to
-138.79 um, at a pitch of 21.6 um. The first ``VSS`` strap starts at x = 5.36 um and the first ``VDD`` strap
+139.33 um, at a pitch of 21.6 um. The first ``VSS`` strap starts at x = 5.36 um and the first ``VDD`` strap
 at x = 7.96 um, so each pair stands 1 um apart. Below them the block's own mesh has horizontal M8 straps
 of the same width and pitch, and the layout flow notes, section Power grid, give the layers down to the
 rails.
@@ -80,10 +80,10 @@ from its pin on the south edge. scan_clk reaches both trees through the root mux
 ==================================  =========  =========  =========
 clk_core, final layout              SS (ps)    TT (ps)    FF (ps)
 ==================================  =========  =========  =========
-Insertion delay, earliest sink      258.8      194.6      159.6
-Insertion delay, mean               266.0      201.4      167.1
-Insertion delay, latest sink        282.9      214.7      178.2
-Skew                                24.0       20.1       18.7
+Insertion delay, earliest sink      260.6      196.2      160.9
+Insertion delay, mean               265.3      200.2      165.5
+Insertion delay, latest sink        296.0      223.6      184.5
+Skew                                35.4       27.4       23.6
 ==================================  =========  =========  =========
 
 These figures are from ``make check-clock`` on the final DEF with the flow's extracted parasitics. Insertion
@@ -92,8 +92,8 @@ late, and the skew is taken over the same pins without the four tap tables. Thos
 purpose, and their offsets are listed in the release notes. The specification's limits are 350 ps of
 insertion and 80 ps of skew.
 
-clk_apb is not measured by that check. The timing models give its clock-tree path as 129 to 144 ps at SS,
-101 to 112 ps at TT and 86 to 96 ps at FF, at zero input slew.
+clk_apb is not measured by that check. Its tree is small, and its arrival at each APB port register is part
+of the arcs in the timing models.
 
 Port budgets
 ------------
@@ -113,7 +113,7 @@ every timed port in shift                  25% of the scan_clk period (2.5 ns)
 
 Every port delay is counted from the mean arrival of its clock at the block's registers, not from the
 clock pin. At SS an input of ``chn_xi`` may thus arrive up to 320 ps after the clk_core edge reaches the
-registers, about 266 ps after it reaches the pin. Clock uncertainty is 25 ps for setup and 8 ps for hold,
+registers, about 265 ps after it reaches the pin. Clock uncertainty is 25 ps for setup and 8 ps for hold,
 and each port sees a BUFx4_ASAP7_75t_R driver and a 4 fF load. ``core_rst_n`` must reach every reset pin
 within three quarters of a clk_core period and ``apb_presetn`` within three quarters of a clk_apb period.
 

@@ -1,7 +1,7 @@
 Release notes
 =============
 
-This release of Sawfish-TR is the flat ASAP7 block ``sawfish_tr`` as routed by the flow at commit abba3e8,
+This release of Sawfish-TR is the flat ASAP7 block ``sawfish_tr`` as routed by the flow at commit 7b4fd01,
 on the RTL of commit 9d12fac. It has not been signed off yet (see the last section).
 
 Delivered
@@ -26,12 +26,12 @@ Layout
 ===========================================  ==========================  =====================
 Item                                         Final layout                Limit
 ===========================================  ==========================  =====================
-Standard cells (without fill, decap, taps)   45,381
-Standard-cell area                           6,843.9 um2
-Utilization                                  56.1%                       65% (routability)
-Hold buffers                                 2,955 cells, 241.3 um2,     under 8% of cell area
-                                             3.53% of cell area
-SLVT cells                                   4,652, 10.25% of cells      at most 28%
+Standard cells (without fill, decap, taps)   45,603
+Standard-cell area                           6,843.4 um2
+Utilization                                  55.7%                       65% (routability)
+Hold buffers                                 2,993 cells, 254.3 um2,     under 8% of cell area
+                                             3.72% of cell area
+SLVT cells                                   6,275, 13.76% of cells      at most 28%
 ===========================================  ==========================  =====================
 
 These are from ``make check-cells`` on the final DEF, which holds 104,403 components with the fill, decap
@@ -47,14 +47,14 @@ An offset counts from the mean arrival at the balanced registers and SRAM pins, 
 ======================  ============================================  =========  =========  =========
 Clock pin               Path that needs it                            SS (ps)    TT (ps)    FF (ps)
 ======================  ============================================  =========  =========  =========
-u_tap_table_xi.u_ram    hold at the table inputs (50 ps at each pin)  -36.0      -26.0      -20.9
-u_tap_table_xq.u_ram    hold at the table inputs                      -28.0      -19.6      -15.4
-u_tap_table_yi.u_ram    hold at the table inputs                      -32.5      -24.3      -20.4
-u_tap_table_yq.u_ram    hold at the table inputs                      -21.2      -16.0      -13.6
+u_tap_table_xi.u_ram    hold at the table inputs (50 ps at each pin)  -20.7      -15.9      -13.8
+u_tap_table_xq.u_ram    hold at the table inputs                      -9.8       -8.6       -8.5
+u_tap_table_yi.u_ram    hold at the table inputs                      -16.5      -12.2      -10.3
+u_tap_table_yq.u_ram    hold at the table inputs                      -15.5      -11.7      -10.0
 ======================  ============================================  =========  =========  =========
 
 Every offset is under the specification's limit of 100 ps. The figures are from ``make check-clock`` on the
-final layout of the flow at commit abba3e8 with its extracted parasitics, and the reason for each offset is
+final layout of the flow at commit 7b4fd01 with its extracted parasitics, and the reason for each offset is
 in the notes on intentional clock offsets.
 
 Not signed off yet
