@@ -31,8 +31,9 @@ The macro area is 4 x (8.36 x 42.0) + 2 x (16.72 x 42.0) + 2 x (16.72 x 21.6) um
 to two rows, which is also ten sites, so that the rows start and end on both grids. The margin of 2.16 um
 is eight rows and a whole number of M5 tracks, and leaves room for the pins outside the rows. The
 utilization at the floorplan counts the taps and endcaps too. The plan's figure of about 138 um was made
-from an estimate of 6,500 um2 of cells. The outline is to be fixed at RTL freeze by writing the side found
-then into the flow.
+from an estimate of 6,500 um2 of cells. The side of 137.16 um was fixed at RTL freeze (``FROZEN_CORE_SIDE``
+in ``flow/config.mk``). The flow still reports the side that the netlist would need, and warns if it is
+larger than the frozen one.
 
 Macros
 ------
@@ -146,26 +147,29 @@ H-tree with a gate at every tap was not built, for two reasons:
 The SRAM clock pins are taken off the tree before it is built, since the builder would give the macros a
 tree of their own. Afterwards each SRAM gets a copy of the nearest leaf buffer of the ungated tree, fed from
 that buffer's own input net and placed at the macro's clock pin. The four tap tables are fed one level
-further up, which takes their clocks 12 to 21 ps early (``doc/clock_offsets.rst``).
+further up, which takes their clocks 10 to 21 ps early at SS (``doc/clock_offsets.rst``).
 
 =============================  =======  =======  =======
 Tree as built, before repair   SS       TT       FF
 =============================  =======  =======  =======
-Insertion delay (ps)           314.0    237.2    200.4
-Skew (ps)                      37.3     29.9     29.9
+Insertion, mean (ps)           301.2    227.6    188.3
+Insertion, latest sink (ps)    341.3    258.4    213.6
+Skew (ps)                      45.3     36.3     31.0
 =============================  =======  =======  =======
 
 =============================  =======  =======  =======
 Final layout, extracted        SS       TT       FF
 =============================  =======  =======  =======
-Insertion delay (ps)           269.4    202.9    168.5
-Skew (ps)                      28.0     19.9     18.0
+Insertion, mean (ps)           265.3    200.2    165.5
+Insertion, latest sink (ps)    296.0    223.6    184.5
+Skew (ps)                      35.4     27.4     23.6
 =============================  =======  =======  =======
 
 Insertion is counted from the clk_core pin to each rising-edge register and SRAM clock pin, midway between
 early and late, and skew over the same pins, the tap tables left out. The tree figures use placement
 estimates, the final ones the flow's extracted parasitics. The limits are the specification's (350 ps and
-80 ps).
+80 ps). Both tables are from ``make check-clock`` on the layout of the flow at commit 7b4fd01 on the frozen
+outline (``runs/final_layout_frozen.rst``).
 
 Repair and routing
 ------------------
@@ -250,4 +254,5 @@ What was run
 - The same RTL went through ``make finish``, ``check-clock``, ``check-cells`` and ``test-checks``
   (``runs/final_layout.rst``). After routing, with extracted parasitics, the worst setup slack is +15.3 ps
   at SS and the worst hold slack +30.1 ps at SS and +10.2 ps at FF. The router left no violation.
-- The sign-off command was not run on the routed layout.
+- The layout on the frozen outline (``runs/final_layout_frozen.rst``) has +13.6 ps of setup slack at SS and
+  +13.0 ps of hold slack at FF in the flow's own report. The whole sign-off runs are recorded in ``runs/``.

@@ -14,6 +14,7 @@ first_route            global route    +5.8      0         +10.0     5         n
 global_route_overflow  global route    +5.2      0         +10.3     1 to 262  n/a      n/a        n/a
 router_violations      detailed route  n/a       n/a       n/a       3         16       n/a        n/a
 final_layout           final           +15.3     0         +10.2     1         0        6,896.5    46,268
+final_layout_frozen    final           +13.6     0         +13.4     7         0        6,843.4    45,603
 =====================  ==============  ========  ========  ========  ========  =======  =========  ========
 
 The slack of first_route and global_route_overflow is that after the repair that follows the tree, on
