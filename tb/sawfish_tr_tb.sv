@@ -102,6 +102,8 @@ module sawfish_tr_tb;
   int failures = 0;
   int checks = 0;
   bit verbose = 0;
+  bit model_attached = 1;        // the model copies follow the design
+  real watchdog_us = 400.0;
 
   // CLOCKS
   initial begin
@@ -161,6 +163,8 @@ module sawfish_tr_tb;
   bit valid_applied = 0;
   bit traffic = 0;                // words flow
   int gap_percent = 0;            // random one-cycle gaps
+  bit pattern_on = 0;             // constant levels in place of the leaf
+  int pattern_level[2] = '{0, 0}; // samples 0 and 2, samples 1 and 3
   longint hold_until_edge = 0;    // no word before this edge
   int edges_in_reset = 0;
   bit release_pending = 0;
@@ -189,69 +193,78 @@ module sawfish_tr_tb;
     int level;
     bit agree;
     logic [31:0] rails[4];
-    rails[0] = eq_xi;
-    rails[1] = eq_xq;
-    rails[2] = eq_yi;
-    rails[3] = eq_yq;
-    known = !$isunknown({eq_xi, eq_xq, eq_yi, eq_yq, eq_sym_valid});
-    for (int r = 0; r < 4; r++)
-      for (int j = 0; j < 4; j++)
-        dut_eq[r][j] = rail_sample(rails[r], j);
-
-    if (core_low_at_edge) begin
-      edges_in_reset++;
-      foreach (boards[i]) begin
-        boards[i].core_reset(core_edge_time);
-        boards[i].close_window(core_edge_time);
-      end
-      if (edges_in_reset >= 3 && core_compare)
-        check({eq_xi, eq_xq, eq_yi, eq_yq, eq_sym_valid} === 0, "eq outputs are not zero during a core reset");
-      release_pending = 1;
+    if (!model_attached) begin
+      valid_applied = traffic;
+      chn_valid <= valid_applied;
     end else begin
-      if (release_pending) begin
-        foreach (boards[i])
-          boards[i].core_released();
-        release_pending = 0;
-      end
-      edges_in_reset = 0;
-      foreach (boards[i]) begin
-        if (board_diverged[i])
-          continue;
-        boards[i].edge_step(x_applied, valid_applied, core_edge_time, dut_eq, eq_sym_valid, known, core_compare);
-        if (boards[i].failed) begin
-          if (i == 0) begin
-            fail(boards[0].failure);
-            finish_run();
-          end
-          board_diverged[i] = 1;
-          board_diverged_edge[i] = core_edges;
-        end
-      end
-    end
-    if (counting_symbols)
-      symbols_counted += eq_sym_valid[0] + eq_sym_valid[1];
-
-    // interrupt level that the model copies agree on
-    agree = boards[0].agree_irq(level);
-    if (!agree || level != irq_level_seen)
-      last_irq_change = $realtime;
-    if (agree)
-      irq_level_seen = level;
-
-    // next input word
-    valid_applied = traffic && core_edges + 1 >= hold_until_edge && $urandom_range(99) >= gap_percent;
-    if (valid_applied) begin
-      leaf.next_word(x_applied);
-    end else begin
+      rails[0] = eq_xi;
+      rails[1] = eq_xq;
+      rails[2] = eq_yi;
+      rails[3] = eq_yq;
+      known = !$isunknown({eq_xi, eq_xq, eq_yi, eq_yq, eq_sym_valid});
       for (int r = 0; r < 4; r++)
         for (int j = 0; j < 4; j++)
-          x_applied[r][j] = int'($urandom_range(127)) - 64;
+          dut_eq[r][j] = rail_sample(rails[r], j);
+
+      if (core_low_at_edge) begin
+        edges_in_reset++;
+        foreach (boards[i]) begin
+          boards[i].core_reset(core_edge_time);
+          boards[i].close_window(core_edge_time);
+        end
+        if (edges_in_reset >= 3 && core_compare)
+          check({eq_xi, eq_xq, eq_yi, eq_yq, eq_sym_valid} === 0, "eq outputs are not zero during a core reset");
+        release_pending = 1;
+      end else begin
+        if (release_pending) begin
+          foreach (boards[i])
+            boards[i].core_released();
+          release_pending = 0;
+        end
+        edges_in_reset = 0;
+        foreach (boards[i]) begin
+          if (board_diverged[i])
+            continue;
+          boards[i].edge_step(x_applied, valid_applied, core_edge_time, dut_eq, eq_sym_valid, known, core_compare);
+          if (boards[i].failed) begin
+            if (i == 0) begin
+              fail(boards[0].failure);
+              finish_run();
+            end
+            board_diverged[i] = 1;
+            board_diverged_edge[i] = core_edges;
+          end
+        end
+      end
+      if (counting_symbols)
+        symbols_counted += eq_sym_valid[0] + eq_sym_valid[1];
+
+      // interrupt level that the model copies agree on
+      agree = boards[0].agree_irq(level);
+      if (!agree || level != irq_level_seen)
+        last_irq_change = $realtime;
+      if (agree)
+        irq_level_seen = level;
+
+      // next input word
+      valid_applied = traffic && core_edges + 1 >= hold_until_edge && $urandom_range(99) >= gap_percent;
+      if (valid_applied && pattern_on) begin
+        for (int r = 0; r < 4; r++)
+          for (int j = 0; j < 4; j++)
+            x_applied[r][j] = pattern_level[j % 2];
+      end else if (valid_applied) begin
+        leaf.next_word(x_applied);
+      end else begin
+        for (int r = 0; r < 4; r++)
+          for (int j = 0; j < 4; j++)
+            x_applied[r][j] = int'($urandom_range(127)) - 64;
+      end
+      chn_xi <= pack(x_applied[0]);
+      chn_xq <= pack(x_applied[1]);
+      chn_yi <= pack(x_applied[2]);
+      chn_yq <= pack(x_applied[3]);
+      chn_valid <= valid_applied;
     end
-    chn_xi <= pack(x_applied[0]);
-    chn_xq <= pack(x_applied[1]);
-    chn_yi <= pack(x_applied[2]);
-    chn_yq <= pack(x_applied[3]);
-    chn_valid <= valid_applied;
     -> tick_done;
   end
 
@@ -374,7 +387,7 @@ module sawfish_tr_tb;
     core_reset_before = core_reset_must_fail || (core_rise_time > 0 && apb_edges_since_core_rise + 1 == 3);
     core_fall_time = core_rst_n ? 0 : core_fall_time;
     apb_reset_during_access = 0;
-    if (!expect_error)
+    if (!expect_error && model_attached)
       foreach (boards[i])
         if (!board_diverged[i])
           boards[i].begin_access(kind, address, data, transfer_setup_time, start, immediate);
@@ -566,12 +579,12 @@ module sawfish_tr_tb;
   endfunction
 
   // WATCHDOG
+  // A test may extend the limit while it waits.
   initial begin
-    real limit_us;
-    if (!$value$plusargs("watchdog_us=%f", limit_us))
-      limit_us = 400.0;
-    #(limit_us * 1000.0);
-    fail($sformatf("watchdog: the run did not finish in %0.0f us", limit_us));
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    while ($realtime < watchdog_us * 1000.0)
+      #(watchdog_us * 1000.0 - $realtime);
+    fail($sformatf("watchdog: the run did not finish in %0.0f us", watchdog_us));
     finish_run();
   end
 

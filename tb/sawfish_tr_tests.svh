@@ -130,6 +130,26 @@
     apb_read(FREQUENCY, data);
     $display("CHECK FREQUENCY %0d at -100 ppm (model agrees)", int'(data));
     cycles(200);
+
+    // insert counter saturation
+    // The model is left behind for this stretch, which ends the run. At the largest step an
+    // insert comes every 64.002 words, so 4,200,000 words give 65,622 inserts.
+    quiesce();
+    idle_write(SLIP_COUNT, 0);
+    idle_write(FREQ_OVERRIDE, STEP_MAX);
+    idle_write(CONTROL, 3);
+    model_attached = 0;
+    watchdog_us = watchdog_us + 4000.0;
+    traffic = 1;
+    cycles(4200000);
+    traffic = 0;
+    cycles(20);
+    apb_read(SLIP_COUNT, data);
+    check(data == 32'h0000_FFFF, $sformatf("SLIP_COUNT %08h after 65,622 inserts, expected the insert count held at FFFF", data));
+    apb_write(SLIP_COUNT, 0);
+    apb_read(SLIP_COUNT, data);
+    check(data == 0, $sformatf("SLIP_COUNT %08h after a write that follows saturation", data));
+    $display("CHECK insert count saturates at FFFF after 65,622 inserts and clears on a write");
   endtask
 
   // GAPS
@@ -549,6 +569,35 @@
       $display("CHECK training block with %s: TRAIN_STATUS.invalid %0d, result matched",
                pick(direction == 0, "an invalid slot (insert)", "a discard"), data[2]);
     end
+
+    // opposite peaks of equal size
+    // Leaf 7 is all ones (every reference -1), and at phase 0 with unity taps the on-time samples
+    // are +20 and the midpoints -20, so every even bin holds -2560 and every odd bin +2560.
+    // The tie goes to bin 0 and its negative value.
+    quiesce();
+    for (int p = 0; p < 2; p++)
+      for (int w = 0; w < 4; w++) begin
+        idle_write(REFERENCE + 32'h800 * p + 8 * (28 + w), 32'hFFFF_FFFF);
+        idle_write(REFERENCE + 32'h800 * p + 8 * (28 + w) + 4, 32'hFFFF_FFFF);
+      end
+    idle_write(FREQ_OVERRIDE, 0);
+    idle_write(CONTROL, 3);
+    pattern_level[0] = 10;
+    pattern_level[1] = -10;
+    pattern_on = 1;
+    traffic = 1;
+    cycles(30);
+    quiesce();
+    idle_write(TRAIN_CONTROL, 32'h8000_E400 | 7);
+    traffic = 1;
+    do
+      apb_read(TRAIN_STATUS, data);
+    while (!data[1]);
+    for (int r = 0; r < 4; r++)
+      read_expect(TRAIN_PEAK + 4 * r, 32'hF600_0000, "peak of equal and opposite bins");
+    read_expect(ACCUMULATOR + 32'h80 * 2 + 4 * 1, 2560, "midpoint bin of a constant block");
+    pattern_on = 0;
+    $display("CHECK equal peaks of opposite sign: the negative one in bin 0 is reported");
   endtask
 
   // CAPTURE
@@ -717,6 +766,57 @@
     $display("CHECK an access started during an APB reset was answered after it, with its data");
     reset_sweep(0, 1, 60);
     cycles(200);
+    shift_mode_reset();
+  endtask
+
+  // Holds off until clk_core and clk_apb are both low, so that the root multiplexers switch without an edge
+  task automatic clocks_low();
+    @(negedge clk_apb);
+    @(negedge clk_core);
+    #0.1;
+  endtask
+
+  // In shift mode both roots take scan_clk, which stays low here, and the synchronized resets
+  // are held inactive. An APB reset then clears the APB reset synchronizer, which has no edge to
+  // release on until functional mode returns. It then asserts the APB reset, so the pending
+  // interrupt leaves apb_irq for a few clk_apb cycles and shows again.
+  task automatic shift_mode_reset();
+    int unsigned data;
+    int low_cycles;
+    int high_cycles;
+    quiesce();
+    #40.0;
+    check(apb_irq === 1, "apb_irq low before shift mode with the capture interrupt pending");
+    apb_compare = 0;
+    clocks_low();
+    scan_en = 1;
+    scan_mode = 1;
+    #20.0;
+    apb_reset_pulse(apb_reset_minimum);
+    #40.0;
+    check(apb_irq === 1, "apb_irq fell in shift mode, where the APB reset is held inactive");
+    clocks_low();
+    scan_mode = 0;
+    scan_en = 0;
+    apb_release_time = $realtime;
+    low_cycles = 0;
+    high_cycles = 0;
+    repeat (10) begin
+      @(negedge clk_apb);
+      if (apb_irq === 0)
+        low_cycles++;
+      else if (low_cycles > 0)
+        high_cycles++;
+    end
+    check(low_cycles > 0, "apb_irq stayed high after shift mode, so the APB reset synchronizer released in shift mode");
+    if (low_cycles > 0)
+      check(high_cycles > 0, "the pending interrupt did not show again after the APB reset that followed shift mode");
+    apb_compare = 1;
+    apb_read(IRQ_STATUS, data);
+    check(data[2], $sformatf("IRQ_STATUS %08h after an APB reset in shift mode, capture done lost", data));
+    read_expect(IRQ_ENABLE, 7, "IRQ_ENABLE after an APB reset in shift mode");
+    $display("CHECK APB reset in shift mode with scan_clk stopped: held inactive, applied for %0d clk_apb cycles once functional mode returned",
+             low_cycles);
   endtask
 
   task automatic test_reset_both();
