@@ -66,3 +66,11 @@ reason = "APB payload, held stable while the request is up and taken only after 
 scheme = "qualified"
 from = ["u_apb_bridge.result_data", "u_apb_bridge.result_error"]
 reason = "core result, held while the acknowledge is up and taken only after the synchronized acknowledge"
+
+# The insert counter's saturation needs four million words, which the gate-level repeats of the ordinary
+# runs can't afford, so it is a run of its own that coverage and mutants count.
+[[extra_bench]]
+top = "sawfish_tr_tb"
+files = ["model/sawfish_tr_model_pkg.sv", "tb/sawfish_tr_tb_pkg.sv", "tb/sawfish_tr_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=slip_saturation"]

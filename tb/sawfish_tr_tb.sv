@@ -605,6 +605,7 @@ module sawfish_tr_tb;
     case (test_name)
       "workload": test_workload();
       "slips": test_slips();
+      "slip_saturation": test_slip_saturation();
       "gaps": test_gaps();
       "tables": test_tables();
       "training": test_training();

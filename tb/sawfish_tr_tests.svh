@@ -130,8 +130,17 @@
     apb_read(FREQUENCY, data);
     $display("CHECK FREQUENCY %0d at -100 ppm (model agrees)", int'(data));
     cycles(200);
+  endtask
 
-    // insert counter saturation
+  // INSERT COUNTER SATURATION
+  // Run by the extra bench only, which coverage and mutants count: four million words are too many for
+  // the gate-level repeats of the ordinary runs.
+  task automatic test_slip_saturation();
+    int unsigned data;
+    new_leaf(100.0, -0.45, 0.0, 0.15, -0.2, 0.1);
+    traffic_run();
+    cycles(200);
+
     // The model is left behind for this stretch, which ends the run. At the largest step an
     // insert comes every 64.002 words, so 4,200,000 words give 65,622 inserts.
     quiesce();
