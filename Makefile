@@ -61,7 +61,7 @@ test-floorplan-check:
 # From a clean build to GDS, then the whole sign-off and the project's own checks. Outside CI.
 signoff:
 	$(MAKE) --no-print-directory layout
-	$(MAKE) --no-print-directory equivalence-final own-checks test-checks test-own-checks
+	$(MAKE) --no-print-directory equivalence-final own-checks test-checks test-own-checks handoff test-handoff-check
 	signoff run $(SIGNOFF_CONFIG)
 
 # SYNTHESIS

@@ -2,7 +2,7 @@ Release notes
 =============
 
 This release of Sawfish-TR is the flat ASAP7 block ``sawfish_tr`` as routed by the flow at commit 7b4fd01,
-on the RTL of commit 9d12fac. It has not been signed off yet (see the last section).
+on the RTL of commit 9d12fac. It is signed off (see the last section).
 
 Delivered
 ---------
@@ -57,9 +57,9 @@ Every offset is under the specification's limit of 100 ps. The figures are from 
 final layout of the flow at commit 7b4fd01 with its extracted parasitics, and the reason for each offset is
 in the notes on intentional clock offsets.
 
-Not signed off yet
-------------------
+Sign-off
+--------
 
-The whole sign-off has not yet passed on this layout, so these views come from the best routed database
-and not from a signed-off one. Every check that still misses stands in ``signoff/pending`` with its figure,
-and the run records in ``runs/`` give the causes found so far.
+The whole sign-off of this layout gave SIGNOFF PASS in both modes at every corner, with setup slack of
++17.8 ps at SS and hold slack of +13.3 ps at FF (``runs/signoff_third.rst``). The open items and known
+weaknesses are listed in the README.
