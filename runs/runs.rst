@@ -15,8 +15,12 @@ global_route_overflow  global route    +5.2      0         +10.3     1 to 262  n
 router_violations      detailed route  n/a       n/a       n/a       3         16       n/a        n/a
 final_layout           final           +15.3     0         +10.2     1         0        6,896.5    46,268
 final_layout_frozen    final           +13.6     0         +13.4     7         0        6,843.4    45,603
+signoff_first          sign-off        +23.0     0         -23.4     n/a       0        6,896.5    46,268
+signoff_second         sign-off        +17.8     0         +13.3     n/a       0        6,843.4    45,603
+signoff_third          sign-off        +17.8     0         +13.3     n/a       0        6,843.4    45,603
 =====================  ==============  ========  ========  ========  ========  =======  =========  ========
 
 The slack of first_route and global_route_overflow is that after the repair that follows the tree, on
-placement estimates. That of final_layout is from the flow's final report with extracted parasitics, each
-corner on its own.
+placement estimates. That of final_layout and final_layout_frozen is from the flow's final report with
+extracted parasitics, each corner on its own. The sign-off rows give the sign-off command's own worst slack
+over both modes and all corners (signoff_first's hold miss was in shift mode at FF), with its DRC count.
