@@ -167,7 +167,7 @@ The reference banks hold the training blocks, one bank per polarization. Leaf L 
 
     accumulator[r][2L+p] = sum over n = 0 to 142 of reference[select[r]][n-L] * sample_p(r, n)
 
-Each accumulator is 16 bits, which holds the largest sum (128 x 128) without overflow. After symbol 142 the correlator searches each rail's 32 bins for the largest absolute value, taking the lowest bin on a tie, and reports the bin and its signed value. It then sets TRAIN_STATUS.done and IRQ_STATUS.training.
+Each accumulator is 16 bits, which holds the largest sum (128 x 128) without overflow. After symbol 142 the correlator searches each rail's 32 bins for the largest absolute value, taking the lowest bin on a tie, and reports the bin and its signed value. It then sets TRAIN_STATUS.done and IRQ_STATUS.training, at most 64 clk_core cycles after the output register drove symbol 142.
 
 - A discarded symbol inside the window shifts the rest of the block by one lag. A word that carries the discard flag and holds at least one counted symbol sets TRAIN_STATUS.invalid, the words of the first and the last symbol included.
 - The bins are one input sample apart. The fractional skew of a rail is found by firmware from the peak bin b and its neighbours, which are all readable: ``delta = (A[b+1] - A[b-1]) / (2 * (2*A[b] - A[b-1] - A[b+1]))`` samples, added to b. The difference between two rails' results is their residual skew.
@@ -178,7 +178,7 @@ Each accumulator is 16 bits, which holds the largest sum (128 x 128) without ove
 Capture
 -------
 
-An arm of capture stores the next 256 valid symbols of each polarization, packed two to a 64-bit word, into the capture buffer of that polarization. It starts with the slots that the output register drives at the clk_core edge at which capture takes the arm, so every word that enters ``chn_*`` after the arming APB write has completed is captured. A symbol of polarization X is 32 bits: XI on time in bits 7 to 0, XI midpoint in 15 to 8, XQ on time in 23 to 16 and XQ midpoint in 31 to 24 (Y alike). Symbol 2m goes to bits 31 to 0 of word m and symbol 2m+1 to bits 63 to 32. A word is written once both its symbols are known. Capture then sets CAPTURE_CONTROL.done and IRQ_STATUS.capture. A word that carries the discard flag and holds at least one captured symbol sets CAPTURE_CONTROL.invalid. An arm while capture is busy is ignored.
+An arm of capture stores the next 256 valid symbols of each polarization, packed two to a 64-bit word, into the capture buffer of that polarization. It starts with the slots that the output register drives at the clk_core edge at which capture takes the arm, so every word that enters ``chn_*`` after the arming APB write has completed is captured. A symbol of polarization X is 32 bits: XI on time in bits 7 to 0, XI midpoint in 15 to 8, XQ on time in 23 to 16 and XQ midpoint in 31 to 24 (Y alike). Symbol 2m goes to bits 31 to 0 of word m and symbol 2m+1 to bits 63 to 32. A word is written once both its symbols are known. Capture then sets CAPTURE_CONTROL.done and IRQ_STATUS.capture, at most 64 clk_core cycles after the output register drove symbol 255. A word that carries the discard flag and holds at least one captured symbol sets CAPTURE_CONTROL.invalid. An arm while capture is busy is ignored.
 
 Clocks
 ------
