@@ -26,3 +26,13 @@ test-own-checks test-handoff-check``): the stitched final netlist is equivalent 
 held off, every chain shifts a pattern through (seven of 984 or 985 flops on clk_core, one of 87 on
 clk_apb), no control output is unknown after reset, the clock, cell, floorplan and hand-off checks pass, and
 each of them fails on its bad case.
+
+From a clean checkout
+---------------------
+
+``make signoff`` in a fresh clone of commit 03d395f, with an empty build folder and an empty HOME, rebuilt
+everything from synthesis to GDS, ran the project's own checks with their bad cases and the hand-off views,
+and then the whole sign-off. It took 21 minutes and ended in SIGNOFF PASS with the same figures to the last
+digit (setup slack 0.017756 ns, hold slack 0.013343 ns, 39,829 synthesized cells, 6,843.4 um2 of cells),
+and the record check passed against ``runs/signoff.csv``. The lock check was not applicable there, since a
+fresh clone outside the working tree has no locked copy beside it.
