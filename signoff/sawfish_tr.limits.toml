@@ -62,3 +62,7 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_symbols_per_cycle"
 min = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 20017
