@@ -27,9 +27,9 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # so that every offset is one that the flow adds and lists.
 FLOW_MAKE += CLOCK_TREE_EXTRA_ARGS='-max_skew 0'
 
-# $(call global_route_clean,LOG) fails unless the last pass of global routing left no gcell edge short of
-# tracks. Edges over the router's reserve but with free tracks pass.
-global_route_clean = ! grep -E '(GRT-9010|GRT-9038)' $(1) | tail -n 1 | grep -Ev '(all have free tracks| 0 edges short of tracks)'
+# $(call global_route_clean,LOG) prints the final congestion table's total and fails unless it counts no
+# gcell edge over the router's reserve.
+global_route_clean = sed -n '/GRT-0096/,/^Total/p' $(1) | tail -n 1 | tee /dev/stderr | grep -Eq '^Total .* 0 / +0 / +0$$'
 
 # $(call run_layout_script,SCRIPT,LOG) runs a Tcl script on the flow's results
 run_layout_script = FLOW_RESULTS=$(abspath $(FLOW_RESULTS)) CHECK_DIR=$(abspath $(CHECK_DIR)) PLATFORM_DIR=$(PLATFORM_DIR) \
