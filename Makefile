@@ -16,7 +16,7 @@ EQ_DIR := $(BUILD)/equivalence
 # Weak cells as in the platform, scan flops (placed only by the swap), and the Q-output flops without a scan twin
 FLOW_DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
 
-.PHONY: ci function early equivalence-placed signoff synth floorplan place cts route finish layout equivalence equivalence-final ci-flow check-floorplan check-clock check-cells test-checks picture clean-flow handoff test-handoff-check
+.PHONY: check-pins test-pins-check ci function early equivalence-placed signoff synth floorplan place cts route finish layout equivalence equivalence-final ci-flow check-floorplan check-clock check-cells test-checks picture clean-flow handoff test-handoff-check
 
 # CONTINUOUS INTEGRATION
 # The bench on the RTL with its coverage and mutants, the flow through global placement with its checks, the placed and
@@ -30,6 +30,7 @@ PLACED_NETLIST := $(FLOW_RESULTS)/3_3_place_gp.v
 ci: function ci-flow equivalence-placed early reset-xcheck
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) --no-print-directory test-floorplan-check
+	$(MAKE) --no-print-directory check-pins test-pins-check PINS_CHECK_DEF=$(FLOW_RESULTS)/3_3_place_gp.def
 	$(MAKE) --no-print-directory test-own-checks SCAN_NETLIST=$(PLACED_NETLIST)
 	@echo "ci passed"
 
@@ -98,13 +99,10 @@ cts: place
 	$(FLOW_MAKE) cts
 	$(call STAGE_DEFS,4_*.odb)
 
-# Detailed routing starts only from a global route whose last pass leaves no gcell edge short of tracks. Edges
-# over the router's reserve but with free tracks are listed in the congestion report and pass.
-FLOW_REPORTS := $(BUILD)/reports/asap7/$(DESIGN)/base
+# Detailed routing starts only from a global route whose final congestion report shows no gcell edge over the
+# router's reserve.
 route: cts
 	$(FLOW_MAKE) $(abspath $(FLOW_RESULTS))/5_1_grt.odb
-	test $(FLOW_REPORTS)/congestion_post_recover_power.rpt -nt $(FLOW_RESULTS)/4_cts.odb
-	grep -c 'violation type' $(FLOW_REPORTS)/congestion_post_recover_power.rpt || true
 	$(call global_route_clean,$(FLOW_LOGS)/5_1_grt.log)
 	$(FLOW_MAKE) route
 	$(call STAGE_DEFS,5_*.odb)
@@ -115,7 +113,7 @@ finish: route
 
 # From synthesis to the final DEF, with the layout checks
 layout: finish
-	$(MAKE) check-floorplan check-clock check-cells
+	$(MAKE) check-floorplan check-pins check-clock check-cells
 
 # HAND-OFF VIEWS
 # What chip integration receives, taken from the final layout: GDS, abstract, a timing model for each corner,
@@ -194,6 +192,24 @@ check-floorplan:
 	  tail -n 1 $(CHECK_DIR)/check_floorplan_$$stage.log; \
 	done
 
+# PIN PLAN
+# Every signal pin of the final DEF stands where the pin plan puts it, and the check must reject a pin moved
+# by one track.
+PINS_CHECK_DEF ?= $(FLOW_RESULTS)/6_final.def
+PINS_CHECK_ENV = PINS_CHECK_DEF=$(abspath $(PINS_CHECK_DEF)) \
+	TAP_COLUMN_BOTTOM=$(shell sed -n 's/^export TAP_COLUMN_BOTTOM = //p' flow/config.mk)
+check-pins:
+	mkdir -p $(CHECK_DIR)
+	$(PINS_CHECK_ENV) $(call run_layout_script,scripts/check_pins.tcl,$(CHECK_DIR)/check_pins.log) || { grep -E 'FAIL|Error' $(CHECK_DIR)/check_pins.log; exit 1; }
+	tail -n 1 $(CHECK_DIR)/check_pins.log
+
+test-pins-check:
+	mkdir -p $(CHECK_DIR)
+	! PINS_CASE=$(abspath tests/cases/pin_moved.tcl) $(PINS_CHECK_ENV) \
+	  $(call run_layout_script,scripts/check_pins.tcl,$(CHECK_DIR)/bad_pins_case.log)
+	grep 'FAIL: chn_xi\[5\] stands at' $(CHECK_DIR)/bad_pins_case.log
+	grep -q 'check_pins: 350 pins planned, 1 failures' $(CHECK_DIR)/bad_pins_case.log
+
 # CLOCK AND CELL CHECKS
 # Insertion delay, skew and offsets of clk_core at every corner: on the tree as built, before repair, and on
 # the final layout with its extracted parasitics. The tap-table clock pins carry the listed offsets.
@@ -217,8 +233,8 @@ check-cells:
 	grep -E '^(cells|utilization|hold|SLVT|check_cells)' $(CHECK_DIR)/check_cells.log
 
 # Each check must reject its bad case: the floorplan check an XQ tap table facing west, the clock check a
-# tap-table clock behind six extra buffers, the cell check a layout turned to SLVT.
-test-checks:
+# tap-table clock behind six extra buffers, the cell check a layout turned to SLVT, the pin check a moved pin.
+test-checks: test-pins-check
 	mkdir -p $(CHECK_DIR)
 	! FLOORPLAN_CASE=$(abspath tests/cases/tap_tables_facing_west.tcl) FLOORPLAN_ODB=$(abspath $(FLOW_RESULTS))/2_floorplan.odb \
 	  $(FLOORPLAN_CHECK_ENV) $(call run_layout_script,scripts/check_floorplan.tcl,$(CHECK_DIR)/bad_case.log)

@@ -37,6 +37,8 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export MACRO_HOLD_BAND = 4
+# Height of the tap-table columns above the core's south edge, which the pin plan also follows
+export TAP_COLUMN_BOTTOM = 12.0
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2

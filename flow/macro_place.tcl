@@ -42,7 +42,7 @@ proc place_beside {name partner side orientation} {
 # band, the XI/XQ multiplier strips fill the gap to the YI/YQ column, and the YI/YQ strips lie east of that.
 set west_band 18.0
 set strip_gap 30.0
-set column_bottom 12.0
+set column_bottom $::env(TAP_COLUMN_BOTTOM)
 lassign [macro_size u_tap_table_xi.u_ram] table_width table_height
 set west_column $west_band
 set east_column [expr {$west_column + $table_width + $strip_gap}]
@@ -82,3 +82,5 @@ foreach inst [$block getInsts] {
         create_blockage -region [list [expr {$x0 - $halo - $band}] $y0 [expr {$x0 - $halo}] $y1] -max_density 50
     }
 }
+
+source $::env(FLOW_DIR)/regions.tcl
