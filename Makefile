@@ -117,27 +117,48 @@ layout: finish
 
 # HAND-OFF VIEWS
 # What chip integration receives, taken from the final layout: GDS, abstract, a timing model for each corner,
-# netlist, parasitics, the constraints of both modes and the pin order. The check holds the abstract, the
-# models and the pin order to the RTL top's ports.
+# netlist, parasitics, the constraints of both modes and the pin order. The checks hold the abstract,
+# the models and the pin order to the RTL top's ports, and read each delivered SDC in a plain timer session.
 HANDOFF_DIR := build/handoff
 VIEWS_SCRATCH := build/views_scratch
+HANDOFF_MODES := func shift
 HANDOFF_CORNERS := ss tt ff
-HANDOFF_VIEWS := $(DESIGN).gds $(DESIGN).lef $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).lib) \
-	$(DESIGN).v $(DESIGN).spef $(DESIGN).func.sdc $(DESIGN).shift.sdc $(DESIGN).pins
+FUNC_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).lib)
+HANDOFF_VIEWS := $(DESIGN).gds $(DESIGN).lef $(FUNC_MODELS) \
+	$(DESIGN).v $(DESIGN).spef $(foreach mode,$(HANDOFF_MODES),$(DESIGN).$(mode).sdc) $(DESIGN).pins
 HANDOFF_CHECK_ENV = HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_VIEWS='$(HANDOFF_VIEWS)' RTL_TOP=$(abspath rtl/$(DESIGN).sv)
+
+# $(call check_handoff_sdc,SDC,CORNER,LOG) reads one SDC with the delivered netlist and parasitics and the
+# corner's Liberty in sta, where no sign-off file can be sourced.
+check_handoff_sdc = HANDOFF_SDC=$(abspath $(1)) HANDOFF_CORNER=$(2) HANDOFF_NETLIST=$(abspath $(HANDOFF_DIR)/$(DESIGN).v) \
+	HANDOFF_SPEF=$(abspath $(HANDOFF_DIR)/$(DESIGN).spef) HANDOFF_SCRATCH=$(abspath $(VIEWS_SCRATCH)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	sta -no_init -exit scripts/check_handoff_sdc.tcl > $(3) 2>&1
 
 handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 	HANDOFF_LEF=$(abspath $(HANDOFF_DIR)/$(DESIGN).lef) $(HANDOFF_CHECK_ENV) \
 	  $(call run_layout_script,scripts/check_handoff.tcl,$(VIEWS_SCRATCH)/check_handoff.log) || { grep -E 'FAIL|Error' $(VIEWS_SCRATCH)/check_handoff.log; exit 1; }
 	tail -n 1 $(VIEWS_SCRATCH)/check_handoff.log
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  log=$(VIEWS_SCRATCH)/check_sdc_$${mode}_$${corner}.log; \
+	  $(call check_handoff_sdc,$(HANDOFF_DIR)/$(DESIGN).$${mode}.sdc,$${corner},$${log}) || { grep -E '^(FAIL|Error)' $${log}; exit 1; }; \
+	  grep '^check_handoff_sdc: pass' $${log} || exit 1; \
+	done; done
 
 $(addprefix $(HANDOFF_DIR)/$(DESIGN).,gds v spef): $(HANDOFF_DIR)/$(DESIGN).%: $(FLOW_RESULTS)/6_final.%
 	mkdir -p $(@D)
 	cp $< $@
 
-$(addprefix $(HANDOFF_DIR)/$(DESIGN).,func.sdc shift.sdc): $(HANDOFF_DIR)/%: constraints/%
-	mkdir -p $(@D)
-	cp $< $@
+# The project's constraints take each clock's port reference from the sign-off helper. The delivered ones
+# name the register that it picks on the final layout, nearest the mean latency at every corner at once, and
+# read without the helper. They are made again whenever the layout changes.
+SDC_HELPER := /opt/signoff/sdc.tcl
+$(addprefix $(HANDOFF_DIR)/$(DESIGN).,$(addsuffix .sdc,$(HANDOFF_MODES))): $(HANDOFF_DIR)/%: constraints/% \
+	  $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef scripts/write_handoff_sdc.tcl scripts/corner_liberty.tcl $(SDC_HELPER)
+	mkdir -p $(@D) $(VIEWS_SCRATCH)
+	HANDOFF_SDC_SOURCE=$(abspath $<) HANDOFF_SDC=$(abspath $@) \
+	  HANDOFF_SDC_ODB=$(abspath $(FLOW_RESULTS))/6_final.odb HANDOFF_SDC_SPEF=$(abspath $(FLOW_RESULTS))/6_final.spef \
+	  $(call run_layout_script,scripts/write_handoff_sdc.tcl,$(VIEWS_SCRATCH)/$*.log) || { tail -n 20 $(VIEWS_SCRATCH)/$*.log; exit 1; }
+	grep '^reference' $(VIEWS_SCRATCH)/$*.log
 
 $(HANDOFF_DIR)/$(DESIGN).lef: $(FLOW_RESULTS)/6_final.odb scripts/write_abstract.tcl
 	mkdir -p $(@D) $(VIEWS_SCRATCH)
@@ -149,21 +170,26 @@ $(HANDOFF_DIR)/$(DESIGN).pins: $(FLOW_RESULTS)/6_final.def scripts/write_pin_ord
 	PIN_ORDER_DEF=$(abspath $<) PIN_ORDER_FILE=$(abspath $@) \
 	  $(call run_layout_script,scripts/write_pin_order.tcl,$(VIEWS_SCRATCH)/pin_order.log) || { tail -n 20 $(VIEWS_SCRATCH)/pin_order.log; exit 1; }
 
-# The timing models come from the functional constraints without their port drivers, since the model would
-# otherwise count the clock port's driving cell into every arc. Each corner is written in a session of its
-# own, with that corner's cells and the SRAMs' typical views.
-VIEW_SDC := $(VIEWS_SCRATCH)/$(DESIGN).view.sdc
-$(VIEW_SDC): constraints/$(DESIGN).func.sdc
+# The timing models come from the delivered functional constraints without the port drivers, since the
+# model would otherwise count the clock port's driving cell into every arc. Each corner is written in a
+# session of its own, with that corner's cells and the SRAMs' typical views.
+$(VIEWS_SCRATCH)/$(DESIGN).%.view.sdc: $(HANDOFF_DIR)/$(DESIGN).%.sdc
 	mkdir -p $(@D)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 	! grep -n 'set_driving_cell' $@
 
-$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef $(VIEW_SDC) scripts/write_timing_view.tcl
-	mkdir -p $(@D)
-	VIEW_CORNER=$* VIEW_ODB=$(abspath $<) VIEW_SPEF=$(abspath $(FLOW_RESULTS))/6_final.spef VIEW_SDC=$(abspath $(VIEW_SDC)) VIEW_LIB=$(abspath $@) \
-	  $(call run_layout_script,scripts/write_timing_view.tcl,$(VIEWS_SCRATCH)/timing_view_$*.log) || { tail -n 20 $(VIEWS_SCRATCH)/timing_view_$*.log; exit 1; }
+VIEW_INPUTS := $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef scripts/write_timing_view.tcl scripts/corner_liberty.tcl
+# $(call write_timing_view,CORNER,SDC) writes the target
+write_timing_view = mkdir -p $(@D) && VIEW_CORNER=$(1) VIEW_SDC=$(abspath $(2)) VIEW_LIB=$(abspath $@) \
+	VIEW_ODB=$(abspath $(FLOW_RESULTS))/6_final.odb VIEW_SPEF=$(abspath $(FLOW_RESULTS))/6_final.spef \
+	$(call run_layout_script,scripts/write_timing_view.tcl,$(VIEWS_SCRATCH)/$(basename $(@F)).log) \
+	|| { tail -n 20 $(VIEWS_SCRATCH)/$(basename $(@F)).log; exit 1; }
 
-# The check must reject an abstract that lacks a port (scan_out[7]), and for that reason alone.
+$(addprefix $(HANDOFF_DIR)/,$(FUNC_MODELS)): $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(VIEWS_SCRATCH)/$(DESIGN).func.view.sdc $(VIEW_INPUTS)
+	$(call write_timing_view,$*,$<)
+
+# Each check must reject its bad case, and for that reason alone: the view check an abstract that lacks
+# scan_out[7], the SDC check a functional SDC that still sources the sign-off helper.
 test-handoff-check: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 	mkdir -p $(VIEWS_SCRATCH)
 	sed -f tests/cases/abstract_port_missing.sed $(HANDOFF_DIR)/$(DESIGN).lef > $(VIEWS_SCRATCH)/bad_abstract.lef
@@ -171,6 +197,12 @@ test-handoff-check: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 	  $(call run_layout_script,scripts/check_handoff.tcl,$(VIEWS_SCRATCH)/bad_handoff_case.log)
 	grep 'FAIL: abstract lacks port scan_out\[7\]' $(VIEWS_SCRATCH)/bad_handoff_case.log
 	grep -q 'check_handoff: 1 failures' $(VIEWS_SCRATCH)/bad_handoff_case.log
+	sed -f tests/cases/handoff_sdc_sources_helper.sed $(HANDOFF_DIR)/$(DESIGN).func.sdc > $(VIEWS_SCRATCH)/bad_helper.sdc
+	! grep -q 'source /opt/signoff/sdc.tcl' $(HANDOFF_DIR)/$(DESIGN).func.sdc
+	grep -q 'source /opt/signoff/sdc.tcl' $(VIEWS_SCRATCH)/bad_helper.sdc
+	! $(call check_handoff_sdc,$(VIEWS_SCRATCH)/bad_helper.sdc,ss,$(VIEWS_SCRATCH)/bad_sdc_case.log)
+	grep 'FAIL: bad_helper.sdc stops: .* sources /opt/signoff/sdc.tcl' $(VIEWS_SCRATCH)/bad_sdc_case.log
+	grep -q 'check_handoff_sdc: 1 failures' $(VIEWS_SCRATCH)/bad_sdc_case.log
 
 # CI: through global placement, then the checks that must hold there
 ci-flow: $(FLOW_RESULTS)/1_2_yosys.v
