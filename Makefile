@@ -116,15 +116,16 @@ layout: finish
 	$(MAKE) check-floorplan check-pins check-clock check-cells
 
 # HAND-OFF VIEWS
-# What chip integration receives, taken from the final layout: GDS, abstract, a timing model for each corner,
-# netlist, parasitics, the constraints of both modes and the pin order. The checks hold the abstract,
+# What chip integration receives, taken from the final layout: GDS, abstract, a timing model for each mode and
+# corner, netlist, parasitics, the constraints of both modes and the pin order. The checks hold the abstract,
 # the models and the pin order to the RTL top's ports, and read each delivered SDC in a plain timer session.
 HANDOFF_DIR := build/handoff
 VIEWS_SCRATCH := build/views_scratch
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := ss tt ff
 FUNC_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).lib)
-HANDOFF_VIEWS := $(DESIGN).gds $(DESIGN).lef $(FUNC_MODELS) \
+SHIFT_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_shift_$(corner).lib)
+HANDOFF_VIEWS := $(DESIGN).gds $(DESIGN).lef $(FUNC_MODELS) $(SHIFT_MODELS) \
 	$(DESIGN).v $(DESIGN).spef $(foreach mode,$(HANDOFF_MODES),$(DESIGN).$(mode).sdc) $(DESIGN).pins
 HANDOFF_CHECK_ENV = HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_VIEWS='$(HANDOFF_VIEWS)' RTL_TOP=$(abspath rtl/$(DESIGN).sv)
 
@@ -170,7 +171,7 @@ $(HANDOFF_DIR)/$(DESIGN).pins: $(FLOW_RESULTS)/6_final.def scripts/write_pin_ord
 	PIN_ORDER_DEF=$(abspath $<) PIN_ORDER_FILE=$(abspath $@) \
 	  $(call run_layout_script,scripts/write_pin_order.tcl,$(VIEWS_SCRATCH)/pin_order.log) || { tail -n 20 $(VIEWS_SCRATCH)/pin_order.log; exit 1; }
 
-# The timing models come from the delivered functional constraints without the port drivers, since the
+# The timing models come from the delivered constraints of their mode without the port drivers, since the
 # model would otherwise count the clock port's driving cell into every arc. Each corner is written in a
 # session of its own, with that corner's cells and the SRAMs' typical views.
 $(VIEWS_SCRATCH)/$(DESIGN).%.view.sdc: $(HANDOFF_DIR)/$(DESIGN).%.sdc
@@ -188,8 +189,12 @@ write_timing_view = mkdir -p $(@D) && VIEW_CORNER=$(1) VIEW_SDC=$(abspath $(2)) 
 $(addprefix $(HANDOFF_DIR)/,$(FUNC_MODELS)): $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(VIEWS_SCRATCH)/$(DESIGN).func.view.sdc $(VIEW_INPUTS)
 	$(call write_timing_view,$*,$<)
 
+$(addprefix $(HANDOFF_DIR)/,$(SHIFT_MODELS)): $(HANDOFF_DIR)/$(DESIGN)_shift_%.lib: $(VIEWS_SCRATCH)/$(DESIGN).shift.view.sdc $(VIEW_INPUTS)
+	$(call write_timing_view,$*,$<)
+
 # Each check must reject its bad case, and for that reason alone: the view check an abstract that lacks
-# scan_out[7], the SDC check a functional SDC that still sources the sign-off helper.
+# scan_out[7] and a shift model whose scan_clk is no clock, the SDC check a functional SDC that still sources
+# the sign-off helper.
 test-handoff-check: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 	mkdir -p $(VIEWS_SCRATCH)
 	sed -f tests/cases/abstract_port_missing.sed $(HANDOFF_DIR)/$(DESIGN).lef > $(VIEWS_SCRATCH)/bad_abstract.lef
@@ -197,6 +202,14 @@ test-handoff-check: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 	  $(call run_layout_script,scripts/check_handoff.tcl,$(VIEWS_SCRATCH)/bad_handoff_case.log)
 	grep 'FAIL: abstract lacks port scan_out\[7\]' $(VIEWS_SCRATCH)/bad_handoff_case.log
 	grep -q 'check_handoff: 1 failures' $(VIEWS_SCRATCH)/bad_handoff_case.log
+	rm -rf $(VIEWS_SCRATCH)/bad_model && mkdir -p $(VIEWS_SCRATCH)/bad_model
+	for view in $(HANDOFF_VIEWS); do ln -s $(abspath $(HANDOFF_DIR))/$$view $(VIEWS_SCRATCH)/bad_model/$$view; done
+	rm $(VIEWS_SCRATCH)/bad_model/$(DESIGN)_shift_ss.lib
+	sed -f tests/cases/shift_model_scan_clk_not_clock.sed $(HANDOFF_DIR)/$(DESIGN)_shift_ss.lib > $(VIEWS_SCRATCH)/bad_model/$(DESIGN)_shift_ss.lib
+	! HANDOFF_LEF=$(abspath $(HANDOFF_DIR)/$(DESIGN).lef) $(HANDOFF_CHECK_ENV) HANDOFF_DIR=$(abspath $(VIEWS_SCRATCH))/bad_model \
+	  $(call run_layout_script,scripts/check_handoff.tcl,$(VIEWS_SCRATCH)/bad_model_case.log)
+	grep 'FAIL: $(DESIGN)_shift_ss.lib has the clocks {}, not {scan_clk}' $(VIEWS_SCRATCH)/bad_model_case.log
+	grep -q 'check_handoff: 1 failures' $(VIEWS_SCRATCH)/bad_model_case.log
 	sed -f tests/cases/handoff_sdc_sources_helper.sed $(HANDOFF_DIR)/$(DESIGN).func.sdc > $(VIEWS_SCRATCH)/bad_helper.sdc
 	! grep -q 'source /opt/signoff/sdc.tcl' $(HANDOFF_DIR)/$(DESIGN).func.sdc
 	grep -q 'source /opt/signoff/sdc.tcl' $(VIEWS_SCRATCH)/bad_helper.sdc

@@ -82,7 +82,19 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 }
 
 # TIMING MODELS
-# Each parses, and its pins are the RTL's ports.
+# Each parses, its pins are the RTL's ports, its clocks are those of its mode, and every port listed with a
+# clock has its setup and hold checks (inputs) or its clock-to-output arc (outputs) against that clock.
+set apb_data {apb_psel apb_pwrite apb_paddr* apb_pwdata* apb_prdata* apb_pready apb_pslverr apb_irq}
+set mode_clocks {func {clk_apb clk_core} shift scan_clk}
+set mode_arcs [dict create \
+    func [list {chn_* eq_*} clk_core $apb_data clk_apb {{scan_in\[[0-6]\]} {scan_out\[[0-6]\]}} clk_core {{scan_in\[7\]} {scan_out\[7\]}} clk_apb] \
+    shift [list {scan_in* scan_out* chn_* eq_*} scan_clk $apb_data scan_clk]]
+proc matches {patterns name} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
 foreach view $::env(HANDOFF_VIEWS) {
     if {[file extension $view] ne ".lib" || ![file exists [file join $handoff $view]]} continue
     set path [file join $handoff $view]
@@ -90,11 +102,37 @@ foreach view $::env(HANDOFF_VIEWS) {
     set source [open $path]
     set text [read $source]
     close $source
+    set mode [expr {[string match *_shift_* $view] ? "shift" : "func"}]
+
     set lib_ports {}
-    foreach {match name direction} [regexp -all -inline {pin\("([^"]+)"\)\s*\{\s*direction\s*:\s*(\w+)} $text] {
+    set clocks {}
+    set arcs {}
+    set starts [lmap range [regexp -all -inline -indices {pin\("[^"]+"\)\s*\{} $text] { lindex $range 0 }]
+    foreach start $starts end [lrange $starts 1 end] {
+        set body [string range $text $start [expr {$end eq "" ? "end" : $end - 1}]]
+        if {![regexp {^pin\("([^"]+)"\)\s*\{\s*direction\s*:\s*(\w+)} $body -> name direction]} continue
         dict set lib_ports $name $direction
+        if {[regexp {\mclock\s*:\s*true\s*;} $body]} { lappend clocks $name }
+        foreach {match related type} [regexp -all -inline {related_pin\s*:\s*"([^"]+)"\s*;\s*timing_type\s*:\s*(\w+)\s*;} $body] {
+            dict lappend arcs $name $related,$type
+        }
     }
     compare_ports $view $lib_ports
+
+    if {[lsort $clocks] ne [dict get $mode_clocks $mode]} { fail "$view has the clocks {[lsort $clocks]}, not {[dict get $mode_clocks $mode]}" }
+    foreach {patterns clock} [dict get $mode_arcs $mode] {
+        set matched 0
+        dict for {name direction} $ports {
+            if {![matches $patterns $name]} continue
+            incr matched
+            set found [expr {[dict exists $arcs $name] ? [dict get $arcs $name] : {}}]
+            set needed [expr {$direction eq "input" ? [list $clock,setup_rising $clock,hold_rising] : [list $clock,rising_edge]}]
+            foreach arc $needed {
+                if {$arc ni $found} { fail "$view has no [lindex [split $arc ,] 1] arc of $name against $clock" }
+            }
+        }
+        if {!$matched} { fail "no RTL port matches {$patterns}" }
+    }
 }
 
 # PIN ORDER

@@ -10,5 +10,6 @@ read_sdc $::env(VIEW_SDC)
 read_spef $::env(VIEW_SPEF)
 
 # MODEL
-write_timing_model -library_name sawfish_tr_$::env(VIEW_CORNER) -cell_name sawfish_tr $::env(VIEW_LIB)
+# The library takes the file's name, so that the shift models carry their mode.
+write_timing_model -library_name [file rootname [file tail $::env(VIEW_LIB)]] -cell_name sawfish_tr $::env(VIEW_LIB)
 puts "write_timing_view: $::env(VIEW_LIB)"
