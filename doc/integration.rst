@@ -111,11 +111,16 @@ Ports                                      Input or output delay
 every timed port in shift                  25% of the scan_clk period (2.5 ns)
 =========================================  ============================================
 
-Every port delay is counted from the mean arrival of its clock at the block's registers, not from the
-clock pin. At SS an input of ``chn_xi`` may thus arrive up to 320 ps after the clk_core edge reaches the
-registers, about 265 ps after it reaches the pin. Clock uncertainty is 25 ps for setup and 8 ps for hold,
-and each port sees a BUFx4_ASAP7_75t_R driver and a 4 fF load. ``core_rst_n`` must reach every reset pin
-within three quarters of a clk_core period and ``apb_presetn`` within three quarters of a clk_apb period.
+Every port delay counts from the mean arrival of its clock at the block's rising-edge registers, not from
+the clock pin. The delivered constraints make that mean concrete as one register clock pin for each
+clock, given with ``-reference_pin``: the register whose latency is closest to the mean at SS, TT and FF
+together (see Hand-off views for the pins). A port path then starts from that pin's own early or late
+arrival. At SS the clk_core edge reaches the registers about 265 ps after the pin, so an input of
+``chn_xi`` may arrive up to 320 ps after that, not 320 ps after the edge at the pin.
+
+Clock uncertainty is 25 ps for setup and 8 ps for hold, and each port sees a BUFx4_ASAP7_75t_R driver and
+a 4 fF load. ``core_rst_n`` must reach every reset pin within three quarters of a clk_core period and
+``apb_presetn`` within three quarters of a clk_apb period.
 
 Modes
 -----
@@ -151,37 +156,113 @@ power and IR drop. Their cells in the GDS are empty, so the SRAM layout has to b
 Hand-off views
 --------------
 
-``make handoff`` writes every view into ``build/handoff/`` from the final layout.
+``make handoff`` writes every view into ``build/handoff/`` from the final layout and then checks them.
 
-=================  ======================================  ============================================
-View               File                                    Made by
-=================  ======================================  ============================================
-layout             ``sawfish_tr.gds``                      copy of the flow's merged GDS
-abstract           ``sawfish_tr.lef``                      ``scripts/write_abstract.tcl``, final database
-timing models      ``sawfish_tr_ss.lib``, ``_tt.lib``,     ``scripts/write_timing_view.tcl``, one
-                   ``_ff.lib``                             session a corner
-netlist            ``sawfish_tr.v``                        copy of the final netlist
-parasitics         ``sawfish_tr.spef``                     copy of the final extraction
-constraints        ``sawfish_tr.func.sdc``,                copies of ``constraints/``
-                   ``sawfish_tr.shift.sdc``
-pin order          ``sawfish_tr.pins``                     ``scripts/write_pin_order.tcl``, final DEF
-=================  ======================================  ============================================
+=====================  ======================================  =========================================
+View                   File                                    Made by
+=====================  ======================================  =========================================
+layout                 ``sawfish_tr.gds``                      copy of the flow's merged GDS
+abstract               ``sawfish_tr.lef``                      ``scripts/write_abstract.tcl``, final
+                                                               database
+timing models, func    ``sawfish_tr_ss.lib``, ``_tt.lib``,     ``scripts/write_timing_view.tcl``, one
+                       ``_ff.lib``                             session a corner, func constraints
+timing models, shift   ``sawfish_tr_shift_ss.lib``,            ``scripts/write_timing_view.tcl``, one
+                       ``_shift_tt.lib``, ``_shift_ff.lib``    session a corner, shift constraints
+netlist                ``sawfish_tr.v``                        copy of the final netlist
+parasitics             ``sawfish_tr.spef``                     copy of the final extraction
+constraints            ``sawfish_tr.func.sdc``,                ``scripts/write_handoff_sdc.tcl``, final
+                       ``sawfish_tr.shift.sdc``                database and SPEF
+pin order              ``sawfish_tr.pins``                     ``scripts/write_pin_order.tcl``, final DEF
+=====================  ======================================  =========================================
 
-- Each timing model is written in a session with only its corner's cells and the SRAMs' Liberty
-  loaded, because a session with several corners can give the fast model the slow corner's
-  clock-to-output. The functional constraints are read without their ``set_driving_cell`` lines, or the
-  clock port's driver would be counted into every arc. The derates stay in.
+Constraints
+~~~~~~~~~~~
+
+The project's own SDCs take each clock's port reference from ``at_mean_arrival``, which the sign-off
+command's SDC procedures provide and a top does not have. The delivered SDCs are written out instead:
+
+- The generator loads the final database with its SPEF at SS, TT and FF in one session, reads the
+  project's SDC with the tree marked as built, and writes what each call returned as
+  ``-clock CLOCK -reference_pin [get_pins {PIN}]``. With all three corners loaded, the pin is the one
+  nearest the mean at every corner at once.
+- The ``source`` line and the helper calls are removed, and ``set_propagated_clock`` stands without a
+  condition. Every other line is kept as it is, with the comment of each exception.
+- The first lines of each file name the generator, the constraints with their commit, the database and
+  SPEF with their MD5 sums, and each reference pin with its latency.
+
+The reference pins hold for the delivered layout only. The SDCs, and the models written from them,
+depend on the final database and SPEF in make, so they are made again after any layout change. On the
+current final layout the pins are:
+
+==========  ====================================================  =============  =============  =============
+Clock       Reference pin                                         SS (ps)        TT (ps)        FF (ps)
+==========  ====================================================  =============  =============  =============
+clk_core    ``output_sample[26]$_SDFF_PP0_/CLK``                  265.2 (265.3)  200.3 (200.2)  165.4 (165.5)
+clk_apb     ``u_apb_bridge.core_write_data[15]$_DFFE_PP_/CLK``    134.1 (134.0)  103.1 (103.1)  87.0 (87.1)
+scan_clk    ``u_nco.phase[6]$_SDFFE_PP0P_/CLK``                   263.9 (264.0)  199.2 (199.1)  164.6 (164.6)
+==========  ====================================================  =============  =============  =============
+
+Each figure is the pin's latency midway between early and late, with the mean over the clock's rising-edge
+registers in parentheses, as the generator printed them.
+
+Timing models
+~~~~~~~~~~~~~
+
+- Each model is written in a session with only its corner's cells and the SRAMs' Liberty loaded, because
+  a session with several corners can give the fast model the slow corner's clock-to-output. The delivered
+  SDC of the model's mode is read without its ``set_driving_cell`` lines, or the clock port's driver would
+  be counted into every arc. The derates stay in.
+- The functional models have clk_core and clk_apb as clocks. The shift models have scan_clk alone, with
+  arcs against it at every data port, ``scan_in`` and ``scan_out`` included. clk_core and clk_apb are held
+  at 0 in shift and have no arcs there.
+- Every model's cell is ``sawfish_tr``, and the library takes the file's name (``sawfish_tr_shift_ss`` and
+  so on), so a top loads the models of one mode at a time.
 - The model writer leaves out the exceptions given with ``-to``, which are the bounds between clk_core and
   clk_apb. A port path that crossed between the clocks would be timed tighter in the model than in the
   block.
 - One SPEF serves every corner, as in the flow's own final report.
-- Both SDCs source the SDC procedures that the sign-off command installs, for ``at_mean_arrival``, which
-  picks the reference register for each clock's port delays. A top without that installation must give
-  its own reference.
-- The pin order lists the signal ports edge by edge (west, south, east), south to north on the west and
-  east edges and west to east on the south edge, with layer and centre.
 
-``scripts/check_handoff.tcl`` then fails unless every view exists and is not empty, the abstract, each
-timing model and the pin order carry exactly the RTL top's ports with their directions, the supply pins lie
-on M9 alone, and M1 to M7 are obstructed over the whole block. ``make test-handoff-check`` shows it
-rejecting an abstract without ``scan_out[7]`` (``tests/cases/abstract_port_missing.sed``).
+The pin order lists the signal ports edge by edge (west, south, east), south to north on the west and east
+edges and west to east on the south edge, with layer and centre.
+
+Checks
+~~~~~~
+
+``scripts/check_handoff.tcl`` fails unless every view exists and is not empty, the abstract, each timing
+model and the pin order carry exactly the RTL top's ports with their directions, the supply pins lie on M9
+alone, and M1 to M7 are obstructed over the whole block. Each model must also have exactly the clocks of
+its mode, and the channelizer, equalizer, APB and scan data ports must have their setup and hold checks or
+their clock-to-output arcs against their clock in that mode.
+
+``scripts/check_handoff_sdc.tcl`` then reads each delivered SDC at each corner in a fresh ``sta`` session,
+with the delivered netlist and SPEF, the kit's Liberty of that corner and the SRAMs' views. The session
+refuses every ``source``, so an SDC that needs the sign-off procedures stops as it would at a top without
+them. The check fails on any message while the netlist, the SPEF or the SDC is read, such as a name that
+matches nothing, and on any finding of ``check_setup``, which covers unconstrained endpoints too.
+
+The kit's ICG cells have their rising CLK to GCLK edge only on the arc without a condition, and OpenSTA
+drops that arc once SE is held at 1. In shift, where the test enable holds SE at 1, the registers behind
+``u_capture_clock_gate`` and ``u_correlator_clock_gate`` then have no clock, and ``check_setup`` found
+3,768 unconstrained endpoints at SS. The check therefore reads a run-time copy of the kit's sequential
+cells in which the ICGs' falling CLK to GCLK arcs lose their conditions. A top that times shift flat in
+OpenSTA needs the same copy. The layout tool times these registers without it, and the shift models carry
+their arcs.
+
+On the current final layout all six sessions pass. Their worst slacks, on the flow's one SPEF rather than
+the sign-off extraction, are:
+
+=====  ==========  ==========  ==========  ==========
+Mode   Corner      Setup (ps)  Hold (ps)   Result
+=====  ==========  ==========  ==========  ==========
+func   SS          13.7        31.3        pass
+func   TT          231.6       22.7        pass
+func   FF          267.6       13.4        pass
+shift  SS          4721.4      31.3        pass
+shift  TT          4787.2      22.7        pass
+shift  FF          4823.0      13.4        pass
+=====  ==========  ==========  ==========  ==========
+
+``make test-handoff-check`` shows the checks rejecting an abstract without ``scan_out[7]``
+(``tests/cases/abstract_port_missing.sed``), a shift model whose scan_clk is not marked as a clock
+(``tests/cases/shift_model_scan_clk_not_clock.sed``), and a functional SDC with the ``source`` line of the
+sign-off procedures put back (``tests/cases/handoff_sdc_sources_helper.sed``), each for that reason alone.
