@@ -95,6 +95,11 @@ insertion and 80 ps of skew.
 clk_apb is not measured by that check. Its tree is small, and its arrival at each APB port register is part
 of the arcs in the timing models.
 
+The ``clock_skew_ns`` of 142 ps in the third whole sign-off is the spread of scan_clk in shift at SS across
+both trees, from the earliest clk_apb register pin (131.5 ps) to the latest clk_core one (273.3 ps). No scan
+chain crosses between the trees, and the paths between them meet hold in shift by at least 21.2 ps at FF,
+so the top needs no allowance for it.
+
 Port budgets
 ------------
 
