@@ -154,7 +154,7 @@ The NCO update at edge k+12, for word k+11, is the first to use word k's error. 
    * - k+14 (E11)
      - next table read
 
-The loop is 11 cycles from read to read, and 7 cycles from the interpolator sample register to the next table read, against the limit of 11. The input and its valid bit reach the NCO two cycles ahead of the window, so that the accumulate for a word is enabled by that word's own valid bit.
+The loop-latency target counts from the interpolator sample register (E4) to the next table read (E11), which is 7 cycles against the limit of 11. From read to read the loop is 11 cycles. Cycles in which the NCO waits for a valid word after a gap in ``chn_valid`` are not counted, because the loop takes the new step with the next valid word. The input and its valid bit reach the NCO two cycles ahead of the window, so that the accumulate for a word is enabled by that word's own valid bit.
 
 Training correlator
 -------------------
