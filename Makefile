@@ -16,7 +16,7 @@ EQ_DIR := $(BUILD)/equivalence
 # Weak cells as in the platform, scan flops (placed only by the swap), and the Q-output flops without a scan twin
 FLOW_DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
 
-.PHONY: check-pins test-pins-check ci function early equivalence-placed signoff synth floorplan place cts route finish layout equivalence equivalence-final ci-flow check-floorplan check-clock check-cells test-checks picture clean-flow handoff test-handoff-check
+.PHONY: check-pins test-pins-check ci function early equivalence-placed signoff synth floorplan place cts route finish layout equivalence equivalence-final ci-flow check-floorplan check-clock check-cells test-checks picture unit-picture clean-flow handoff test-handoff-check
 
 # CONTINUOUS INTEGRATION
 # The bench on the RTL with its coverage and mutants, the flow through global placement with its checks, the placed and
@@ -300,6 +300,15 @@ picture:
 	  openroad -exit -no_init scripts/layout_picture.tcl > $(CHECK_DIR)/picture.log 2>&1 || { tail -n 20 $(CHECK_DIR)/picture.log; exit 1; }
 	convert $(CHECK_DIR)/layout_full.png -resize 600x600 -colors 64 doc/layout.png
 	ls -l doc/layout.png
+
+# The same view with the registers of each unit and the register-file region in colours of their own
+unit-picture:
+	mkdir -p $(CHECK_DIR)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(abspath $(FLOW_RESULTS))/6_final.def \
+	  PICTURE_PNG=$(abspath $(CHECK_DIR))/layout_units_full.png PICTURE_RESOLUTION=0.14 \
+	  openroad -exit -no_init scripts/unit_picture.tcl > $(CHECK_DIR)/unit_picture.log 2>&1 || { tail -n 20 $(CHECK_DIR)/unit_picture.log; exit 1; }
+	convert $(CHECK_DIR)/layout_units_full.png -resize 600x600 -colors 64 doc/layout_units.png
+	ls -l doc/layout_units.png
 
 # EQUIVALENCE
 # The synthesized netlist against the RTL

@@ -74,17 +74,49 @@ u_capture_buffer_y     MY             102.4        0             back to back wi
 Pins
 ----
 
-==========================================  ======================  =======
-Ports                                       Edge                    Layer
-==========================================  ======================  =======
-``chn_*``                                   west                    M4
-``eq_*``                                    east                    M4
-``clk_core``, ``core_rst_n``                south, first 4 um       M5
-``scan_*``                                  south, 5 to 20 um       M5
-``apb_*``, ``clk_apb``                      south, from 22 um on    M5
-==========================================  ======================  =======
+Every signal pin has a fixed place, computed by ``flow/pin_plan.tcl`` from the die and the tap-table
+columns, so that a rebuild or an ECO never moves one. ``flow/pins.tcl`` places each pin there and
+``make check-pins`` holds a DEF to the plan. Positions are from the die's lower-left corner.
 
-Each bus keeps its bits together and in order.
+- Samples enter on the west edge and leave on the east edge, both on M4. Both edges are centred on the
+  joint of the two tables in each column (56.17 um), where the I tables stand on the Q tables. From south
+  to north the order is XQ, YQ, the valid bit, XI and YI, each rail with bit 0 to the south and one free
+  slot between groups. Each rail thus meets the span of its own table, and the Q and I halves of the
+  window sit beside their columns.
+- The west edge holds 113 pins and four free slots over the 84 um of a column (y 14.06 to 98.2 um). The
+  largest pitch that is a whole number of M4 tracks (48 nm) and fits is 15 tracks, 0.72 um, which puts
+  the west pins from 14.41 to 97.93 um and leaves 14 free tracks between neighbours for the wires into the
+  window. The east edge takes the same pitch for its 130 pins, from 8.32 to 104.03 um, all in the east band
+  between the capture buffers and the reference banks. ``chn_valid`` and ``eq_sym_valid`` stand at the
+  centre, between the rails that they qualify.
+- The south edge is on M5. ``clk_core`` (2.99 um) and ``core_rst_n`` (4.00 um) stand in the south-west
+  corner, where the root mux and the port buffer sit. The test ports follow at a pitch of 0.96 um from
+  7.0 um (``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in`` and ``scan_out``), clear of the APB group.
+  APB takes 0.48 um (10 tracks) in protocol order from 36.0 um: ``apb_psel``, ``apb_penable``,
+  ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``, then ``clk_apb`` and ``apb_presetn``, then
+  ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` and ``apb_irq``, ending at 81.47 um. The group lies
+  under the register-file region, below the tables and west of the capture buffers.
+- A south slot within 0.1 um of an M5 supply strap pair (every 5.4 um from 2.46 um, 0.384 um wide) is
+  skipped, so that each pin's track is free up to the cells.
+
+The pin order file of the hand-off gives every bit with its centre, and the integration notes give the
+plan by group.
+
+Placement
+---------
+
+The register file and the bridge exchange data with every unit. Left free, the placer put them between the
+tap-table columns, and their nets crossed the east column on M6, the only free horizontal layer over a
+macro (``runs/global_route_overflow.rst``). ``flow/regions.tcl`` keeps them in a region in the band below
+the tables, from the west column's halo to the hold band of the west capture buffer (x 30.5 to 81.9 um, y
+2.16 to 12.06 um), over the APB pins. The legalizer keeps every other cell out of a region, so the region
+takes the two units' own logic too: each cell that only their registers or the APB inputs feed and that
+only their registers or the APB outputs read, 666 cells beside their 354 registers. Read paths from other
+units and the memories stay free, so their multiplexers are placed along the way.
+
+The interpolators are not fenced. A trial with one region for each strip, east of its table, clumped each
+strip's registers in a corner of its region, pushed the correlator north and left 141 gcell edges over the
+router's reserve and 6.6 ps of setup slack (``runs/closure_layout.rst``).
 
 Power grid
 ----------
@@ -179,12 +211,11 @@ SRAMs on the tree, sets ``::clock_tree_built``, reads the flow SDC again so that
 the built tree, writes the tree as built (``4_1_tree.odb``), repairs setup and hold at both corners with a
 hold margin of 10 ps, and legalizes. Global routing repairs once more on its own parasitics.
 
-Signals route on M2 to M7. Over a tap-table column M2 and M4 are blocked, so every net that crosses a column
-runs on M6, and M6 and M4 hold back 15% of their capacity for the detailed router in place of the
-platform's 25% (``flow/global_route.tcl``). ``make route`` stops before detailed routing unless the last
-global route leaves no gcell edge short of tracks. The final global route still has one gcell edge one
-track over that reserve, with free tracks, at the east pin edge of the YI/YQ column
-(``runs/global_route_overflow.rst``). Fill cells follow detailed routing, and the final report writes the
+Signals route on M2 to M7, and every layer keeps the platform's reserve of 25% of its capacity for the
+detailed router (``flow/global_route.tcl``). Over a tap-table column M2 and M4 are blocked, so every net
+that crosses a column runs on M6. ``make route`` stops before detailed routing unless the final congestion
+report of global routing shows no gcell edge over that reserve. With the register file in its region the
+final global route has none (``runs/closure_layout.rst``). Fill cells follow detailed routing, and the final report writes the
 database, the DEF and the netlist before extraction, then reports slack at each corner on its own
 (``flow/final_timing.tcl``). KLayout merges the GDS.
 
@@ -205,9 +236,10 @@ Steps and hooks
 Step                            File                              What it does
 ==============================  ================================  ==========================================
 before the floorplan            ``flow/floorplan_size.tcl``       sizes the square core from the netlist
-floorplan                       ``flow/pins.tcl``                 places the pins by edge and bus
+floorplan                       ``flow/pins.tcl``                 places every pin by the pin plan
 after the floorplan             ``flow/scan_swap.tcl``            swaps flops for their scan twins
 macro placement                 ``flow/macro_place.tcl``          places and locks the macros, adds the hold bands
+macro placement                 ``flow/regions.tcl``              keeps the register file by the APB pins
 taps                            ``flow/tapcell.tcl``              cuts rows round the macros, places taps
 power grid                      ``flow/pdn.tcl``                  builds the grid above
 after global placement          ``flow/scan_stitch.tcl``          stitches the eight chains
@@ -215,12 +247,13 @@ before detailed placement       ``flow/hold_bands_release.tcl``   removes the ho
 every stage from the tree       ``flow/parasitics.tcl``           sets the layer and clock wire values
 before the tree                 ``flow/clock_tree.tcl``           root muxes, SRAM pins off, trunk, tree
 after the tree                  ``flow/post_cts.tcl``             SRAM pins on, SDC again, repair
-before global routing           ``flow/global_route.tcl``         M4 and M6 capacity reserve
+before global routing           ``flow/global_route.tcl``         the router's capacity reserve
 final report                    ``flow/layer_rc.tcl``             gives M8 and M9 a resistance
 after the final report          ``flow/final_timing.tcl``         slack at each corner
 ==============================  ================================  ==========================================
 
-``flow/scan_flops.tcl`` holds what the swap and the sizing share. Each stage leaves its database, and
+``flow/scan_flops.tcl`` holds what the swap and the sizing share, and ``flow/pin_plan.tcl`` the pin
+positions that the floorplan and the pin check share. Each stage leaves its database, and
 ``make floorplan``, ``place``, ``cts`` and ``route`` write a DEF beside each one. ``make finish`` adds fill,
 the final database, DEF, netlist and parasitics (``6_final.*``) and the GDS, and ``make layout`` runs
 everything from synthesis to the final DEF with the layout checks.
