@@ -267,7 +267,7 @@ check-clock:
 	grep -A 15 '^corner' $(CHECK_DIR)/check_clock_tree.log
 	CLOCK_CHECK_DEF=$(abspath $(FLOW_RESULTS))/6_final.def CLOCK_CHECK_SPEF=$(abspath $(FLOW_RESULTS))/6_final.spef $(CLOCK_CHECK_ENV) \
 	  $(call run_layout_script,scripts/check_clock.tcl,$(CHECK_DIR)/check_clock_final.log) || { grep FAIL $(CHECK_DIR)/check_clock_final.log; exit 1; }
-	grep -A 15 '^corner' $(CHECK_DIR)/check_clock_final.log
+	grep -A 20 '^corner' $(CHECK_DIR)/check_clock_final.log
 
 # Utilization, hold-buffer share of the standard-cell area and SLVT share of the cells, on the final DEF.
 # Utilization after routing is held to 65%, the ceiling kept for routability.

@@ -39,9 +39,9 @@ if {[info exists ::env(CLOCK_CHECK_SPEF)]} {
 # ARRIVALS
 # The arrival of each rising-edge register and SRAM clock pin of clk_core, midway between early and late,
 # counted from the clk_core pin. Pins with an intentional offset are kept apart.
-proc arrival {pin corner} {
+proc arrival {pin corner {clock clk_core}} {
     with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
-    if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { return "" }
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} { return "" }
     expr {($early + $late) / 2}
 }
 
@@ -77,6 +77,27 @@ foreach corner $corners {
         if {$time > $insertion_limit} { fail [format "%s insertion %.1f ps at %s" $name $time $corner] }
     }
     if {[llength $offset_pins] && ![dict size $offsets]} { fail "no pin matches the offset list $offset_pins" }
+}
+
+# CLK_APB
+# Insertion of the APB tree, for the top's balancing. The specification sets no limit on it.
+set apb_sinks [all_registers -clock clk_apb -rise_clock clk_apb -edge_triggered -clock_pins]
+if {[llength $apb_sinks] < 50} { fail "only [llength $apb_sinks] clk_apb sinks found" }
+puts [format "%-8s %10s %10s %10s %8s  %s" "clk_apb" "min (ps)" "max (ps)" "mean (ps)" "skew" "latest sink"]
+foreach corner $corners {
+    set times {}
+    set last ""
+    foreach pin $apb_sinks {
+        set time [arrival $pin $corner clk_apb]
+        if {$time eq ""} { fail "[get_full_name $pin] has no clk_apb arrival at $corner"; continue }
+        if {![llength $times] || $time > [tcl::mathfunc::max {*}$times]} { set last [get_full_name $pin] }
+        lappend times $time
+    }
+    if {![llength $times]} continue
+    set earliest [tcl::mathfunc::min {*}$times]
+    set latest [tcl::mathfunc::max {*}$times]
+    puts [format "%-8s %10.1f %10.1f %10.1f %8.1f  %s" $corner $earliest $latest \
+        [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [expr {$latest - $earliest}] $last]
 }
 
 if {$failures} {
