@@ -1,7 +1,7 @@
 Sawfish-TR design review
 ========================
 
-The plan was reviewed against the requirements by reading, in three passes: ordinary operation, limits and mode changes, and budgets. A second reading of the plan added the cases S1 to S5. Each row gives the failing case, its severity, the fix in the specification (or the reason for none) and the test or run that covers it. Test names are the testbench's plusargs.
+The plan was reviewed against the requirements by reading, in three passes: ordinary operation, limits and mode changes, and budgets. A second reading of the plan added the cases S1 to S5. Each row gives the failing case, its severity, the fix in the specification (or the reason for none) and the test or run that covers it. A run is named by its plusargs to the testbench (test=NAME), as the sign-off configuration lists the runs.
 
 Ordinary operation
 ------------------
@@ -19,27 +19,27 @@ Ordinary operation
      - The kit's models of the 256-word macros OR a write into the old word and turn the whole array unknown on a read with an unknown address. A tap word written over unknown contents reads back with unknown bits and the loop goes unknown.
      - serious
      - The project models all three macros itself: plain write, no initial contents, read word held between reads.
-     - test=table_access (reload and read-back of every table), four-state reset simulation
+     - test=tables (every table reloaded with other words and read back), and test=workload in four states in the loop-latency check, where all four tables are loaded over unknown contents and every output must be known and match the model. The four-state reset check writes no tap table.
    * - R2
      - An APB access that takes a tap table for one cycle reused the old coefficients with the new integer offset. At a wrap from 255/256 to 2/256 the rail's outputs land one sample late.
      - moderate
      - The stolen cycle reuses the offset that went with the coefficients (specification, Tap-table access from APB).
-     - test=table_access, a write forced into a phase-wrap cycle
+     - test=tables, an access placed in a wrap cycle of each rail
    * - R3
      - Capture wrote every cycle without the symbol valid bits, so a slip inside a capture left a duplicated or missing symbol.
      - moderate
      - Capture packs only valid symbols, two to a word.
-     - test=capture, across a slip each way and a gap
+     - test=capture, across inserts with a 60-cycle gap, across discards, and with 3% random gaps
    * - R4
      - apb_irq had no crossing, so a discard could not raise the interrupt without APB traffic.
      - moderate
      - A sticky pending bit in the core domain crosses as a level through a synchronizer.
-     - test=slip_fast, interrupt with no APB traffic, cleared by a write
+     - test=slips, a discard raises apb_irq with no APB traffic, and a write of 1 to IRQ_STATUS.discard clears it
    * - R5
      - The slip was decided for a window that shifts two cycles later, and the NCO accumulated during chn_valid gaps.
      - moderate
      - The input valid reaches the NCO two cycles ahead of the window, and every loop stage is enabled by its word's valid bit.
-     - test=gaps: one cycle, one cycle at a slip, 3,000 cycles
+     - test=gaps: 5% random one-cycle gaps, one-cycle gaps around six slip words each way, a 3,000-cycle gap
 
 Limits, errors and mode changes
 -------------------------------
@@ -57,27 +57,27 @@ Limits, errors and mode changes
      - A core reset just after the acknowledge rose gave a 2.7 ns acknowledge pulse, which the APB synchronizer can miss. The released core then saw the held request as new and repeated a write.
      - serious
      - The core accepts a request only after seeing it low since its reset. The APB side learns of a core reset through a synchronized flag, ends the access with an error and drops the request. After an APB reset it raises a request only once the acknowledge is low.
-     - test=core_reset, test=apb_reset, test=both_resets
+     - test=reset_core (80 core resets swept across writes and reads, with FREQ_OVERRIDE read as zero after each, so a repeated write shows), test=reset_apb (60 APB resets swept alike), test=reset_both +seed=3 (24 of both)
    * - R7
      - Flops behind a clock gate reset synchronously but got no edge during reset, so a correlator read strobe could stay high and hang the bus.
      - serious
      - Each gate's enable includes the domain's reset, and the minimum reset length covers two gated edges.
-     - test=both_resets from a random start state, four-state reset simulation
+     - test=reset_both +seed=3 in gate-level simulation from three random starts and from all ones (sign-off, gatesim), with a reference-bank read after each of its resets, and the four-state reset check (``make reset-xcheck``)
    * - R8
      - The NCO kept adding the held loop step during chn_valid gaps.
      - moderate
      - Same fix as R5.
-     - test=gaps
+     - test=gaps, PHASE and FREQUENCY unchanged across a 3,000-cycle gap in closed loop
    * - R9
      - A reload of all four tables in traffic hits a wrap about 40% of the time.
      - moderate
      - Same fix as R2.
-     - test=table_access
+     - test=tables, 12 unplaced accesses in traffic and an access placed in a wrap cycle of each rail
    * - R10
      - A discard inside a training window shifts the second half of the block by one lag and biases the result.
      - moderate
      - The correlator counts only valid symbols, and a discard inside the window sets TRAIN_STATUS.invalid.
-     - test=training, with a discard mid-block and with an invalid slot
+     - test=training, a block with a discard inside sets TRAIN_STATUS.invalid, and one with an insert's invalid slot matches the model
 
 Budgets
 -------
@@ -95,7 +95,7 @@ Budgets
      - Eight chains within 10% of each other can't avoid mixing the clock trees, because the clk_apb domain holds far fewer flops than a chain.
      - moderate
      - Seven clk_core chains within 10%, and one shorter chain for the clk_apb flops.
-     - floorplan and scan check, scan shift simulation
+     - floorplan check (``make check-floorplan``: seven clk_core chains within 10%, the clk_apb chain shortest, none mixing the trees), scan shift simulation (``make scan-shift``)
    * - R12
      - The cells bar of the limits is twice the planned size, so a synthesis far above plan still passes the size check.
      - moderate
@@ -104,13 +104,13 @@ Budgets
    * - R13
      - Under an own trunk the tree builder does not balance gated against free branches, and one gate stage alone is 40 to 56 ps at the slow corner.
      - moderate
-     - Gates at the tree taps with an always-enabled gate on every free branch, or the stock builder below the trunk as fallback. The fallback is built, because with a list of tap nets the builder left the gated branches unbalanced (196 ps of skew at SS in a trial, against 27 ps with the fallback).
-     - skew measured after the tree, before repair (``make check-clock``)
+     - The plan's fallback is built: the stock builder below the trunk. The H-tree with gates at its taps was not tried. Its always-enabled gate on every free branch is an ICG cell with its enable tied to 1, and on ASAP7 the flow's timer (OpenSTA) passes no clock edge through such a cell, so every register behind it would go untimed. With the tap nets listed to the builder under the own trunk, which was tried, the gated branches came about 170 ps late (196 ps of skew at SS on placement estimates, against 27 ps with the fallback).
+     - clock tree trials (runs, Clock tree trials), and skew after the tree, before repair and on the final layout (``make check-clock``, 35.4 ps at SS)
    * - R14
      - Back-to-back tap tables faced two tables away from their multipliers, adding 25 to 35 um to the tightest stage.
      - minor
      - Two columns, both with pins east, with the XI and XQ multiplier strips between them.
-     - first placed timing report of the multiplier stage
+     - floorplan check (``make check-floorplan``), which rejects a tap table facing west (``make test-floorplan-check``). The repository keeps no timing report of the multiplier stage.
    * - R15
      - The APB row counted 88 ports instead of 86.
      - minor
@@ -120,12 +120,12 @@ Budgets
      - The early tap-table clock was justified by the read path, which has ample slack.
      - minor
      - The offset is judged by the hold buffers it saves at the table inputs.
-     - hold-buffer count with and without the offset
+     - hold buffers after the tree with the tables on the leaf level and one level up, 2,862 against 2,711 (Sawfish-TR clock offsets, Reason)
    * - R17
      - The register file was placed on clk_apb while the configuration must survive an APB reset.
      - minor
      - Only the APB slave and the bridge's APB side are on clk_apb.
-     - test=apb_reset
+     - test=reset_apb, IRQ_STATUS and IRQ_ENABLE read back after APB resets in traffic and in shift mode
 
 Second reading
 --------------
@@ -143,24 +143,80 @@ Second reading
      - Each rail was correlated with one fixed reference component. A leaf arriving with a 90 degree carrier phase or polarization rotation gives no peak at any lag.
      - serious
      - A reference component is selected for each rail, and firmware rotates the selection over up to four training blocks, keeping the largest absolute peak.
-     - test=training, component rotation
+     - test=training, selections rotated over four blocks
    * - S2
      - A peak search alone resolves skew only to one input sample (222 ps), so a residual skew of 0.4 sample reads as zero.
      - moderate
      - Every accumulator is readable, and the specification gives the fractional skew from the peak and its neighbours.
-     - test=training, peak neighbours
+     - test=training, skew from the peak and its neighbours within 0.3 sample of the leaf's timing on every rail
    * - S3
      - A tap-table access in a slip cycle reused the offset from before the slip, so that rail ran one symbol out of line with the others.
      - moderate
      - The reused offset is corrected by the word's slip step.
-     - test=table_access, accesses in insert and discard cycles
+     - test=tables, an access placed in an insert and in a discard cycle of each rail
    * - S4
      - A core reset just after the APB side captured a read acknowledge cleared the read-data register, and the read returned zeros without an error.
      - moderate
      - The handshake payload registers have no reset and load only for a new transfer.
-     - test=core_reset, reset just after a read acknowledge
+     - test=reset_core, core resets swept across reads, each read's data matched against the model
    * - S5
      - The outcome of a capture-buffer read during a capture was not specified.
      - moderate
      - Capture writes first, and the read waits for a cycle without a capture write.
-     - test=capture, reads during a capture
+     - test=capture, buffer reads during a capture
+
+Hand-off review
+---------------
+
+The routed repository was reviewed again before hand-off, against the same requirements. The rows whose
+run is still to be made on the new layout are marked open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The pin placer put the pins where the netlist pulled them, so they moved with every rebuild, and nothing held the final DEF to a plan.
+     - serious
+     - Every signal pin is fixed by a pin plan from the data flow, and a check holds the DEF to the plan and rejects a pin moved by one track.
+     - ``make check-pins`` and ``make test-pins-check`` on the new layout, with its run record: open
+   * - H2
+     - Global routing ended with 7 gcell edges over the router's reserve on M6, because register-file logic was placed on both sides of the east tap-table column.
+     - moderate
+     - The register file and the bridge are placed in a region by the APB pins, so their nets leave the column.
+     - global route of the new layout with no edge over the reserve: open
+   * - H3
+     - The README and R13 said that the H-tree with clock gates at its taps was tried and left 196 ps of skew. It was never run, and the 196 ps came from the own trunk with the tap nets listed to the tree builder. Several rows also named runs that the bench does not have (test=table_access, test=core_reset, test=apb_reset, test=both_resets, test=slip_fast).
+     - serious
+     - R13 and the README state what was run and why the fallback stands. Every row names a run that exists and checks its case, or says what no run checks.
+     - clock tree trials (runs, Clock tree trials), the bench's runs in the sign-off configuration
+   * - H4
+     - Sign-off reports ``clock_skew_ns`` at 142 ps, and the README said only that the limits give it no bar.
+     - moderate
+     - The figure was traced to scan_clk in shift at SS, from the clk_apb tree's earliest register pin (131.5 ps) to the clk_core tree's latest (273.3 ps). No chain crosses between the trees, and every path between them meets hold in shift. The README and the integration notes say so beside the clk_core skew.
+     - third whole sign-off, shift timing at SS and FF (cross-tree hold at least +21.2 ps), and ``make check-clock`` (35.4 ps at SS); to be read again on the new layout: open
+   * - H5
+     - The README gave the loop latency as 11 cycles read to read, while the specification's limit of 11 cycles runs from the interpolator sample register to the next tap-table read.
+     - minor
+     - The README reports the specified interval of 7 cycles, and an assertion bound into the RTL counts it.
+     - loop-latency check, 7 cycles in the eight closed-loop runs in Verilator and in the simulator, failing on an allowed interval of 6 (``tb/loop_latency.mk``)
+   * - H6
+     - The worst setup and hold paths in the documents come from the layout before the new pin plan.
+     - \-
+     - Report them again from the new layout.
+     - open
+   * - H7
+     - Both delivered SDCs source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, so they can't be read where that command is not installed.
+     - serious
+     - The delivered SDCs stand alone, and a check reads each in a plain timer session.
+     - ``make handoff`` and ``make test-handoff-check`` on the new layout: open
+   * - H8
+     - The timing models cover the functional mode only, so the top can't time the block in shift from them.
+     - moderate
+     - A timing model of the shift mode for each corner.
+     - ``make handoff`` and ``make test-handoff-check`` on the new layout: open
