@@ -330,3 +330,4 @@ clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(CHECK_DIR) $(EQ_DIR) $(EQ_FINAL_DIR)
 
 include checks.mk
+include tb/loop_latency.mk

@@ -1,5 +1,6 @@
 # OWN CHECKS
-# Scan shift through every chain of the stitched netlist, and the four-state reset check on the RTL.
+# Scan shift through every chain of the stitched netlist, the four-state reset check on the RTL, and the
+# loop latency counted on the RTL by the bench.
 CHECKS_BUILD := build/checks
 CELL_MODEL_DIR := $(CHECKS_BUILD)/cell_models
 KIT_CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
@@ -36,7 +37,7 @@ reset-xcheck: $(CELL_MODEL_DIR)/.done
 	$(call run_simulation,reset_x_tb,tests/reset_x_tb.sv $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v,,$(CHECKS_BUILD)/reset_x.log)
 	grep 'RESET X CHECK PASS' $(CHECKS_BUILD)/reset_x.log
 
-own-checks: reset-xcheck scan-shift
+own-checks: reset-xcheck scan-shift loop-latency-check
 
 # Each check must fail on its bad case: a chain cut in the netlist, and a register left without its reset.
 test-own-checks: $(CELL_MODEL_DIR)/.done
@@ -48,4 +49,5 @@ test-own-checks: $(CELL_MODEL_DIR)/.done
 	patch -s -d $(CHECKS_BUILD)/bad_rtl -p1 < tests/cases/reset_x_lost_irq_reset.patch
 	! $(MAKE) --no-print-directory reset-xcheck RTL_FILES="$$(echo $(CHECKS_BUILD)/bad_rtl/rtl/*.sv)" CHECKS_BUILD=$(CHECKS_BUILD)/bad_reset > /dev/null 2>&1
 	grep -q 'RESET X CHECK FAIL' $(CHECKS_BUILD)/bad_reset/reset_x.log
+	$(MAKE) --no-print-directory test-loop-latency-check
 	@echo "own checks fail on their bad cases"
