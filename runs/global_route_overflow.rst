@@ -45,3 +45,10 @@ What is left
 
 The cure is in placement: the register file's logic belongs in the south, near the APB pins, and not
 between the columns. That was not tried.
+
+Cure
+----
+
+The register file and the bridge, with their own logic, now sit in a region below the tap tables by the
+APB pins. The final global route has no gcell edge over the reserve, with the platform's 25% on every layer
+(``closure_layout.rst``), and ``make route`` now stops on any edge over the reserve.

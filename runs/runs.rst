@@ -6,21 +6,31 @@ clk_core in ps, at SS for setup and over SS and FF for hold. Overflow counts gce
 router's reserve after its last pass (none was short of tracks in any run). Cell area excludes fill, decap
 and taps.
 
-=====================  ==============  ========  ========  ========  ========  =======  =========  ========
-Run                    Stage reached   WNS       TNS       Hold      Overflow  DRC      Area um2   Cells
-=====================  ==============  ========  ========  ========  ========  =======  =========  ========
-tree_trials            clock tree      n/a       n/a       n/a       n/a       n/a      n/a        n/a
-first_route            global route    +5.8      0         +10.0     5         n/a      6,790      n/a
-global_route_overflow  global route    +5.2      0         +10.3     1 to 262  n/a      n/a        n/a
-router_violations      detailed route  n/a       n/a       n/a       3         16       n/a        n/a
-final_layout           final           +15.3     0         +10.2     1         0        6,896.5    46,268
-final_layout_frozen    final           +13.6     0         +13.4     7         0        6,843.4    45,603
-signoff_first          sign-off        +23.0     0         -23.4     n/a       0        6,896.5    46,268
-signoff_second         sign-off        +17.8     0         +13.3     n/a       0        6,843.4    45,603
-signoff_third          sign-off        +17.8     0         +13.3     n/a       0        6,843.4    45,603
-=====================  ==============  ========  ========  ========  ========  =======  =========  ========
+==============================  ==============  ========  ========  ========  ========  =======  =========  ========
+Run                             Stage reached   WNS       TNS       Hold      Overflow  DRC      Area um2   Cells
+==============================  ==============  ========  ========  ========  ========  =======  =========  ========
+tree_trials                     clock tree      n/a       n/a       n/a       n/a       n/a      n/a        n/a
+first_route                     global route    +5.8      0         +10.0     5         n/a      6,790      n/a
+global_route_overflow           global route    +5.2      0         +10.3     1 to 262  n/a      n/a        n/a
+router_violations               detailed route  n/a       n/a       n/a       3         16       n/a        n/a
+final_layout                    final           +15.3     0         +10.2     1         0        6,896.5    46,268
+final_layout_frozen             final           +13.6     0         +13.4     7         0        6,843.4    45,603
+signoff_first                   sign-off        +23.0     0         -23.4     n/a       0        6,896.5    46,268
+signoff_second                  sign-off        +17.8     0         +13.3     n/a       0        6,843.4    45,603
+signoff_third                   sign-off        +17.8     0         +13.3     n/a       0        6,843.4    45,603
+closure_layout, pins only       final           +16.7     0         +11.5     2         0        n/a        n/a
+closure_layout, strip regions   final           +6.6      0         n/a       141       n/a      n/a        n/a
+closure_layout, M4/M6 at 15%    final           +15.3     0         +7.9      0         0        n/a        n/a
+closure_layout                  final           +16.7     0         +7.0      0         0        6,947.9    46,493
+signoff_fourth                  sign-off        +25.2     0         +10.7     n/a       0        6,947.9    46,493
+==============================  ==============  ========  ========  ========  ========  =======  =========  ========
 
 The slack of first_route and global_route_overflow is that after the repair that follows the tree, on
 placement estimates. That of final_layout and final_layout_frozen is from the flow's final report with
 extracted parasitics, each corner on its own. The sign-off rows give the sign-off command's own worst slack
 over both modes and all corners (signoff_first's hold miss was in shift mode at FF), with its DRC count.
+
+The closure_layout rows are the trials of the pin plan and the register-file region, and the last of them
+is the layout that was kept (``runs/closure_layout.rst``). Their hold is the flow's, which also counts the
+shift paths of the flow constraints. The loop-latency check (``runs/loop_latency.rst``) runs on the RTL and
+has no row.
