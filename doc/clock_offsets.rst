@@ -12,14 +12,16 @@ Offsets
 ======================  ============================================  =========  =========  =========
 Clock pin               Path that needs it                            SS (ps)    TT (ps)    FF (ps)
 ======================  ============================================  =========  =========  =========
-u_tap_table_xi.u_ram    hold at the table inputs (50 ps at each pin)  -20.7      -15.9      -13.8
-u_tap_table_xq.u_ram    hold at the table inputs                      -9.8       -8.6       -8.5
-u_tap_table_yi.u_ram    hold at the table inputs                      -16.5      -12.2      -10.3
-u_tap_table_yq.u_ram    hold at the table inputs                      -15.5      -11.7      -10.0
+u_tap_table_xi.u_ram    hold at the table inputs (50 ps at each pin)  -13.8      -12.0      -11.5
+u_tap_table_xq.u_ram    hold at the table inputs                      -20.9      -15.9      -13.6
+u_tap_table_yi.u_ram    hold at the table inputs                      -15.8      -11.8      -10.5
+u_tap_table_yq.u_ram    hold at the table inputs                      -8.8       -7.0       -6.6
 ======================  ============================================  =========  =========  =========
 
-Figures are from ``make check-clock`` on the final layout of the flow at commit 7b4fd01, with the outline fixed at RTL freeze (RTL of commit
-9d12fac), with its extracted parasitics.
+Figures are from ``make check-clock`` on the final layout of the layout flow at commit 3bdd571, with the
+outline fixed at RTL freeze (RTL of commit 9d12fac), with its extracted parasitics
+(``runs/closure_layout.rst``). The inputs that need the hold are the address, write enable and write data
+of each table, from the NCO's table address registers and the register file's write data register.
 
 Reason
 ------

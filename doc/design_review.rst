@@ -168,8 +168,7 @@ Second reading
 Hand-off review
 ---------------
 
-The routed repository was reviewed again before hand-off, against the same requirements. The rows whose
-run is still to be made on the new layout are marked open.
+The routed repository was reviewed again before hand-off, against the same requirements.
 
 .. list-table::
    :header-rows: 1
@@ -184,12 +183,12 @@ run is still to be made on the new layout are marked open.
      - The pin placer put the pins where the netlist pulled them, so they moved with every rebuild, and nothing held the final DEF to a plan.
      - serious
      - Every signal pin is fixed by a pin plan from the data flow, and a check holds the DEF to the plan and rejects a pin moved by one track.
-     - ``make check-pins`` and ``make test-pins-check`` on the new layout, with its run record: open
+     - ``make check-pins`` (350 pins as planned on the final DEF) and ``make test-pins-check`` (a pin moved by one track), closure layout run (worst port paths before and after)
    * - H2
      - Global routing ended with 7 gcell edges over the router's reserve on M6, because register-file logic was placed on both sides of the east tap-table column.
      - moderate
      - The register file and the bridge are placed in a region by the APB pins, so their nets leave the column.
-     - global route of the new layout with no edge over the reserve: open
+     - closure layout run: no gcell edge over the router's reserve at the platform's 25%, and ``make route`` stops on any
    * - H3
      - The README and R13 said that the H-tree with clock gates at its taps was tried and left 196 ps of skew. It was never run, and the 196 ps came from the own trunk with the tap nets listed to the tree builder. Several rows also named runs that the bench does not have (test=table_access, test=core_reset, test=apb_reset, test=both_resets, test=slip_fast).
      - serious
@@ -199,7 +198,7 @@ run is still to be made on the new layout are marked open.
      - Sign-off reports ``clock_skew_ns`` at 142 ps, and the README said only that the limits give it no bar.
      - moderate
      - The figure was traced to scan_clk in shift at SS, from the clk_apb tree's earliest register pin (131.5 ps) to the clk_core tree's latest (273.3 ps). No chain crosses between the trees, and every path between them meets hold in shift. The README and the integration notes say so beside the clk_core skew.
-     - third whole sign-off, shift timing at SS and FF (cross-tree hold at least +21.2 ps), and ``make check-clock`` (35.4 ps at SS); to be read again on the new layout: open
+     - fourth whole sign-off, 164.6 ps in shift at SS, cross-tree hold in shift at least +21.2 ps at FF, and ``make check-clock`` (20.9 ps at SS)
    * - H5
      - The README gave the loop latency as 11 cycles read to read, while the specification's limit of 11 cycles runs from the interpolator sample register to the next tap-table read.
      - minor
@@ -209,14 +208,14 @@ run is still to be made on the new layout are marked open.
      - The worst setup and hold paths in the documents come from the layout before the new pin plan.
      - \-
      - Report them again from the new layout.
-     - open
+     - closure layout run (ten worst setup endpoints at SS by unit, +16.7 to +23.3 ps in the flow, and hold endpoints at FF) and fourth whole sign-off (+25.2 ps setup at SS)
    * - H7
      - Both delivered SDCs source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, so they can't be read where that command is not installed.
      - serious
      - The delivered SDCs stand alone, and a check reads each in a plain timer session.
-     - ``make handoff`` and ``make test-handoff-check`` on the new layout: open
+     - ``make handoff`` (six plain ``sta`` sessions pass on the final layout) and ``make test-handoff-check`` (an SDC with the ``source`` line put back)
    * - H8
      - The timing models cover the functional mode only, so the top can't time the block in shift from them.
      - moderate
      - A timing model of the shift mode for each corner.
-     - ``make handoff`` and ``make test-handoff-check`` on the new layout: open
+     - ``make handoff`` (shift models hold scan_clk and the scan arcs) and ``make test-handoff-check`` (a shift model whose scan_clk is no clock)

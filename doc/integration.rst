@@ -2,7 +2,8 @@ Integration notes
 =================
 
 Sawfish-TR is hardened as one flat ASAP7 block, ``sawfish_tr``, with its eight SRAM macros inside. Every
-layout figure here comes from the final layout of the flow at commit 7b4fd01, with the outline fixed at RTL freeze, on the RTL of commit 9d12fac.
+layout figure here comes from the final layout of the layout flow at commit 3bdd571, on the outline fixed at
+RTL freeze and the RTL of commit 9d12fac (``runs/closure_layout.rst``), unless it names another run.
 
 Outline
 -------
@@ -21,41 +22,45 @@ Both sizes are read from the final DEF, the die from its outline and the core fr
 Pins
 ----
 
-Signal pins sit on the die edge, 24 nm wide and 84 nm deep. Each bus keeps its bits together and in
-order. Positions count from the die's lower-left corner, along the edge (y on the west and east edges, x on
-the south edge). The pin order file gives every bit with its centre.
+Every signal pin stands at a fixed place that the block's pin plan computes, so the channelizer, the
+equalizer and the top can match positions that no rebuild or ECO moves. The plan and its derivation are in
+the layout flow notes, section Pins. Pins are 24 nm wide and 84 nm deep and touch the die edge. Positions
+are pin centres from the die's lower-left corner, along the edge: y on the west and east edges, x on the
+south edge. Within a bus, bit 0 has the lowest position. The pin order file gives every bit.
 
-============================================  ===  ======  ========  =====  =====  ================
-Ports                                         Dir  Width   Clock     Edge   Layer  Position (um)
-============================================  ===  ======  ========  =====  =====  ================
-``chn_xi``                                    in   28      clk_core  west   M4     17.29 to 19.88
-``chn_xq``                                    in   28      clk_core  west   M4     121.93 to 124.52
-``chn_valid``                                 in   1       clk_core  west   M4     68.65
-``chn_yi``                                    in   28      clk_core  west   M4     104.65 to 107.24
-``chn_yq``                                    in   28      clk_core  west   M4     96.40 to 98.99
-``eq_xq``                                     out  32      clk_core  east   M4     26.99 to 29.96
-``eq_yq``                                     out  32      clk_core  east   M4     23.92 to 26.89
-``eq_xi``                                     out  32      clk_core  east   M4     20.84 to 23.82
-``eq_yi``                                     out  32      clk_core  east   M4     41.20 to 44.17
-``eq_sym_valid``                              out  2       clk_core  east   M4     30.06 and 33.13
-``clk_core``                                  in   1                 south  M5     3.85
-``core_rst_n``                                in   1       async     south  M5     3.95
-``scan_out``                                  out  8       scan_clk  south  M5     5.77 to 6.44
-``scan_in``                                   in   8       scan_clk  south  M5     5.00 to 5.68
-``scan_en``, ``scan_mode``                    in   1 each  static    south  M5     12.97, 14.60
-``scan_clk``                                  in   1                 south  M5     14.51
-``clk_apb``                                   in   1                 south  M5     22.19
-``apb_presetn``                               in   1       async     south  M5     22.09
-``apb_pwdata``                                in   32      clk_apb   south  M5     54.44 to 57.42
-``apb_irq``, ``apb_pready``, ``apb_pslverr``  out  1 each  clk_apb   south  M5     63.56 to 67.79
-``apb_pwrite``, ``apb_psel``                  in   1 each  clk_apb   south  M5     64.91, 65.77
-``apb_paddr``                                 in   14      clk_apb   south  M5     70.00 to 71.24
-``apb_prdata``                                out  32      clk_apb   south  M5     76.62 to 79.60
-``apb_penable``                               in   1       clk_apb   south  M5     22.28
-============================================  ===  ======  ========  =====  =====  ================
+=============================================  ===  ======  ========  =====  =====  =====  =================
+Ports, in order along the edge                 Dir  Width   Clock     Edge   Layer  Pitch  Position (um)
+=============================================  ===  ======  ========  =====  =====  =====  =================
+``chn_xq``                                     in   28      clk_core  west   M4     0.72   14.412 to 33.852
+``chn_yq``                                     in   28      clk_core  west   M4     0.72   35.292 to 54.732
+``chn_valid``                                  in   1       clk_core  west   M4            56.172
+``chn_xi``                                     in   28      clk_core  west   M4     0.72   57.612 to 77.052
+``chn_yi``                                     in   28      clk_core  west   M4     0.72   78.492 to 97.932
+``eq_xq``                                      out  32      clk_core  east   M4     0.72   8.316 to 30.588
+``eq_yq``                                      out  32      clk_core  east   M4     0.72   32.028 to 54.348
+``eq_sym_valid``                               out  2       clk_core  east   M4     0.72   55.788, 56.508
+``eq_xi``                                      out  32      clk_core  east   M4     0.72   57.948 to 80.268
+``eq_yi``                                      out  32      clk_core  east   M4     0.72   81.708 to 104.028
+``clk_core``                                   in   1                 south  M5            2.988
+``core_rst_n``                                 in   1       async     south  M5            3.996
+``scan_clk``                                   in   1                 south  M5            7.020
+``scan_mode``, ``scan_en``                     in   1 each  static    south  M5     0.96   8.364, 9.324
+``scan_in``                                    in   8       scan_clk  south  M5     0.96   10.284 to 17.628
+``scan_out``                                   out  8       scan_clk  south  M5     0.96   19.164 to 26.508
+``apb_psel``, ``apb_penable``, ``apb_pwrite``  in   1 each  clk_apb   south  M5     0.48   36.012 to 36.972
+``apb_paddr``                                  in   14      clk_apb   south  M5     0.48   37.452 to 44.124
+``apb_pwdata``                                 in   32      clk_apb   south  M5     0.48   44.604 to 61.308
+``clk_apb``                                    in   1                 south  M5            62.364
+``apb_presetn``                                in   1       async     south  M5            62.844
+``apb_prdata``                                 out  32      clk_apb   south  M5     0.48   63.324 to 80.028
+``apb_pready``, ``apb_pslverr``, ``apb_irq``   out  1 each  clk_apb   south  M5     0.48   80.508 to 81.468
+=============================================  ===  ======  ========  =====  =====  =====  =================
 
-The north edge has no pins. The scan outputs are timed on scan_clk in shift and on their chain's clock
-(clk_core for chains 0 to 6, clk_apb for chain 7) in functional mode.
+On the south edge a slot that would fall under an M5 supply strap pair is skipped, so a few neighbours in
+a bus stand one pitch plus a few tracks apart. The north edge has no pins. ``scan_mode`` and ``scan_en``
+are static in each mode. The scan outputs are timed on scan_clk in shift and on their chain's clock
+(clk_core for chains 0 to 6, clk_apb for chain 7) in functional mode. ``make check-pins`` holds the final
+DEF to the plan.
 
 Supplies
 --------
@@ -65,6 +70,11 @@ Supplies
 at x = 7.96 um, so each pair stands 1 um apart. Below them the block's own mesh has horizontal M8 straps
 of the same width and pitch, and the layout flow notes, section Power grid, give the layers down to the
 rails.
+
+Static IR drop inside the block, from these straps to the cells and SRAM pins, is 1.86% on VDD and 1.93% on
+VSS (13.5 mV of 0.7 V) in the fourth whole sign-off, with the SRAM powers of the specification, so it is an
+estimate. The block thus takes 1.93 points of the specification's 3%, and the top's grid, package and bumps
+must keep their own drop to the block's M9 straps within the remaining 1.07 points.
 
 The top connects to the block's supplies on these M9 straps. The abstract obstructs M1 to M8 over the whole
 block, M8 because it carries the block's mesh, which the top's M8 must not cross. M9 is left open outside
@@ -78,12 +88,15 @@ trunk of two buffers takes it to the core centre, where the tree starts. clk_apb
 from its pin on the south edge. scan_clk reaches both trees through the root muxes in shift mode only.
 
 ==================================  =========  =========  =========
-clk_core, final layout              SS (ps)    TT (ps)    FF (ps)
+Insertion delay from the pin        SS (ps)    TT (ps)    FF (ps)
 ==================================  =========  =========  =========
-Insertion delay, earliest sink      260.6      196.2      160.9
-Insertion delay, mean               265.3      200.2      165.5
-Insertion delay, latest sink        296.0      223.6      184.5
-Skew                                35.4       27.4       23.6
+clk_core, earliest sink             253.3      190.8      157.6
+clk_core, mean                      261.0      197.3      163.7
+clk_core, latest sink               274.2      209.0      174.1
+clk_core skew                       20.9       18.2       16.6
+clk_apb, earliest sink              110.2      82.7       67.8
+clk_apb, mean                       111.7      84.2       69.7
+clk_apb, latest sink                113.1      85.5       71.1
 ==================================  =========  =========  =========
 
 These figures are from ``make check-clock`` on the final DEF with the flow's extracted parasitics. Insertion
@@ -92,13 +105,16 @@ late, and the skew is taken over the same pins without the four tap tables. Thos
 purpose, and their offsets are listed in the release notes. The specification's limits are 350 ps of
 insertion and 80 ps of skew.
 
-clk_apb is not measured by that check. Its tree is small, and its arrival at each APB port register is part
-of the arcs in the timing models.
+clk_apb has no limit in the specification. Its tree serves 95 registers by the APB pins, and its arrival at
+each APB port register is part of the arcs in the timing models. A top that balances its own clocks to the
+block should take the mean figures, since the port budgets count from them (Port budgets).
 
-The ``clock_skew_ns`` of 142 ps in the third whole sign-off is the spread of scan_clk in shift at SS across
-both trees, from the earliest clk_apb register pin (131.5 ps) to the latest clk_core one (273.3 ps). No scan
-chain crosses between the trees, and the paths between them meet hold in shift by at least 21.2 ps at FF,
-so the top needs no allowance for it.
+The ``clock_skew_ns`` of 164.6 ps in the fourth whole sign-off is the spread of scan_clk in shift at SS
+across both trees, from the earliest clk_apb register pin (``apb_reset``, 108.9 ps) to the latest clk_core
+one (``u_apb_bridge.result_data[10]``, 273.5 ps). No scan chain crosses between the trees, and the paths
+between them meet hold in shift by at least 100.5 ps at SS, 53.2 ps at TT and 21.2 ps at FF, so the top
+needs no allowance for it. Over the clk_core registers alone in func at SS the same sign-off gives a spread
+of 15.7 ps.
 
 Port budgets
 ------------
@@ -138,16 +154,25 @@ shift   1            1          ``clk_core`` and ``clk_apb`` at 0     ``sawfish_
 ======  ===========  =========  ====================================  ========================
 
 ``scan_mode`` and ``scan_en`` are static, so the top must hold them at these values. In shift both root
-muxes pass scan_clk, and the clock gates are held open by their test enable. The timing models cover the
-functional mode only. Shift is timed with the shift constraints on the netlist and parasitics.
+muxes pass scan_clk, and the clock gates are held open by their test enable. Each mode has
+its own timing models (Hand-off views), so a top loads the models of the mode that it times.
 
 Resets
 ------
 
 ``core_rst_n`` and ``apb_presetn`` are active low. Each is asserted asynchronously and released through the
-block's own synchronizer, and both may be asserted together and in any order. What each reset alone does,
-and the minimum low time of each, are given in the specification, section Resets, with its subsections
-Core reset alone, APB reset alone and Minimum lengths.
+block's own synchronizer, and both may be asserted together and in any order. What each reset alone does is
+given in the specification, section Resets. The top must hold each reset low for at least:
+
+================  ============================================  ===============================
+Reset             Minimum low time                              Reached within
+================  ============================================  ===============================
+``core_rst_n``    3 clk_apb + 4 clk_core periods (18.6 ns)      667 ps of the pin, every reset pin
+``apb_presetn``   4 clk_apb periods (20 ns)                     3.75 ns of the pin
+================  ============================================  ===============================
+
+The minimum lengths are the specification's (section Resets, Minimum lengths). The last column is the
+bound that the constraints put on each reset's paths inside the block.
 
 SRAMs
 -----
@@ -199,13 +224,13 @@ The reference pins hold for the delivered layout only. The SDCs, and the models 
 depend on the final database and SPEF in make, so they are made again after any layout change. On the
 current final layout the pins are:
 
-==========  ====================================================  =============  =============  =============
-Clock       Reference pin                                         SS (ps)        TT (ps)        FF (ps)
-==========  ====================================================  =============  =============  =============
-clk_core    ``output_sample[26]$_SDFF_PP0_/CLK``                  265.2 (265.3)  200.3 (200.2)  165.4 (165.5)
-clk_apb     ``u_apb_bridge.core_write_data[15]$_DFFE_PP_/CLK``    134.1 (134.0)  103.1 (103.1)  87.0 (87.1)
-scan_clk    ``u_nco.phase[6]$_SDFFE_PP0P_/CLK``                   263.9 (264.0)  199.2 (199.1)  164.6 (164.6)
-==========  ====================================================  =============  =============  =============
+========  ================================================  =============  =============  =============
+Clock     Reference pin                                     SS (ps)        TT (ps)        FF (ps)
+========  ================================================  =============  =============  =============
+clk_core  ``u_input_window.window[130]$_SDFFE_PP0P_/CLK``   260.9 (261.0)  197.4 (197.3)  163.8 (163.7)
+clk_apb   ``u_apb_bridge.core_address[5]$_DFFE_PP_/CLK``    111.7 (111.7)  84.2 (84.2)    69.7 (69.7)
+scan_clk  ``u_input_window.delayed_word[105]$_DFF_P_/CLK``  262.2 (262.2)  197.7 (197.7)  163.6 (163.7)
+========  ================================================  =============  =============  =============
 
 Each figure is the pin's latency midway between early and late, with the mean over the clock's rising-edge
 registers in parentheses, as the generator printed them.
@@ -259,12 +284,12 @@ the sign-off extraction, are:
 =====  ==========  ==========  ==========  ==========
 Mode   Corner      Setup (ps)  Hold (ps)   Result
 =====  ==========  ==========  ==========  ==========
-func   SS          13.7        31.3        pass
-func   TT          231.6       22.7        pass
-func   FF          267.6       13.4        pass
-shift  SS          4721.4      31.3        pass
-shift  TT          4787.2      22.7        pass
-shift  FF          4823.0      13.4        pass
+func   SS          16.7        23.5        pass
+func   TT          231.8       17.6        pass
+func   FF          268.2       10.7        pass
+shift  SS          4637.7      23.5        pass
+shift  TT          4732.3      17.6        pass
+shift  FF          4783.2      10.7        pass
 =====  ==========  ==========  ==========  ==========
 
 ``make test-handoff-check`` shows the checks rejecting an abstract without ``scan_out[7]``

@@ -1,24 +1,32 @@
-Release notes
-=============
+Release 1.0
+===========
 
-This release of Sawfish-TR is the flat ASAP7 block ``sawfish_tr`` as routed by the flow at commit 7b4fd01,
-on the RTL of commit 9d12fac. It is signed off (see the last section).
+Release 1.0 of Sawfish-TR is the flat ASAP7 block ``sawfish_tr`` on the RTL of commit 9d12fac, laid out by
+the layout flow of commit 3bdd571 on the outline fixed at RTL freeze (141.48 um square die). Its recorded
+whole sign-off is ``signoff_fourth`` (``runs/signoff_fourth.rst``, figures in ``runs/signoff.csv``), which
+gave SIGNOFF PASS in both modes at every corner. The release run with the release bars and the rebuild from
+a clean checkout are recorded in ``runs/release.rst``.
 
 Delivered
 ---------
 
 ``make handoff`` builds every view from the final layout into ``build/handoff/`` and checks them. The
-integration notes give the outline, pins, supplies, clocks, budgets and modes, and how each view is made.
+integration notes give the outline, the pin plan, supplies, clocks, budgets, resets and modes, and how each
+view is made.
 
 - ``sawfish_tr.gds``, the merged layout, with empty SRAM cells
 - ``sawfish_tr.lef``, the abstract, with signal pins on M4 and M5 and supply pins on M9
 - ``sawfish_tr_ss.lib``, ``sawfish_tr_tt.lib`` and ``sawfish_tr_ff.lib``, functional-mode timing models
+- ``sawfish_tr_shift_ss.lib``, ``sawfish_tr_shift_tt.lib`` and ``sawfish_tr_shift_ff.lib``, shift-mode
+  timing models on scan_clk
 - ``sawfish_tr.v``, the final netlist with the scan chains stitched
 - ``sawfish_tr.spef``, the final extracted parasitics
-- ``sawfish_tr.func.sdc`` and ``sawfish_tr.shift.sdc``, the constraints of both modes
+- ``sawfish_tr.func.sdc`` and ``sawfish_tr.shift.sdc``, the constraints of both modes, generated for this
+  layout with explicit port reference pins, so that they read without the sign-off procedures
 - ``sawfish_tr.pins``, the pin order by edge, with layer and centre
 
-Figures through the SRAMs rest on their typical-only views and are estimates.
+Figures through the SRAMs rest on their typical-only views and are estimates: the arcs through the SRAMs
+in the timing models, setup and hold at their pins, power (40.2 of 49.2 mW) and IR drop (1.93%).
 
 Layout
 ------
@@ -26,16 +34,16 @@ Layout
 ===========================================  ==========================  =====================
 Item                                         Final layout                Limit
 ===========================================  ==========================  =====================
-Standard cells (without fill, decap, taps)   45,603
-Standard-cell area                           6,843.4 um2
-Utilization                                  55.7%                       65% (routability)
-Hold buffers                                 2,993 cells, 254.3 um2,     under 8% of cell area
-                                             3.72% of cell area
-SLVT cells                                   6,275, 13.76% of cells      at most 28%
+Standard cells (without fill, decap, taps)   46,493
+Standard-cell area                           6,947.9 um2
+Utilization                                  56.2%                       65% (routability)
+Hold buffers                                 3,572 cells, 293.1 um2,     under 8% of cell area
+                                             4.22% of cell area
+SLVT cells                                   5,002, 10.76% of cells      at most 28%
+Die area                                     20,016.6 um2                at most 20,017 um2
 ===========================================  ==========================  =====================
 
-These are from ``make check-cells`` on the final DEF, which holds 104,403 components with the fill, decap
-and tap cells and the eight SRAM macros.
+These are from ``make check-cells`` on the final DEF and from the fourth whole sign-off (die area).
 
 Intentional clock offsets
 -------------------------
@@ -44,22 +52,33 @@ The clk_core tree is balanced, and only the four tap-table clock pins are offset
 level above the leaf of the registers beside it, which moves hold margin into the paths to the table inputs.
 An offset counts from the mean arrival at the balanced registers and SRAM pins, and a negative one is early.
 
-======================  ============================================  =========  =========  =========
-Clock pin               Path that needs it                            SS (ps)    TT (ps)    FF (ps)
-======================  ============================================  =========  =========  =========
-u_tap_table_xi.u_ram    hold at the table inputs (50 ps at each pin)  -20.7      -15.9      -13.8
-u_tap_table_xq.u_ram    hold at the table inputs                      -9.8       -8.6       -8.5
-u_tap_table_yi.u_ram    hold at the table inputs                      -16.5      -12.2      -10.3
-u_tap_table_yq.u_ram    hold at the table inputs                      -15.5      -11.7      -10.0
-======================  ============================================  =========  =========  =========
+======================  ===============================================  =========  =========  =========
+Clock pin               Path that needs it                               SS (ps)    TT (ps)    FF (ps)
+======================  ===============================================  =========  =========  =========
+u_tap_table_xi.u_ram    hold (50 ps) at the table's address, write       -13.8      -12.0      -11.5
+                        enable and write data, from ``u_nco`` and
+                        ``u_register_file``
+u_tap_table_xq.u_ram    the same at the XQ table                         -20.9      -15.9      -13.6
+u_tap_table_yi.u_ram    the same at the YI table                         -15.8      -11.8      -10.5
+u_tap_table_yq.u_ram    the same at the YQ table                         -8.8       -7.0       -6.6
+======================  ===============================================  =========  =========  =========
 
 Every offset is under the specification's limit of 100 ps. The figures are from ``make check-clock`` on the
-final layout of the flow at commit 7b4fd01 with its extracted parasitics, and the reason for each offset is
-in the notes on intentional clock offsets.
+final layout with its extracted parasitics, and the reason for each offset is in the notes on intentional
+clock offsets.
 
 Sign-off
 --------
 
-The whole sign-off of this layout gave SIGNOFF PASS in both modes at every corner, with setup slack of
-+17.8 ps at SS and hold slack of +13.3 ps at FF (``runs/signoff_third.rst``). The open items and known
-weaknesses are listed in the README.
+===================  ==================================  =================================
+Item                 Fourth whole sign-off               Limit
+===================  ==================================  =================================
+Setup at SS          +25.2 ps (func), +4.64 ns (shift)   0, at 889 ps with 5% OCV and 25 ps
+Hold at SS and FF    +23.5 ps at SS, +10.7 ps at FF      0, with 8 ps of uncertainty
+clk_core insertion   274.2 ps latest, 261.0 ps mean      350 ps (``make check-clock``)
+clk_core skew        20.9 ps at SS                       80 ps (``make check-clock``)
+Static IR drop       1.93% (estimate)                    3%
+Router and DRC       0 violations                        no error beyond a stock block's
+===================  ==================================  =================================
+
+The open items and known weaknesses are listed in the README.
