@@ -105,7 +105,7 @@ Budgets
      - Under an own trunk the tree builder does not balance gated against free branches, and one gate stage alone is 40 to 56 ps at the slow corner.
      - moderate
      - The plan's fallback is built: the stock builder below the trunk. The H-tree with gates at its taps was not tried. Its always-enabled gate on every free branch is an ICG cell with its enable tied to 1, and on ASAP7 the flow's timer (OpenSTA) passes no clock edge through such a cell, so every register behind it would go untimed. With the tap nets listed to the builder under the own trunk, which was tried, the gated branches came about 170 ps late (196 ps of skew at SS on placement estimates, against 27 ps with the fallback).
-     - clock tree trials (runs, Clock tree trials), and skew after the tree, before repair and on the final layout (``make check-clock``, 35.4 ps at SS)
+     - clock tree trials (runs, Clock tree trials), and skew after the tree, before repair and on the final layout (``make check-clock``, 20.9 ps at SS)
    * - R14
      - Back-to-back tap tables faced two tables away from their multipliers, adding 25 to 35 um to the tightest stage.
      - minor

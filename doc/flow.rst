@@ -179,29 +179,29 @@ H-tree with a gate at every tap was not built, for two reasons:
 The SRAM clock pins are taken off the tree before it is built, since the builder would give the macros a
 tree of their own. Afterwards each SRAM gets a copy of the nearest leaf buffer of the ungated tree, fed from
 that buffer's own input net and placed at the macro's clock pin. The four tap tables are fed one level
-further up, which takes their clocks 10 to 21 ps early at SS (``doc/clock_offsets.rst``).
+further up, which takes their clocks 9 to 21 ps early at SS (``doc/clock_offsets.rst``).
 
 =============================  =======  =======  =======
 Tree as built, before repair   SS       TT       FF
 =============================  =======  =======  =======
-Insertion, mean (ps)           301.2    227.6    188.3
-Insertion, latest sink (ps)    341.3    258.4    213.6
-Skew (ps)                      45.3     36.3     31.0
+Insertion, mean (ps)           295.8    224.8    187.3
+Insertion, latest sink (ps)    323.7    249.8    210.4
+Skew (ps)                      38.9     36.2     34.2
 =============================  =======  =======  =======
 
 =============================  =======  =======  =======
 Final layout, extracted        SS       TT       FF
 =============================  =======  =======  =======
-Insertion, mean (ps)           265.3    200.2    165.5
-Insertion, latest sink (ps)    296.0    223.6    184.5
-Skew (ps)                      35.4     27.4     23.6
+Insertion, mean (ps)           261.0    197.3    163.7
+Insertion, latest sink (ps)    274.2    209.0    174.1
+Skew (ps)                      20.9     18.2     16.6
 =============================  =======  =======  =======
 
 Insertion is counted from the clk_core pin to each rising-edge register and SRAM clock pin, midway between
 early and late, and skew over the same pins, the tap tables left out. The tree figures use placement
 estimates, the final ones the flow's extracted parasitics. The limits are the specification's (350 ps and
-80 ps). Both tables are from ``make check-clock`` on the layout of the flow at commit 7b4fd01 on the frozen
-outline (``runs/final_layout_frozen.rst``).
+80 ps). Both tables are from ``make check-clock`` on the closure layout of the layout flow at commit
+3bdd571 on the frozen outline (``runs/closure_layout.rst``).
 
 Repair and routing
 ------------------
@@ -289,3 +289,7 @@ What was run
   at SS and the worst hold slack +30.1 ps at SS and +10.2 ps at FF. The router left no violation.
 - The layout on the frozen outline (``runs/final_layout_frozen.rst``) has +13.6 ps of setup slack at SS and
   +13.0 ps of hold slack at FF in the flow's own report. The whole sign-off runs are recorded in ``runs/``.
+- The closure layout (``runs/closure_layout.rst``), with the pin plan and the register-file region, came
+  from ``make clean-flow`` and ``make layout`` on the layout flow of commit 3bdd571. The flow's own report
+  gives +16.7 ps of setup slack at SS, and global routing ends with no gcell edge over the reserve. The
+  pin, floorplan, clock and cell checks pass, and its whole sign-off is ``runs/signoff_fourth.rst``.
