@@ -269,8 +269,13 @@ halos, edges and orientations, the pin edges, the signal layers M2 to M7 and the
 and, once stitched, to the eight chains. ``make test-checks`` shows it failing on a floorplan whose XQ tap
 table faces west (``tests/cases/tap_tables_facing_west.tcl``).
 
+``make check-pins`` holds every signal pin of a DEF to the pin plan, to within a nanometre along its edge
+(``scripts/check_pins.tcl``). CI runs it on the placed DEF and ``make layout`` on the final one, and ``make
+test-pins-check`` shows it failing on a pin moved by one track (``tests/cases/pin_moved.tcl``).
+
 ``make check-clock`` measures clk_core insertion, skew and the tap-table offsets at SS, TT and FF on the
-tree as built and on the final layout with its parasitics (``scripts/check_clock.tcl``). ``make
+tree as built and on the final layout with its parasitics (``scripts/check_clock.tcl``), and reports the
+clk_apb tree's insertion beside it. ``make
 check-cells`` holds the final DEF to a utilization of 65%, hold buffers under 8% of the standard-cell area
 and SLVT cells at most 28% of the cells (``scripts/check_cells.tcl``). ``make test-checks`` also shows the
 clock check failing on a tap-table clock behind six extra buffers
