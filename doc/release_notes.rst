@@ -3,9 +3,10 @@ Release 1.0
 
 Release 1.0 of Sawfish-TR is the flat ASAP7 block ``sawfish_tr`` on the RTL of commit 9d12fac, laid out by
 the layout flow of commit 3bdd571 on the outline fixed at RTL freeze (141.48 um square die). Its recorded
-whole sign-off is ``signoff_fourth`` (``runs/signoff_fourth.rst``, figures in ``runs/signoff.csv``), which
-gave SIGNOFF PASS in both modes at every corner. The release run with the release bars and the rebuild from
-a clean checkout are recorded in ``runs/release.rst``.
+whole sign-off is ``signoff_fourth`` (``runs/signoff_fourth.rst``), whose figures were committed to
+``runs/signoff.csv`` in commit 319b8ee, and which gave SIGNOFF PASS in both modes at every corner. The release run with the release bars passed in the working
+checkout, and ``make signoff`` from a clean checkout rebuilt the same layout byte for byte and passed in 18
+minutes (``runs/release.rst``).
 
 Delivered
 ---------

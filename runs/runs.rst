@@ -23,6 +23,8 @@ closure_layout, strip regions   final           +6.6      0         n/a       14
 closure_layout, M4/M6 at 15%    final           +15.3     0         +7.9      0         0        n/a        n/a
 closure_layout                  final           +16.7     0         +7.0      0         0        6,947.9    46,493
 signoff_fourth                  sign-off        +25.2     0         +10.7     n/a       0        6,947.9    46,493
+release, working checkout       sign-off        +25.2     0         +10.7     n/a       0        6,947.9    46,493
+release, clean checkout         sign-off        +25.2     0         +10.7     n/a       0        6,947.9    46,493
 ==============================  ==============  ========  ========  ========  ========  =======  =========  ========
 
 The slack of first_route and global_route_overflow is that after the repair that follows the tree, on

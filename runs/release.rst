@@ -1,0 +1,43 @@
+Release 1.0 runs
+================
+
+Release run
+-----------
+
+``signoff run signoff/sawfish_tr.toml --release`` ran in the working checkout, with the locked limits
+beside it, on the closure layout (layout flow at commit 3bdd571, RTL frozen at commit 9d12fac) and the
+configuration and bench of commit e1abcb8. It took 13 minutes and ended in SIGNOFF PASS, with the record
+check passing against ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  record       16 of 16 items passed
+   figures: bench_symbols_per_cycle=2 synth_cells=39829 die_area_um2=20017 core_area_um2=18813
+   cell_area_um2=6947.9 wire_length_um=3.3632e+05 power_mw=49.162 period_ns=0.889
+   setup_slack_ns=0.02522 hold_slack_ns=0.010742
+   SIGNOFF PASS sawfish_tr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+At a release only the design's own bench counts for coverage and mutants, without the extra bench of the
+insert counter's saturation. Coverage was then 96.9% of lines and 96.0% of branches (bars 90%), and the
+control draw of the mutants caught 17 of 20 (bar 70%). Its survivors are 92 and 94, which survive every
+run (README), and 90, the insert counter's saturation (``insert_count != 16'hFFFF`` stuck at 1), which only
+the extra bench reaches. Mutant 28 was set aside by rule and redrawn.
+
+From a clean checkout
+---------------------
+
+``make signoff`` in a fresh clone of commit e1abcb8, with an empty build folder and an empty HOME, rebuilt
+everything from synthesis to GDS, ran the layout checks, the equivalence of the final netlist, the project's
+own checks with their bad cases and the hand-off views with theirs, and then the whole sign-off. It took
+17 minutes 49 seconds and ended in SIGNOFF PASS, 28 passed, with the record check passing against
+``runs/signoff.csv``. The lock check was not applicable there, since a clone outside the working tree has
+no locked copy beside it.
+
+The rebuilt final DEF and netlist are byte for byte those of the working build (MD5
+602f7b9e76b31c56c64b380cfd021581 and 198678ce9eba9e42b85c8fca1713f17c), so the delivered SDCs carry the
+same reference pins. The pin check (350 pins as planned), the floorplan, clock and cell checks, the
+equivalence proof, scan shift, the four-state reset check, the loop-latency check (7 cycles in all eight
+runs) and the hand-off checks (13 views, six plain ``sta`` sessions) passed, and every bad case failed for
+its own reason.
