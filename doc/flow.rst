@@ -280,7 +280,8 @@ check-cells`` holds the final DEF to a utilization of 65%, hold buffers under 8%
 and SLVT cells at most 28% of the cells (``scripts/check_cells.tcl``). ``make test-checks`` also shows the
 clock check failing on a tap-table clock behind six extra buffers
 (``tests/cases/clock_late_table.tcl``) and the cell check on a layout turned to SLVT
-(``tests/cases/cells_all_slvt.tcl``). ``make picture`` draws ``doc/layout.png`` from the final DEF.
+(``tests/cases/cells_all_slvt.tcl``). ``make picture`` draws ``doc/layout.png`` from the final DEF, and ``make unit-picture`` draws
+``doc/layout_units.png``, with the registers of each unit in a colour of their own.
 
 What was run
 ------------

@@ -68,7 +68,7 @@ Final congestion report of global routing, before (15% on M4 and M6) and after (
             Total  2525647  583357  23.10%   0 / 0 / 0
 
 The register file's registers moved from x 49 to 74 um and y 42 to 111 um (10th to 90th percentile),
-across the east column, to x 34 to 74 um and y 6 to 11 um. ``doc/layout_units.png`` shows the units:
+across the east column, to x 34 to 74 um and y 6 to 11 um. ``doc/layout_units.png`` (``make unit-picture``) shows the units:
 input window green, X interpolators yellow, Y interpolators cyan, detector, loop filter and NCO magenta,
 correlator red, the register-file region dark green, capture control purple and the output registers
 blue.
