@@ -41,3 +41,11 @@ same reference pins. The pin check (350 pins as planned), the floorplan, clock a
 equivalence proof, scan shift, the four-state reset check, the loop-latency check (7 cycles in all eight
 runs) and the hand-off checks (13 views, six plain ``sta`` sessions) passed, and every bad case failed for
 its own reason.
+
+Continuous integration
+----------------------
+
+``.ci/run`` in a fresh clone of commit a4e109a with an empty HOME ran ``make ci`` and passed in 6 minutes
+42 seconds: the bench with coverage and mutants, the flow through global placement with the floorplan,
+pin-plan and scan checks, the equivalence of the placed and stitched netlist, the early sign-off on the
+placed DEF, and the project's own checks with their bad cases.
