@@ -114,9 +114,9 @@ takes the two units' own logic too: each cell that only their registers or the A
 only their registers or the APB outputs read, 666 cells beside their 354 registers. Read paths from other
 units and the memories stay free, so their multiplexers are placed along the way.
 
-The interpolators are not fenced. A trial with one region for each strip, east of its table, clumped each
-strip's registers in a corner of its region, pushed the correlator north and left 141 gcell edges over the
-router's reserve and 6.6 ps of setup slack (``runs/closure_layout.rst``).
+The interpolators are not fenced. One region for each strip, east of its table, was tried with the
+registers alone (141 gcell edges over the router's reserve, 6.6 ps of setup slack) and with each strip's
+own logic (36 edges over the reserve), against none for the free placement (``runs/closure_layout.rst``).
 
 Power grid
 ----------

@@ -19,7 +19,10 @@ Run                                    Stage reached   Setup SS     Hold FF   Ov
 frozen layout (before)                 final           +13.6        +13.0     7           0
 pin plan only                          final           +16.7        +11.5     2           0
 pin plan, a region per interpolator    final           +6.6         n/a       141         n/a
-  strip and the register file
+  strip (registers only) and the
+  register file
+the same, with each strip's logic,     global route    +11.5 (GR)   n/a       36          n/a
+  18 um strips
 pin plan, register-file region with    final           +15.3        +7.9      0           0
   its logic, M4/M6 reserve 15%
 the same, 25% reserve on every layer   final           +16.7        +7.0      0           0
@@ -73,9 +76,14 @@ input window green, X interpolators yellow, Y interpolators cyan, detector, loop
 correlator red, the register-file region dark green, capture control purple and the output registers
 blue.
 
-A region for each interpolator strip, east of its table, was tried in the same run series and dropped:
-the placer clumped each strip's registers in one corner of its region, the correlator moved north, and
-141 edges were over the reserve with 6.6 ps of setup slack.
+A region for each interpolator strip, east of its table, was tried twice and dropped. With the registers
+alone in each region, the placer clumped them in one corner, the correlator moved north, and 141 edges
+were over the reserve with 6.6 ps of setup slack. With each strip 18 um wide and holding every logic cell
+that only its interpolator reads (2,300 to 2,400 a strip, the window's selection for that rail among
+them), global routing ended with 36 edges over the reserve, most between the XI/XQ strips and the east
+column where the detector, filter and NCO were left 8 um, and with 11.5 ps of setup slack at global route
+against 13.5 ps for the kept layout. Routing demand rose from 583,000 to 658,000 tracks, since the Y rails'
+samples and the strips' outputs then cross the columns.
 
 Worst paths
 -----------

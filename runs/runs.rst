@@ -20,6 +20,7 @@ signoff_second                  sign-off        +17.8     0         +13.3     n/
 signoff_third                   sign-off        +17.8     0         +13.3     n/a       0        6,843.4    45,603
 closure_layout, pins only       final           +16.7     0         +11.5     2         0        n/a        n/a
 closure_layout, strip regions   final           +6.6      0         n/a       141       n/a      n/a        n/a
+closure_layout, strip logic     global route    +11.5     0         n/a       36        n/a      n/a        n/a
 closure_layout, M4/M6 at 15%    final           +15.3     0         +7.9      0         0        n/a        n/a
 closure_layout                  final           +16.7     0         +7.0      0         0        6,947.9    46,493
 signoff_fourth                  sign-off        +25.2     0         +10.7     n/a       0        6,947.9    46,493
