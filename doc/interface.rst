@@ -210,7 +210,7 @@ Addresses are byte addresses. Every register resets with ``core_rst_n`` and keep
      - TRAIN_CONTROL
      - RW
      - 0xE400
-     - [5:0] leaf, [9:8] XI component, [11:10] XQ component, [13:12] YI component, [15:14] YQ component. Writing 1 to [31] arms, and [31] reads 0
+     - [5:0] leaf, [9:8] XI component, [11:10] XQ component, [13:12] YI component, [15:14] YQ component. [30] capture (from release 1.1): an accepted arm with this bit at 1 also arms capture, aligned to the correlator's symbol 0. Writing 1 to [31] arms, and [31] reads 0
    * - 0x044
      - TRAIN_STATUS
      - RO
@@ -225,7 +225,7 @@ Addresses are byte addresses. Every register resets with ``core_rst_n`` and keep
      - CAPTURE_CONTROL
      - RW
      - 0x0
-     - writing 1 to [0] arms. Reads [0] busy, [1] done, [2] invalid. Done and invalid clear at an arm
+     - writing 1 to [0] arms. Reads [0] busy, [1] done, [2] invalid, [3] from_training (from release 1.1). Done and invalid clear at an arm. from_training is set when capture takes an arm from TRAIN_CONTROL and cleared when it takes an arm through this register
    * - 0x800 + 0x80 r + 4 b
      - ACCUMULATOR
      - RO
@@ -271,6 +271,16 @@ Requests that meet
      - Ignored. The running measurement completes with the fields latched at its own arm. The write still stores the new fields, which read back and are used at the next accepted arm.
    * - capture arm while capture is busy
      - Ignored.
+   * - training arm with TRAIN_CONTROL.capture at 1 while training is busy (from release 1.1)
+     - Ignored by both units. The fields are stored as for any training arm.
+   * - training arm with TRAIN_CONTROL.capture at 1 while capture is busy (from release 1.1)
+     - Training runs. Capture takes the arm two clk_core edges after the correlator, if it is no longer busy then, and ignores it otherwise, keeping from_training. A capture whose done is set at the edge after the correlator's arm or earlier is followed by the aligned capture, one whose done is set later is not.
+   * - CAPTURE_CONTROL arm while an aligned capture runs (from release 1.1)
+     - Ignored, as any capture arm while busy. from_training stays 1.
+   * - CAPTURE_CONTROL arm and an arm from training in the same cycle (from release 1.1)
+     - Can't occur, since each arm comes from its own APB write and two writes are at least one handshake apart.
+   * - ``core_rst_n`` between the correlator's arm and capture's (from release 1.1)
+     - Both measurements stop and capture takes no arm.
    * - CONTROL.clear, a skew, gain or override write during traffic
      - Takes effect at one clk_core edge within the access. The order against the datapath within the access is free.
    * - IRQ_STATUS write of 1 in the cycle that sets the same bit

@@ -180,6 +180,22 @@ Capture
 
 An arm of capture stores the next 256 valid symbols of each polarization, packed two to a 64-bit word, into the capture buffer of that polarization. It starts with the slots that the output register drives at the clk_core edge at which capture takes the arm, so every word that enters ``chn_*`` after the arming APB write has completed is captured. A symbol of polarization X is 32 bits: XI on time in bits 7 to 0, XI midpoint in 15 to 8, XQ on time in 23 to 16 and XQ midpoint in 31 to 24 (Y alike). Symbol 2m goes to bits 31 to 0 of word m and symbol 2m+1 to bits 63 to 32. A word is written once both its symbols are known. Capture then sets CAPTURE_CONTROL.done and IRQ_STATUS.capture, at most 64 clk_core cycles after the output register drove symbol 255. A word that carries the discard flag and holds at least one captured symbol sets CAPTURE_CONTROL.invalid. An arm while capture is busy is ignored.
 
+Capture with training
+~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1, a training arm can also arm capture, so that the capture buffers hold exactly the symbols that the correlator counts. Firmware can then correlate that one block against the other three components in software, and needs a single training block where release 1.0 needs up to four.
+
+- The arm is a TRAIN_CONTROL write with [31] and [30] (``capture``) both 1. Let the correlator take it at clk_core edge A. Capture takes its part at edge A+2, the edge after which the output register drives the correlator's first counted slots, so capture symbol n is correlator symbol n for n from 0 to 142. This holds whatever the word driven at A+2 is (both slots valid, an insert or a gap), since both count only valid slots.
+- From then on the capture runs as after a CAPTURE_CONTROL arm: 256 symbols, its own done, invalid and interrupt. CAPTURE_CONTROL.from_training is set at edge A+2.
+- A training arm that the correlator ignores because it is busy arms no capture.
+- Capture ignores its part if it is still busy at edge A+2, that is if CAPTURE_CONTROL.done of the running capture is not set by edge A+1. Training runs, and from_training keeps the value of the running capture. A capture can end while the TRAIN_CONTROL write crosses from APB, so firmware reads CAPTURE_CONTROL.done and from_training together after the training is done.
+- A capture arm through CAPTURE_CONTROL clears from_training when capture takes it. Two APB writes take at least one full handshake each, so a CAPTURE_CONTROL arm never reaches capture in the same cycle as an arm from training.
+- A discard inside both windows sets TRAIN_STATUS.invalid and CAPTURE_CONTROL.invalid, each by its own rule above.
+- ``core_rst_n`` clears ``capture`` and from_training and stops both measurements, also between edges A and A+2. ``apb_presetn`` changes none of them.
+- With ``capture`` at 0 both units behave as in release 1.0.
+
+With capture word m holding symbols 2m and 2m+1, firmware computes the accumulators of any other component c' from the captured samples with the formula above, with ``select[r]`` replaced by c'. For the selected components these equal the ACCUMULATOR registers.
+
 Clocks
 ------
 
