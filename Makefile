@@ -331,3 +331,4 @@ clean-flow:
 
 include checks.mk
 include tb/loop_latency.mk
+include eco/eco.mk
