@@ -16,7 +16,7 @@ EQ_DIR := $(BUILD)/equivalence
 # Weak cells as in the platform, scan flops (placed only by the swap), and the Q-output flops without a scan twin
 FLOW_DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
 
-.PHONY: check-pins test-pins-check ci function early equivalence-placed signoff synth floorplan place cts route finish layout equivalence equivalence-final ci-flow check-floorplan check-clock check-cells test-checks picture unit-picture clean-flow handoff test-handoff-check
+.PHONY: check-pins test-pins-check ci function eco-function early equivalence-placed signoff synth floorplan place cts route finish layout equivalence equivalence-final ci-flow check-floorplan check-clock check-cells test-checks picture unit-picture clean-flow handoff test-handoff-check
 
 # CONTINUOUS INTEGRATION
 # The bench on the RTL with its coverage and mutants, the flow through global placement with its checks, the placed and
@@ -27,7 +27,7 @@ CI_DIR := build/ci
 PLACED_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
 PLACED_NETLIST := $(FLOW_RESULTS)/3_3_place_gp.v
 
-ci: function ci-flow equivalence-placed early reset-xcheck
+ci: function eco-function ci-flow equivalence-placed early reset-xcheck
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) --no-print-directory test-floorplan-check
 	$(MAKE) --no-print-directory check-pins test-pins-check PINS_CHECK_DEF=$(FLOW_RESULTS)/3_3_place_gp.def
@@ -36,6 +36,10 @@ ci: function ci-flow equivalence-placed early reset-xcheck
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+
+# The release 1.1 configuration's function checks on the patched copy
+eco-function: eco-source
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/eco_function
 
 $(PLACED_NETLIST): $(PLACED_ODB)
 	STAGE_ODB=$(abspath $(PLACED_ODB)) NETLIST_OUT=$(abspath $@) $(call run_layout_script,scripts/write_netlist.tcl,$@.log)
@@ -59,11 +63,17 @@ test-floorplan-check:
 	grep 'pins facing west' $(CHECK_DIR)/bad_case.log
 
 # SIGN-OFF
-# From a clean build to GDS, then the whole sign-off and the project's own checks. Outside CI.
+# From a clean build to GDS, then the whole sign-off and the project's own checks; then the release 1.1 ECO on
+# that layout, its own checks and hand-off views, and its sign-off. Outside CI.
+ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_capture_eco.toml
 signoff:
 	$(MAKE) --no-print-directory layout
 	$(MAKE) --no-print-directory equivalence-final own-checks test-checks test-own-checks handoff test-handoff-check
 	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory eco-layout
+	$(MAKE) --no-print-directory eco-checks eco-test-checks eco-handoff
+	signoff run $(ECO_SIGNOFF_CONFIG)
 
 # SYNTHESIS
 synth: $(NETLIST)

@@ -219,3 +219,38 @@ The routed repository was reviewed again before hand-off, against the same requi
      - moderate
      - A timing model of the shift mode for each corner.
      - ``make handoff`` (shift models hold scan_clk and the scan arcs) and ``make test-handoff-check`` (a shift model whose scan_clk is no clock)
+
+Release 1.1 review
+------------------
+
+The release 1.1 section of the plan (training-aligned capture as an ECO) was reviewed against the requirements, the release 1.0 specification, interface and RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The plan delayed the correlator's accepted arm by one register. The correlator takes its arm at edge A and counts the slots driven at A+2, so capture would take its arm at A+1, and capture word 0 would hold two symbols that the correlator never counts (one after an insert, none after a gap at A+1), which firmware can't correct.
+     - serious
+     - Capture takes the arm from training two edges after the correlator (specification, Capture with training), and capture symbol n is correlator symbol n whatever the word at the boundary is.
+     - test=aligned_capture (both slots valid, an insert and a gap at the boundary, capture word m against the correlator's symbols 2m and 2m+1, and a replay against all four components)
+   * - E2
+     - New flops hung on the nearest leaf could land behind the capture clock gate, whose enable is low while capture is idle, so the delay register and the new field would miss the arm and the write. A copy of register cones alone would also miss the gate's widened enable.
+     - moderate
+     - The ECO hangs new flops only on leaves of the ungated clk_core tree, and copies every cone that reads a new register, the gate's enable included.
+     - ECO record (four flops on ungated leaves, 18 changed endpoints with the gate's enable), equivalence of the ECO netlist with the patched RTL, and the patched bench on the ECO netlist in its sign-off
+   * - E3
+     - Firmware was to read capture busy before arming, but a capture can end while the TRAIN_CONTROL write crosses from APB (30 clk_core cycles or more), so the capture part is taken or ignored depending on the words left, and both outcomes end with capture done.
+     - moderate
+     - CAPTURE_CONTROL.from_training is set when capture takes an arm from training and cleared by an arm through CAPTURE_CONTROL, and firmware reads it with done.
+     - test=aligned_meet (capture ending just before, at and just after the edge at which it would take the arm)
+   * - E4
+     - The shift check took its chain lengths from the release 1.0 stitch log, so on the ECO netlist, with new flops in three chains, it fails.
+     - minor
+     - The ECO's stitch traces and logs every chain's length, and the shift check of the ECO netlist reads that log.
+     - ``make eco-checks`` (scan shift of the ECO netlist on the logged lengths) and ``make eco-test-checks`` (the same netlist fails on the release 1.0 lengths)

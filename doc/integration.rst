@@ -296,3 +296,32 @@ shift  FF          4783.2      10.7        pass
 (``tests/cases/abstract_port_missing.sed``), a shift model whose scan_clk is not marked as a clock
 (``tests/cases/shift_model_scan_clk_not_clock.sed``), and a functional SDC with the ``source`` line of the
 sign-off procedures put back (``tests/cases/handoff_sdc_sources_helper.sed``), each for that reason alone.
+
+Release 1.1
+-----------
+
+Release 1.1 adds training-aligned capture (specification, Capture with training) as an ECO on the routed
+release 1.0 layout (``runs/eco_capture.rst``). Its views are made from the ECO database by the same make
+rules and checks, with ``make eco-handoff``, into ``build/eco/handoff``. What changed against release 1.0:
+
+=================  ===========================================================================================
+View               Change
+=================  ===========================================================================================
+GDS                583 cells added and 123 removed inside the block, 1,414 nets routed anew. Outline, pins,
+                   supplies and the SRAMs are unchanged.
+abstract (LEF)     Unchanged, byte for byte.
+pin order          Unchanged, byte for byte.
+netlist            The ECO's netlist, with the four new flops and their cones. Ports are unchanged.
+SPEF               Extracted again from the ECO layout.
+constraints        Same lines. The clk_core reference pin moved to
+                   ``u_training_correlator.accumulator[90][2]$_SDFF_PP0_/CLK`` (261.4 ps at SS, mean 261.3),
+                   and the scan_clk one to ``u_input_window.input_word[88]$_DFF_P_/CLK`` (262.6 ps, mean
+                   262.5), since the new sinks move the mean. The clk_apb pin is unchanged.
+timing models      Written again from the ECO layout. Same ports, clocks and arcs, with the delays of the new
+                   layout.
+=================  ===========================================================================================
+
+The block's ports, modes, clocks, resets, supplies and IR share are unchanged. The clk_core insertion at SS
+is 274.3 ps at the latest sink (mean 261.3 ps) and its skew 20.8 ps (``make eco-checks``). The six
+``sta`` sessions of the hand-off check pass on the ECO views, with worst setup and hold of 10.5 and 24.0 ps
+(func, SS), 230.0 and 17.9 ps (func, TT) and 266.7 and 10.9 ps (func, FF), and the same hold in shift.

@@ -6,6 +6,9 @@ ECO_BUILD := build/eco
 ECO_SOURCE := $(ECO_BUILD)/source
 ECO_SYNTH_BUILD := $(ECO_BUILD)/flow
 ECO_NETLIST := $(ECO_SYNTH_BUILD)/synth/$(DESIGN).v
+# The release 1.0 layout that the ECO starts from, whatever BUILD a recursive call names
+ECO_START_RESULTS := build/flow/results/asap7/$(DESIGN)/base
+ECO_START_LOGS := build/flow/logs/asap7/$(DESIGN)/base
 
 .PHONY: eco-source eco-synth
 
@@ -33,10 +36,10 @@ ECO_HOLD_MARGIN := 5
 
 eco-layout: $(ECO_FLOW_RESULTS)/6_final.gds
 
-$(ECO_FLOW_RESULTS)/6_1_fill.odb: $(ECO_NETLIST) $(FLOW_RESULTS)/6_final.odb eco/capture_eco.tcl
+$(ECO_FLOW_RESULTS)/6_1_fill.odb: $(ECO_NETLIST) $(ECO_START_RESULTS)/6_final.odb eco/capture_eco.tcl
 	mkdir -p $(ECO_FLOW_RESULTS) $(ECO_FLOW_LOGS)
-	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_FLOW_RESULTS)/6_1_fill.sdc
-	ECO_START_ODB=$(abspath $(FLOW_RESULTS))/6_final.odb ECO_NETLIST=$(abspath $(ECO_NETLIST)) \
+	cp $(ECO_START_RESULTS)/6_1_fill.sdc $(ECO_FLOW_RESULTS)/6_1_fill.sdc
+	ECO_START_ODB=$(abspath $(ECO_START_RESULTS))/6_final.odb ECO_NETLIST=$(abspath $(ECO_NETLIST)) \
 	  ECO_RESULTS=$(abspath $(ECO_FLOW_RESULTS)) ECO_SDC=$(abspath $(FLOW_SDC)) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  FLOW_DIR=$(abspath flow) SYNCHRONIZER_LIST=$(abspath $(ECO_SYNTH_BUILD))/synth/synchronizers.txt \
 	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
@@ -90,7 +93,7 @@ eco-test-checks: eco-source $(CELL_MODEL_DIR)/.done
 	sed -f tests/cases/scan_chain_cut.sed $(ECO_FLOW_RESULTS)/6_final.v > $(ECO_CHECKS_BUILD)/scan_cut.v
 	! $(ECO_MAKE) $(ECO_SCAN) SCAN_NETLIST=$(ECO_CHECKS_BUILD)/scan_cut.v CHECKS_BUILD=$(ECO_CHECKS_BUILD)/bad_scan scan-shift > /dev/null 2>&1
 	grep -q 'SCAN SHIFT CHECK FAIL' $(ECO_CHECKS_BUILD)/bad_scan/scan_shift.log
-	! $(ECO_MAKE) $(ECO_SCAN) SCAN_STITCH_LOG=$(FLOW_LOGS)/3_3_place_gp.log CHECKS_BUILD=$(ECO_CHECKS_BUILD)/old_lengths scan-shift > /dev/null 2>&1
+	! $(ECO_MAKE) $(ECO_SCAN) SCAN_STITCH_LOG=$(ECO_START_LOGS)/3_3_place_gp.log CHECKS_BUILD=$(ECO_CHECKS_BUILD)/old_lengths scan-shift > /dev/null 2>&1
 	grep -q 'SCAN SHIFT CHECK FAIL' $(ECO_CHECKS_BUILD)/old_lengths/scan_shift.log
 	@echo "the shift check of the ECO netlist fails on a cut chain and on the release 1.0 chain lengths"
 	rm -rf $(ECO_CHECKS_BUILD)/bad_rtl && mkdir -p $(ECO_CHECKS_BUILD)/bad_rtl && cp -r $(ECO_SOURCE)/rtl $(ECO_CHECKS_BUILD)/bad_rtl/
@@ -121,3 +124,10 @@ eco-picture:
 	  openroad -exit -no_init scripts/eco_picture.tcl > $(ECO_CHECKS_BUILD)/picture.log 2>&1 || { tail -n 20 $(ECO_CHECKS_BUILD)/picture.log; exit 1; }
 	convert $(ECO_CHECKS_BUILD)/layout_eco_full.png -resize 600x600 -colors 64 doc/layout_eco.png
 	ls -l doc/layout_eco.png
+
+# HAND-OFF VIEWS
+# Release 1.1's views come from the ECO layout, by the same rules and checks as release 1.0's.
+ECO_HANDOFF = HANDOFF_DIR=$(ECO_BUILD)/handoff VIEWS_SCRATCH=$(ECO_BUILD)/views_scratch
+.PHONY: eco-handoff
+eco-handoff:
+	$(ECO_MAKE) $(ECO_HANDOFF) handoff test-handoff-check
