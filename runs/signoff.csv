@@ -13,3 +13,17 @@ sawfish_tr,setup_slack_ns,0.02522
 sawfish_tr,synth_cells,39829
 sawfish_tr,timed_endpoints,29211
 sawfish_tr,wire_length_um,336318
+sawfish_tr_capture_eco,bench_symbols_per_cycle,2
+sawfish_tr_capture_eco,cell_area_um2,6987.87
+sawfish_tr_capture_eco,core_area_um2,18812.9
+sawfish_tr_capture_eco,die_area_um2,20016.6
+sawfish_tr_capture_eco,excepted_endpoints,1038
+sawfish_tr_capture_eco,exceptions,16
+sawfish_tr_capture_eco,hold_slack_ns,0.011008
+sawfish_tr_capture_eco,max_delays_ns,12.806
+sawfish_tr_capture_eco,period_ns,0.889
+sawfish_tr_capture_eco,power_mw,49.1736
+sawfish_tr_capture_eco,setup_slack_ns,0.020745
+sawfish_tr_capture_eco,synth_cells,40205
+sawfish_tr_capture_eco,timed_endpoints,29227
+sawfish_tr_capture_eco,wire_length_um,350451
