@@ -26,6 +26,8 @@ closure_layout                  final           +16.7     0         +7.0      0 
 signoff_fourth                  sign-off        +25.2     0         +10.7     n/a       0        6,947.9    46,493
 release, working checkout       sign-off        +25.2     0         +10.7     n/a       0        6,947.9    46,493
 release, clean checkout         sign-off        +25.2     0         +10.7     n/a       0        6,947.9    46,493
+eco_capture                     final (ECO)     +11.7     0         +6.7      n/a       0        6,987.9    46,953
+signoff_eco                     sign-off        +20.7     0         +11.0     n/a       0        6,987.9    46,953
 ==============================  ==============  ========  ========  ========  ========  =======  =========  ========
 
 The slack of first_route and global_route_overflow is that after the repair that follows the tree, on
@@ -37,3 +39,8 @@ The closure_layout rows are the trials of the pin plan and the register-file reg
 is the layout that was kept (``runs/closure_layout.rst``). Their hold is the flow's, which also counts the
 shift paths of the flow constraints. The loop-latency check (``runs/loop_latency.rst``) runs on the RTL and
 has no row.
+
+The rows eco_capture and signoff_eco are the release 1.1 ECO on the routed closure_layout database
+(``runs/eco_capture.rst``, ``runs/signoff_eco.rst``), with the patched RTL. eco_capture's slack is the flow's
+final report on the ECO database (clk_core, whose scan links in the flow's shift paths read +4.1 ps), and its DRC the
+router's count after its last pass. No global route ran on its own there, so it has no overflow figure.
