@@ -1,8 +1,48 @@
-Release 1.0 runs
-================
+Release runs
+============
+
+Release 1.1
+-----------
+
+``signoff run signoff/sawfish_tr_capture_eco.toml --release`` ran in the working checkout, with the locked
+limits beside it, on the ECO layout of ``runs/eco_capture.rst`` and the configuration, patch and bench of
+commit 5b32391. It ran beside the CI run below, took 27 minutes, and ended::
+
+   PASS  lock         1 of 1 items passed
+   PASS  frozen       6 of 6 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        7 of 7 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS sawfish_tr_capture_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check passed against the rows of ``runs/signoff.csv`` that the recorded ECO sign-off wrote
+(``runs/signoff_eco.rst``). At a release the mutant draw counts the bench alone, without the insert
+counter's saturation run, and mutant 90 (that saturation) survives there as it does for release 1.0,
+beside 92 and 94; 28 were set aside by the check's rule.
+
+``.ci/run`` in a fresh clone of commit 5b32391 with an empty HOME passed in 24 minutes 54 seconds, beside
+the release run above. It now runs the function checks of both configurations, so it is longer than
+release 1.0's 6 minutes 42 seconds on an idle machine, and its time alone was not measured.
+
+``make signoff`` in a fresh clone of commit c380ac6, with an empty build folder and an empty HOME, rebuilt
+release 1.0 from synthesis to GDS with its checks and whole sign-off, then synthesized the patched copy,
+applied the ECO, ran the ECO's own checks with their bad cases and its hand-off views, and the ECO
+configuration's whole sign-off. It took 44 minutes 45 seconds and ended::
+
+   SIGNOFF PASS sawfish_tr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sawfish_tr_capture_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Both record checks passed against ``runs/signoff.csv``. The lock check was not applicable, since a clone
+outside the working tree has no locked copy beside it. The release 1.0 final DEF and netlist are byte for
+byte those above (MD5 602f7b9e76b31c56c64b380cfd021581 and 198678ce9eba9e42b85c8fca1713f17c), and the ECO's
+final DEF and netlist are byte for byte those of the working build (MD5 112866a7c4e51bd3d2154e5584cc787c and
+aa88ef4dba42f86107153b5ed6a914aa).
+
+Release 1.0
+-----------
 
 Release run
------------
+~~~~~~~~~~~
 
 ``signoff run signoff/sawfish_tr.toml --release`` ran in the working checkout, with the locked limits
 beside it, on the closure layout (layout flow at commit 3bdd571, RTL frozen at commit 9d12fac) and the
@@ -26,7 +66,7 @@ run (README), and 90, the insert counter's saturation (``insert_count != 16'hFFF
 the extra bench reaches. Mutant 28 was set aside by rule and redrawn.
 
 From a clean checkout
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` in a fresh clone of commit e1abcb8, with an empty build folder and an empty HOME, rebuilt
 everything from synthesis to GDS, ran the layout checks, the equivalence of the final netlist, the project's
@@ -43,7 +83,7 @@ runs) and the hand-off checks (13 views, six plain ``sta`` sessions) passed, and
 its own reason.
 
 Continuous integration
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 ``.ci/run`` in a fresh clone of commit a4e109a with an empty HOME ran ``make ci`` and passed in 6 minutes
 42 seconds: the bench with coverage and mutants, the flow through global placement with the floorplan,

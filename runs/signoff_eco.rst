@@ -14,7 +14,10 @@ and ended::
    N/A   record       14 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS sawfish_tr_capture_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Its figures are the rows ``sawfish_tr_capture_eco`` of ``runs/signoff.csv``. The configuration includes the
+The bench's files were regenerated from a later state of the patch two minutes into that run, so its
+bench, gate-simulation, coverage and mutant items may mix two versions of the bench. The release run and
+the clean-checkout ``make signoff`` (``runs/release.rst``) ran on the committed patch alone and passed the
+same checks. Its figures are the rows ``sawfish_tr_capture_eco`` of ``runs/signoff.csv``. The configuration includes the
 same locked limits as ``sawfish_tr``, and its bench is the patched one, with the runs test=aligned_capture
 and test=aligned_meet added to the ten of release 1.0.
 
