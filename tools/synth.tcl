@@ -61,7 +61,11 @@ foreach name [lsort -unique $synchronizer_names] {
 close $list
 
 # SYNTHESIS
-synthesize -stages $out_dir/stages
+# The layout's settings may ask for a slower, faster-clocked build (SYNTH_HIGH_EFFORT = 1, the 1,200 MHz
+# grade), which also builds at the default effort and keeps the better.
+set effort {}
+if {[info exists ::env(SYNTH_HIGH_EFFORT)] && $::env(SYNTH_HIGH_EFFORT)} { set effort {-effort high} }
+synthesize {*}$effort -stages $out_dir/stages
 
 write_netlist $out_dir/sawfish_tr.v
 report_results > $out_dir/results.txt

@@ -16,7 +16,7 @@ run_synthesis = $(GATESYN) --run-record $(1)/run_record.json tools/synth.tcl $(1
 # The flow's own synthesis step is skipped: its two inputs are marked up to date with -o, and the netlist comes
 # from SYNTH_NETLIST_FILES. DONT_USE_CELLS goes on the command line because the platform sets it with '='.
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
 	WORK_HOME=$(abspath $(BUILD)) \
 	SAWFISH_NETLIST=$(abspath $(NETLIST)) \
 	OPENROAD_EXE=$(LAYPNR) \
