@@ -1,5 +1,10 @@
 # CLOCKS
-create_clock -name clk_core -period 889 [get_ports clk_core]
+# clk_core period in ps. A speed grade sets it before this file is read, and every bound below that follows
+# from the period is derived from it.
+if {![info exists clk_core_period]} {
+    set clk_core_period 889
+}
+create_clock -name clk_core -period $clk_core_period [get_ports clk_core]
 create_clock -name clk_apb -period 5000 [get_ports clk_apb]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -51,9 +56,9 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 # Chains 0 to 6 are on the clk_core tree and chain 7 on the clk_apb tree.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core_outside -max [expr {0.25 * 889}] $core_scan_in
+set_input_delay {*}$core_outside -max [expr {0.25 * $clk_core_period}] $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
-set_output_delay {*}$core_outside -max [expr {0.25 * 889}] $core_scan_out
+set_output_delay {*}$core_outside -max [expr {0.25 * $clk_core_period}] $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 set_input_delay {*}$apb_outside -max [expr {0.25 * 5000}] [get_ports {scan_in[7]}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[7]}]
@@ -61,13 +66,13 @@ set_output_delay {*}$apb_outside -max [expr {0.25 * 5000}] [get_ports {scan_out[
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[7]}]
 
 # RESETS
-set_input_delay {*}$core_outside -max [expr {0.25 * 889}] [get_ports core_rst_n]
+set_input_delay {*}$core_outside -max [expr {0.25 * $clk_core_period}] [get_ports core_rst_n]
 set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
 set_input_delay {*}$apb_outside -max 2500 [get_ports apb_presetn]
 set_input_delay {*}$apb_outside -min 0 [get_ports apb_presetn]
 # core_rst_n is asserted asynchronously and released through u_core_reset, so its paths are bounded rather
 # than timed against clk_core: it must reach every reset pin within three quarters of a clk_core period.
-set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 667
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] [expr {round(0.75 * $clk_core_period)}]
 # No hold relation exists for an asynchronous reset; the synchronizer absorbs its release.
 set_false_path -hold -from [get_ports core_rst_n]
 # apb_presetn likewise, within three quarters of a clk_apb period.
@@ -78,10 +83,10 @@ set_false_path -hold -from [get_ports apb_presetn]
 # CLK_CORE AND CLK_APB CROSSINGS
 # Every crossing goes through the bridge's four-phase handshake or a level synchronizer, with the data held stable
 # while the request is up. Bound each way at one clk_core period, well inside the two synchronizer stages.
-set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_apb] 889
+set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_apb] $clk_core_period
 # The clocks are asynchronous, so no hold relation exists between them.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_apb]
 # Same bound from the APB side into the core.
-set_max_delay -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks clk_core] 889
+set_max_delay -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks clk_core] $clk_core_period
 # The clocks are asynchronous, so no hold relation exists between them.
 set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_core]
