@@ -1,6 +1,9 @@
 DESIGN := sawfish_tr
 BUILD ?= build/flow
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+FLOW_CONFIG ?= flow/config.mk
+# Constraints that a speed grade reads ahead of the project's own, such as its clk_core period
+SDC_SETTINGS ?=
 
 include tools/tools.mk
 include tools/simulation.mk
@@ -16,7 +19,7 @@ EQ_DIR := $(BUILD)/equivalence
 # Weak cells as in the platform, scan flops (placed only by the swap), and the Q-output flops without a scan twin
 FLOW_DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
 
-.PHONY: check-pins test-pins-check ci function eco-function early equivalence-placed signoff synth floorplan place cts route finish layout equivalence equivalence-final ci-flow check-floorplan check-clock check-cells test-checks picture unit-picture clean-flow handoff test-handoff-check
+.PHONY: check-pins test-pins-check ci ci-release function eco-function early equivalence-placed signoff synth floorplan place cts route finish layout equivalence equivalence-final ci-flow check-floorplan check-clock check-cells test-checks picture unit-picture clean-flow handoff test-handoff-check
 
 # CONTINUOUS INTEGRATION
 # The bench on the RTL with its coverage and mutants, the flow through global placement with its checks, the placed and
@@ -27,12 +30,19 @@ CI_DIR := build/ci
 PLACED_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
 PLACED_NETLIST := $(FLOW_RESULTS)/3_3_place_gp.v
 
-ci: function eco-function ci-flow equivalence-placed early reset-xcheck
+# The function checks of release 1.0's source and of the patched source (which releases 1.1 and 2.0 share),
+# the release 1.0 flow and the grade's flow run side by side.
+ci: eco-source $(CELL_MODEL_DIR)/.done
+	$(MAKE) --no-print-directory -j4 --output-sync=target function eco-function ci-release grade-ci
+	@echo "ci passed"
+
+# Each lane runs its own steps in order.
+ci-release:
+	$(MAKE) --no-print-directory -j1 ci-flow equivalence-placed early reset-xcheck
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) --no-print-directory test-floorplan-check
 	$(MAKE) --no-print-directory check-pins test-pins-check PINS_CHECK_DEF=$(FLOW_RESULTS)/3_3_place_gp.def
 	$(MAKE) --no-print-directory test-own-checks SCAN_NETLIST=$(PLACED_NETLIST)
-	@echo "ci passed"
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
@@ -64,7 +74,8 @@ test-floorplan-check:
 
 # SIGN-OFF
 # From a clean build to GDS, then the whole sign-off and the project's own checks; then the release 1.1 ECO on
-# that layout, its own checks and hand-off views, and its sign-off. Outside CI.
+# that layout, its own checks and hand-off views, and its sign-off; then the 1,200 MHz grade from synthesis to
+# GDS, its checks, offset paths and views, and its sign-off. Outside CI.
 ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_capture_eco.toml
 signoff:
 	$(MAKE) --no-print-directory layout
@@ -74,6 +85,9 @@ signoff:
 	$(MAKE) --no-print-directory eco-layout
 	$(MAKE) --no-print-directory eco-checks eco-test-checks eco-handoff
 	signoff run $(ECO_SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory grade-layout
+	$(MAKE) --no-print-directory grade-checks grade-test-checks grade-offsets grade-handoff
+	signoff run $(GRADE_SIGNOFF_CONFIG)
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -164,9 +178,9 @@ $(addprefix $(HANDOFF_DIR)/$(DESIGN).,gds v spef): $(HANDOFF_DIR)/$(DESIGN).%: $
 # read without the helper. They are made again whenever the layout changes.
 SDC_HELPER := /opt/signoff/sdc.tcl
 $(addprefix $(HANDOFF_DIR)/$(DESIGN).,$(addsuffix .sdc,$(HANDOFF_MODES))): $(HANDOFF_DIR)/%: constraints/% \
-	  $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef scripts/write_handoff_sdc.tcl scripts/corner_liberty.tcl $(SDC_HELPER)
+	  $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef scripts/write_handoff_sdc.tcl scripts/corner_liberty.tcl $(SDC_HELPER) $(SDC_SETTINGS)
 	mkdir -p $(@D) $(VIEWS_SCRATCH)
-	HANDOFF_SDC_SOURCE=$(abspath $<) HANDOFF_SDC=$(abspath $@) \
+	HANDOFF_SDC_SOURCE=$(abspath $<) HANDOFF_SDC=$(abspath $@) HANDOFF_SDC_SETTINGS='$(SDC_SETTINGS)' \
 	  HANDOFF_SDC_ODB=$(abspath $(FLOW_RESULTS))/6_final.odb HANDOFF_SDC_SPEF=$(abspath $(FLOW_RESULTS))/6_final.spef \
 	  $(call run_layout_script,scripts/write_handoff_sdc.tcl,$(VIEWS_SCRATCH)/$*.log) || { tail -n 20 $(VIEWS_SCRATCH)/$*.log; exit 1; }
 	grep '^reference' $(VIEWS_SCRATCH)/$*.log
@@ -268,7 +282,7 @@ test-pins-check:
 # CLOCK AND CELL CHECKS
 # Insertion delay, skew and offsets of clk_core at every corner: on the tree as built, before repair, and on
 # the final layout with its extracted parasitics. The tap-table clock pins carry the listed offsets.
-CLOCK_CHECK_ENV = CLOCK_CHECK_SDC=$(abspath constraints/$(DESIGN).func.sdc) CLOCK_CHECK_PARASITICS=$(abspath flow/parasitics.tcl) \
+CLOCK_CHECK_ENV = CLOCK_CHECK_SDC='$(abspath $(SDC_SETTINGS) constraints/$(DESIGN).func.sdc)' CLOCK_CHECK_PARASITICS=$(abspath flow/parasitics.tcl) \
 	CLOCK_OFFSET_PINS='u_tap_table_*.u_ram/clk'
 check-clock:
 	mkdir -p $(CHECK_DIR)
@@ -303,13 +317,14 @@ test-checks: test-pins-check
 
 # PICTURE
 # The final DEF, cells and macros only, drawn off screen at a resolution where cells show, then scaled down
+PICTURE_OUT ?= doc/layout.png
 picture:
 	mkdir -p $(CHECK_DIR)
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(abspath $(FLOW_RESULTS))/6_final.def \
 	  PICTURE_PNG=$(abspath $(CHECK_DIR))/layout_full.png PICTURE_RESOLUTION=0.14 \
 	  openroad -exit -no_init scripts/layout_picture.tcl > $(CHECK_DIR)/picture.log 2>&1 || { tail -n 20 $(CHECK_DIR)/picture.log; exit 1; }
-	convert $(CHECK_DIR)/layout_full.png -resize 600x600 -colors 64 doc/layout.png
-	ls -l doc/layout.png
+	convert $(CHECK_DIR)/layout_full.png -resize 600x600 -colors 64 $(PICTURE_OUT)
+	ls -l $(PICTURE_OUT)
 
 # The same view with the registers of each unit and the register-file region in colours of their own
 unit-picture:
@@ -342,3 +357,4 @@ clean-flow:
 include checks.mk
 include tb/loop_latency.mk
 include eco/eco.mk
+include grade/grade.mk

@@ -40,6 +40,49 @@ $apb_mux setPlacementStatus PLACED
 detailed_placement
 $apb_mux setPlacementStatus FIRM
 
+# CLK_APB DELAY CHAIN
+# In shift mode scan_clk reaches the clk_apb flops through the short clk_apb tree and the clk_core flops
+# through the long one, and every D path from the first to the second then needs hold padding (sign-off
+# times the D pins of scan flops in shift too). CLOCK_APB_DELAY_STOPS buffers after the clk_apb mux, along
+# the way to its flops, bring that tree's insertion up to the clk_core tree's. Port budgets count from each
+# clock's mean arrival, and the crossings are bounded without clock latency, so neither moves.
+if {[info exists ::env(CLOCK_APB_DELAY_STOPS)] && $::env(CLOCK_APB_DELAY_STOPS) > 0} {
+    set apb_net [$block findNet u_apb_clock_mux.clock_out]
+    set sum_x 0.0
+    set sum_y 0.0
+    set sinks 0
+    foreach iterm [$apb_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr sinks
+    }
+    set mux_box [$apb_mux getBBox]
+    set start_x [to_um [$mux_box xMax]]
+    set start_y [to_um [$mux_box yMax]]
+    set end_x [to_um [expr {$sum_x / $sinks}]]
+    set end_y [to_um [expr {$sum_y / $sinks}]]
+    set stops $::env(CLOCK_APB_DELAY_STOPS)
+    set ::clock_apb_delay_buffers {}
+    for {set stop 1} {$stop <= $stops} {incr stop} {
+        set share [expr {double($stop) / $stops}]
+        set buffer [insert_buffer -net u_apb_clock_mux.clock_out -buffer_cell $::env(CLOCK_APB_DELAY_CELL) \
+            -location [list [expr {$start_x + $share * ($end_x - $start_x)}] [expr {$start_y + $share * ($end_y - $start_y)}]] \
+            -buffer_name clock_apb_delay_$stop -net_name clock_apb_delay_net_$stop]
+        lappend ::clock_apb_delay_buffers [get_full_name $buffer]
+    }
+    detailed_placement
+    foreach name $::clock_apb_delay_buffers {
+        set inst [$block findInst $name]
+        $inst setPlacementStatus FIRM
+        set_dont_touch [get_cells $name]
+        set_dont_touch [get_nets [[[$inst findITerm A] getNet] getName]]
+    }
+    utl::info FLW 925 [format "%d delay buffers after the clk_apb mux, towards (%.2f, %.2f), the mean of %d sinks" \
+        $stops $end_x $end_y $sinks]
+}
+
 # CLOCK PORT BUFFERS
 # Every switching port must meet a buffer first, so each clock port drives one buffer at its pin, which then
 # drives the muxes. scan_clk feeds both muxes from its own buffer.

@@ -28,7 +28,7 @@ read_def $::env(CLOCK_CHECK_DEF)
 if {[info exists ::env(CLOCK_CASE)]} { source $::env(CLOCK_CASE) }
 
 set ::clock_tree_built 1
-read_sdc $::env(CLOCK_CHECK_SDC)
+foreach sdc $::env(CLOCK_CHECK_SDC) { read_sdc $sdc }
 source $::env(CLOCK_CHECK_PARASITICS)
 if {[info exists ::env(CLOCK_CHECK_SPEF)]} {
     foreach corner $corners { read_spef -corner $corner $::env(CLOCK_CHECK_SPEF) }

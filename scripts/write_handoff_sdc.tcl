@@ -16,7 +16,11 @@ read_db $layout
 read_spef $parasitics
 
 # PROJECT CONSTRAINTS AS SIGN-OFF READS THEM
+# A speed grade's settings (HANDOFF_SDC_SETTINGS) are read first, as sign-off reads them.
 set ::clock_tree_built 1
+set settings {}
+if {[info exists ::env(HANDOFF_SDC_SETTINGS)]} { set settings $::env(HANDOFF_SDC_SETTINGS) }
+foreach file $settings { read_sdc [file join $root $file] }
 read_sdc $source_sdc
 
 # REFERENCE OF EACH CLOCK
@@ -69,7 +73,14 @@ dict for {name reference} $references {
 if {![regsub {if \{\[info exists ::clock_tree_built\] && \$::clock_tree_built\} \{\s*\n\s*(set_propagated_clock [^\n]+)\n\}} $text {\1} text]} {
     error "no conditional set_propagated_clock in $source_sdc"
 }
-set leftovers [list {^[ \t]*source\M} at_mean_arrival mean_clock_arrival clock_tree_built /opt/signoff]
+# The clk_core period stands as read, in place of the default that the constraints keep for release 1.0.
+if {[string match *clk_core_period* $text]} {
+    set period_block {if \{!\[info exists clk_core_period\]\} \{\s*\n\s*set clk_core_period \d+\s*\n\}}
+    if {![regsub $period_block $text "set clk_core_period $::clk_core_period" text]} {
+        error "no default clk_core period in $source_sdc"
+    }
+}
+set leftovers [list {^[ \t]*source\M} at_mean_arrival mean_clock_arrival clock_tree_built /opt/signoff {info exists}]
 foreach name [dict keys $references] { lappend leftovers [format {\{\*\}\$%s\M} $name] }
 foreach leftover $leftovers {
     if {[regexp -line $leftover $text]} { error "the hand-off text of $source_sdc still matches '$leftover'" }
