@@ -1,8 +1,3 @@
-# Release 1.1 ECO on the routed release 1.0 database: the patched RTL's new registers and every cone that
-# reads them are copied from its synthesized netlist, the cones that they replace are swept, new cells are
-# placed beside their pins with every other cell locked, new flops hang on the nearest leaf of the ungated
-# clk_core tree and join the nearest clk_core chain, and the changed nets are routed again.
-# ECO_START_ODB, ECO_NETLIST, ECO_RESULTS, ECO_SDC and SYNCHRONIZER_LIST name the inputs and outputs.
 set platform $::env(PLATFORM_DIR)
 set results $::env(ECO_RESULTS)
 file mkdir $results
