@@ -34,3 +34,16 @@ same time, and the address path into the table, which starts at registers beside
 With the tables on the leaf level the repair after the tree inserted 2,862 hold buffers, and with the
 tables one level up 2,711, so the offset saved 151 (both runs with a hold margin of 20 ps and no repair at
 global route, ``runs/global_route_overflow.rst``). No other clock pin carries an offset.
+
+The 1,200 MHz grade
+-------------------
+
+The grade keeps the same four offsets, made the same way, at 20.2 to 32.8 ps early at SS on its own
+layout. An early table clock gives hold to the paths into the table and takes setup from them, and takes
+hold from the read into the coefficient registers and gives it setup. A late offset would do the reverse
+and would take hold from a flop's scan-in link too. Each of the four is therefore checked for setup at SS
+and hold at SS and FF, in both modes, on the paths into and out of its table (``make grade-offsets``), and
+the tables are clocked before the repair after the tree, so that the scan links and every other path are
+repaired for hold with the offsets in place. The figures are in the release notes (Release 2.0). The NCO
+phase and the correlator accumulators launch and capture on the same flops, where an offset gains nothing,
+and they met with none.

@@ -254,3 +254,44 @@ The release 1.1 section of the plan (training-aligned capture as an ECO) was rev
      - minor
      - The ECO's stitch traces and logs every chain's length, and the shift check of the ECO netlist reads that log.
      - ``make eco-checks`` (scan shift of the ECO netlist on the logged lengths) and ``make eco-test-checks`` (the same netlist fails on the release 1.0 lengths)
+
+Release 2.0 review
+------------------
+
+The release 2.0 section of the plan (the 1,200 MHz grade, implemented again from synthesis) was reviewed
+against the requirements, the release 1.1 layout and its sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The crossings between clk_core and clk_apb are bound at one clk_core period, so the bound falls by 56 ps at 833 ps. The worst path of the release 1.1 layout is such a crossing at +21 ps, so it becomes about -35 ps, as deep as the register paths, and the budget table gave it no row.
+     - serious
+     - The row states -35 ps, the bound is derived from the period and given to synthesis, the read multiplexer is built fresh at 833 ps, and the crossing is a closure target of its own, reported in every trial.
+     - grade trials (``runs/grade_trials.rst``: the worst crossing at global route in each), the grade's sign-off (``runs/signoff_1200.rst``)
+   * - G2
+     - The plan said that an offset which helps setup moves hold onto the next stage, which holds only for an early clock. A late offset on a capture flop takes hold from every path into it, its scan-in link included, and setup from every path out of it, and no offset helps the NCO phase or the accumulators, which launch and capture on the same flops.
+     - serious
+     - The offset rule states both directions, each offset is checked for setup at SS on the paths it takes from and for hold at SS and FF in both modes, offsets are set before scan links are repaired for hold, and the NCO and accumulators close on cell speed and placement alone.
+     - ``make grade-offsets`` (setup and hold into and out of each offset pin, SS and FF, both modes), the grade's offset table (release notes, Release 2.0)
+   * - G3
+     - The budget table said every ps of insertion is lost at the equalizer outputs, but their delays count from the mean clk_core arrival, so insertion cancels and only the lateness of the east output registers against the mean counts.
+     - minor
+     - The row names that lateness.
+     - the worst eq_ path at SS and the output registers' clock against the mean (``runs/signoff_1200.rst``)
+   * - G4
+     - The table's figures were off: the register paths go from +17 to +23 ps to about -39 to -33 ps, the NCO to about -33 ps, and the scaled SRAM powers sum to 16.02 mW.
+     - minor
+     - Corrected.
+     - specification (The 1,200 MHz grade)
+   * - G5
+     - The hold-buffer row said 8% of cell area, where the requirement is 8% of standard-cell area, and with the macros counted the bar would be about half as loose again.
+     - minor
+     - The bar is 8% of standard-cell area, scan-link hold buffers included.
+     - ``make check-cells`` on the grade's layout (``make grade-checks``)

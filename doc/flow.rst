@@ -283,6 +283,33 @@ clock check failing on a tap-table clock behind six extra buffers
 (``tests/cases/cells_all_slvt.tcl``). ``make picture`` draws ``doc/layout.png`` from the final DEF, and ``make unit-picture`` draws
 ``doc/layout_units.png``, with the registers of each unit in a colour of their own.
 
+The 1,200 MHz grade
+-------------------
+
+The grade runs the same flow on the patched RTL with ``FLOW_CONFIG=grade/config.mk``, which includes
+``flow/config.mk`` and sets only what the grade changes. Its rules are in ``grade/grade.mk`` (``make
+grade-synth``, ``grade-layout``, ``grade-checks``, ``grade-test-checks``, ``grade-offsets``,
+``grade-handoff``, ``grade-picture`` and ``grade-ci``), and it builds in ``build/grade_1200``.
+
+- Constraints: ``constraints/sawfish_tr_1200.sdc`` sets ``clk_core_period`` to 833 and is read before the
+  functional constraints, which derive the clock, the scan-port and reset budgets (a quarter of the period),
+  the reset bound (three quarters) and the crossing bound (one period) from it. The flow reads both through
+  ``constraints/sawfish_tr_1200.flow.sdc``, and the grade's sign-off configuration lists both.
+- Synthesis runs at high effort, which also builds at the default effort and keeps the better: the layout
+  estimate went from 15 ps short of 833 ps to 3 ps short, for 0.4% more area.
+- The clk_apb tree starts with ``CLOCK_APB_DELAY_STOPS`` buffers (``CLOCK_APB_DELAY_CELL``) after its
+  mux, placed along the way to the mean of its sinks and fixed before the tree is built
+  (``flow/clock_tree.tcl``). Release 1.0's clk_apb insertion at SS was 111.7 ps against 261.0 ps on
+  clk_core, and an RVT BUFx2 driving the next adds about 24 ps at SS, so six buffers cover the 150 ps.
+  With the two trees together, scan_clk in shift needs no hold padding on the crossing paths, which
+  sign-off times in shift through the scan flops' D pins (``runs/grade_trials.rst``).
+- Everything else is release 1.0's: floorplan, pin plan, macro places, grid, scan plan, register-file
+  region, density 0.62, a hold margin of 10 ps, the Vt list, and the tap tables one tree level up.
+
+``scripts/report_trial.tcl`` reports setup at SS on a stage database of the flow, by unit, for both
+crossings and for each port group, and ``scripts/report_offsets.tcl`` the slack into and out of every
+offset clock pin at one corner in one mode.
+
 What was run
 ------------
 
@@ -299,3 +326,6 @@ What was run
   from ``make clean-flow`` and ``make layout`` on the layout flow of commit 3bdd571. The flow's own report
   gives +16.7 ps of setup slack at SS, and global routing ends with no gcell edge over the reserve. The
   pin, floorplan, clock and cell checks pass, and its whole sign-off is ``runs/signoff_fourth.rst``.
+- The grade (``runs/grade_trials.rst``) came from ``make grade-layout`` at commit a4c9d98. The flow's own
+  report gives +17.3 ps of setup slack at SS and +15.2 ps of hold slack at FF, global routing ends with no
+  gcell edge over the reserve, and its whole sign-off is ``runs/signoff_1200.rst``.

@@ -325,3 +325,62 @@ The block's ports, modes, clocks, resets, supplies and IR share are unchanged. T
 is 274.3 ps at the latest sink (mean 261.3 ps) and its skew 20.8 ps (``make eco-checks``). The six
 ``sta`` sessions of the hand-off check pass on the ECO views, with worst setup and hold of 10.5 and 24.0 ps
 (func, SS), 230.0 and 17.9 ps (func, TT) and 266.7 and 10.9 ps (func, FF), and the same hold in shift.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1,200 MHz grade (specification, The 1,200 MHz grade): the release 1.1 function laid out
+again from synthesis with clk_core at 833 ps (``runs/grade_trials.rst``, ``runs/signoff_1200.rst``). Its
+views are made from the grade's final layout by the same make rules and checks, with ``make
+grade-handoff``, into ``build/grade_1200/handoff``. A hub changes the clock and the views, and nothing at
+the pins:
+
+=================  ===========================================================================================
+View               Change against release 1.1
+=================  ===========================================================================================
+GDS                A new layout inside the same outline: 46,122 cells, the same SRAM places, grid and pins.
+abstract (LEF)     Unchanged, byte for byte (``make grade-handoff`` compares it).
+pin order          Unchanged, byte for byte (``make grade-handoff``), and every pin of the final DEF equals
+                   release 1.1's (``make grade-pins-equal``).
+netlist            The grade's netlist. Ports are unchanged.
+SPEF               Extracted from the grade's layout.
+constraints        clk_core at 833 ps (``set clk_core_period 833`` at the top of the functional SDC), with the
+                   bounds that follow from the period: scan ports and ``core_rst_n`` at 208.25 ps, the reset
+                   bound at 625 ps and the crossings at 833 ps. The reference pins are
+                   ``u_register_file.reference_staging[15]$_DFFE_PP_/CLK`` for clk_core (261.8 ps at SS,
+                   mean 262.0), ``u_apb_bridge.core_write_data[0]$_DFFE_PP_/CLK`` for clk_apb (254.3 ps, mean
+                   254.4) and ``u_register_file.core_read_data[3]$_DFFE_PP_/CLK`` for scan_clk (265.0 ps,
+                   mean 265.1).
+timing models      Written from the grade's layout. Same ports, clocks and arcs, with the grade's delays.
+=================  ===========================================================================================
+
+The ports, modes, resets and supplies are unchanged. The core reset's minimum length follows the clocks:
+3 clk_apb and 4 clk_core periods are 18.3 ns at 833 ps.
+
+Insertion delay from the pin, from ``make check-clock`` on the grade's final layout:
+
+==================================  =========  =========  =========
+Insertion delay from the pin        SS (ps)    TT (ps)    FF (ps)
+==================================  =========  =========  =========
+clk_core, earliest sink             254.4      193.0      157.5
+clk_core, mean                      262.0      198.8      165.5
+clk_core, latest sink               284.5      216.4      179.7
+clk_core skew                       30.1       23.4       22.2
+clk_apb, earliest sink              253.4      180.0      138.9
+clk_apb, mean                       254.4      181.2      140.2
+clk_apb, latest sink                255.2      181.8      140.9
+==================================  =========  =========  =========
+
+The clk_apb tree starts with six delay buffers after its mux, which bring its insertion up to the clk_core
+tree's, so that in shift mode scan_clk reaches both trees together and the crossing paths need no hold
+padding. clk_apb has no insertion limit in the specification, and the APB port budgets count from its mean
+arrival, so the block's APB timing at the pins is as before. A top that balances its own APB flops against
+the block's must take the new clk_apb insertion, which the timing models carry in their arcs. The
+``clock_skew_ns`` of the sign-off, the spread of scan_clk over both trees in shift at SS, falls from
+165.1 ps to 34.9 ps.
+
+Static IR drop inside the block is 2.06% on VSS and 1.99% on VDD, with the grade's SRAM figures, so the
+block takes 2.06 points of the specification's 3% and the top must keep its own drop to the block's M9
+straps within 0.94 points. That is 0.13 points less than for releases 1.0 and 1.1. The six ``sta``
+sessions of the hand-off check pass on the grade's views, with worst setup and hold of 17.5 and 27.4 ps
+(func, SS), 203.8 and 23.8 ps (func, TT) and 238.5 and 15.2 ps (func, FF), and the same hold in shift.

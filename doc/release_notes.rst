@@ -1,6 +1,103 @@
 Sawfish-TR release notes
 ========================
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1,200 MHz grade of the release 1.1 function (specification, The 1,200 MHz grade): the
+same RTL (the frozen RTL with the capture patch), bench and model, synthesized and laid out again with
+clk_core at 833 ps, on the outline, pins and pin order of release 1.1, so that it drops into the same hub
+slot. ``make`` still rebuilds release 1.0 and the release 1.1 ECO byte for byte.
+
+The grade's settings are in ``grade/config.mk``, its period in ``constraints/sawfish_tr_1200.sdc``, and
+its make rules in ``grade/grade.mk``. Two changes against release 1.0's flow made the period
+(``runs/grade_trials.rst``): synthesis at 833 ps at high effort, and six buffers after the clk_apb mux that
+bring the clk_apb tree's insertion up to the clk_core tree's, so that shift mode needs no hold padding on
+the crossings. At global route that took the hold buffers from 3,322 to 2,626 (those around the register
+file and the bridge from 1,054 to 407) and the APB-to-core crossing from +7.1 to +21.7 ps. Density, repair margins, Vt use, the register-file region and the tap-table offsets
+are release 1.0's.
+
+Commits: the period variable and the grade's constraints at 4865074, the grade's synthesis setting at
+e15f3bb, the grade's flow, checks, views and sign-off configuration at a4c9d98, and the recorded sign-off in
+``runs/signoff.csv`` at the commit that records it (``runs/signoff_1200.rst``).
+
+===================  ==================================  =================================
+Item                 Grade sign-off (``signoff_1200``)   Limit
+===================  ==================================  =================================
+Setup at SS          +23.0 ps (func), +6.89 ns (shift)   0, at 833 ps with 5% OCV and 25 ps
+Hold at SS and FF    +27.4 ps at SS, +13.9 ps at FF      0, with 8 ps of uncertainty
+Crossings            +53.8 ps at SS (APB to core)        0, bound at one clk_core period
+Equalizer outputs    +162.7 ps at SS                     0, with 355 ps outside
+clk_core insertion   284.5 ps latest, 262.0 ps mean      350 ps (``make grade-checks``)
+clk_core skew        30.1 ps at SS                       80 ps (``make grade-checks``)
+Hold buffers         2.92% of standard-cell area         under 8%
+SLVT cells           9.72% of cells                      at most 28%
+Static IR drop       2.06% (estimate)                    3%
+Power                52.38 mW on test=workload at TT     (estimate, no limit)
+Router and DRC       0 violations                        no error beyond a stock block's
+===================  ==================================  =================================
+
+The hold-buffer share is 2.92% of the standard-cell area (2,626 cells, 204.0 um2 of 6,983.1 um2), scan-link
+hold buffers included (``make grade-checks``, ``check-cells``).
+
+Intentional clock offsets of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The offsets are on the same four tap-table clock pins as in release 1.0, each fed from one tree level above
+the leaf of the registers beside it. An early table clock takes setup from the paths into the table (the
+NCO's table address and the register file's write data and enables) and hold from the read into the
+coefficient registers, and gives hold to the first and setup to the second. No other clock pin carries an
+offset, and the NCO phase and the correlator accumulators met with none. Offsets from ``make check-clock``
+on the final layout, negative for an early clock:
+
+======================  ===================================================  ========  ========  ========
+Clock pin               Path that needs it                                   SS (ps)   TT (ps)   FF (ps)
+======================  ===================================================  ========  ========  ========
+u_tap_table_xi.u_ram    hold (50 ps) at the table's address, write enable    -23.6     -17.8     -15.1
+                        and write data, from ``u_nco`` and
+                        ``u_register_file``
+u_tap_table_xq.u_ram    the same at the XQ table                             -20.2     -15.9     -13.9
+u_tap_table_yi.u_ram    the same at the YI table                             -32.8     -22.3     -16.7
+u_tap_table_yq.u_ram    the same at the YQ table                             -20.5     -14.9     -12.7
+======================  ===================================================  ========  ========  ========
+
+Slack in ps of every path that each offset touches, into the table and out of it to the coefficient
+registers, from ``make grade-offsets`` on the final layout with its extracted parasitics (shift setup is
+against the 10 ns scan_clk period):
+
+======================  ======  ======  ========  =========  =======  ========
+Clock pin               Mode    Corner  Setup in  Setup out  Hold in  Hold out
+======================  ======  ======  ========  =========  =======  ========
+u_tap_table_xi.u_ram    func    SS      +220.3    +253.2     +113.9   +166.1
+u_tap_table_xq.u_ram    func    SS      +216.6    +248.6     +115.0   +185.1
+u_tap_table_yi.u_ram    func    SS      +223.2    +272.0     +131.8   +157.3
+u_tap_table_yq.u_ram    func    SS      +260.2    +283.1     +115.1   +170.7
+u_tap_table_xi.u_ram    func    FF      +511.2    +392.9     +26.7    +174.6
+u_tap_table_xq.u_ram    func    FF      +522.9    +400.9     +26.7    +181.8
+u_tap_table_yi.u_ram    func    FF      +514.0    +417.8     +30.8    +171.3
+u_tap_table_yq.u_ram    func    FF      +540.2    +417.6     +25.8    +174.2
+u_tap_table_xi.u_ram    shift   SS      +9311.6   +9420.2    +113.9   +166.1
+u_tap_table_xq.u_ram    shift   SS      +9311.9   +9415.6    +115.0   +185.1
+u_tap_table_yi.u_ram    shift   SS      +9306.0   +9439.0    +131.8   +157.3
+u_tap_table_yq.u_ram    shift   SS      +9354.7   +9450.1    +115.1   +170.7
+u_tap_table_xi.u_ram    shift   FF      +9640.7   +9559.9    +26.7    +174.6
+u_tap_table_xq.u_ram    shift   FF      +9654.7   +9567.9    +26.7    +181.8
+u_tap_table_yi.u_ram    shift   FF      +9641.9   +9584.8    +30.8    +171.3
+u_tap_table_yq.u_ram    shift   FF      +9672.2   +9584.6    +25.8    +174.2
+======================  ======  ======  ========  =========  =======  ========
+
+In shift the hold slack of every touched path equals that of func at the same corner, since the same tree
+carries scan_clk. Every offset is under the specification's limit of 100 ps, and the offsets were in place
+before the repair of the scan links for hold.
+
+The clk_apb tree is not offset against itself. Its six delay buffers raise its insertion at SS from 111.7 ps
+(release 1.0) to 254.4 ps, and its 95 sinks stay within 1.8 ps of each other. The integration notes
+(Release 2.0) say what that changes for a top.
+
+The grade's views are made from its final layout by ``make grade-handoff`` into ``build/grade_1200/handoff``,
+by the rules and checks of release 1.0. The abstract and the pin order are byte for byte those of release
+1.1.
+
 Release 1.1
 -----------
 
@@ -136,4 +233,65 @@ Static IR drop       1.93% (estimate)                    3%
 Router and DRC       0 violations                        no error beyond a stock block's
 ===================  ==================================  =================================
 
-The open items and known weaknesses are listed in the README.
+Open items and known weaknesses
+-------------------------------
+
+These stand for every release unless an item names one.
+
+- The clock tree is the allowed fallback of the plan: the stock tree builder below the project's own trunk.
+  The H-tree with clock gates at its taps was not tried. It needs an always-enabled gate on every free
+  branch, and on ASAP7 the flow's timer passes no clock edge through an ICG cell whose enable is tied to 1,
+  so the registers behind those gates would go untimed. What was tried is the own trunk with the tap nets
+  listed to the tree builder, which left the gated branches unbalanced (196 ps of skew at SS on placement
+  estimates, ``runs/tree_trials.rst``).
+- The interpolator strips are placed where their connections pull them, not beside their own tables as the
+  plan shows. Regions for the strips were tried twice and dropped, since they left 36 and
+  141 gcell edges over the router's reserve against none (``runs/closure_layout.rst``).
+- Release 1.0: the worst hold slack is +10.7 ps at FF, on scan links in the correlator, and hold buffers
+  rose to 4.22% of the cell area with the closure layout.
+- Two mutants survive the bench and one is set aside by the mutation check, all within its bars. One is the correlator's
+  reference-word step on an insert word at symbol 31, 63, 95 or 127. It is unreachable, since inserts are
+  at least 64 words apart and a reference beyond symbol 127 counts as zero. Another is one constant in the
+  bridge's core-side handshake, which delays the fall of the acknowledge by one clk_core cycle without any
+  effect at the ports. The third is one bit of the peak search's end count, which repeats the done pulse
+  two cycles later into an IRQ_STATUS bit that is already set. The insert counter's saturation is tested by
+  a run of its own that only coverage and mutants use, because its four million words are too many for
+  the gate-level repeats. A release run counts the design's own bench alone, so there the saturation
+  mutant survives too (``runs/release.rst``).
+- Release 1.0 needs up to four training blocks for a leaf rotated in carrier phase or polarization. Release
+  1.1 captures the correlator's own symbols, so firmware can replay one block against all four components
+  (specification, Capture with training). The bench replays a captured block in test=aligned_capture. No
+  firmware for it is part of this repository.
+- The ECO copies whole cones from the patched netlist, so the two new read-data bits bring their whole
+  read multiplexer (518 copied cells, 123 removed) where a hand edit would need a few gates. The copied
+  multiplexer loads the APB address bits and two bits of every correlator accumulator, and the worst setup
+  slack at SS fell from +25.2 to +20.7 ps, now on the APB payload crossing (``runs/eco_capture.rst``).
+- The patched bench cannot show from the ports that a core reset fell exactly between the correlator's
+  arm and capture's. The sweep of resets around the arm covers that window, and every outcome is checked.
+  Naming the cases of a capture ending at A+1, A+2 and A+3 assumes a fixed latency from the last symbol to
+  done, which the specification does not promise. No run places a CAPTURE_CONTROL arm exactly at the end of
+  a capture.
+- Two hand-made mutants of the new logic survive, since they can't be seen at the ports: the delay
+  register without its reset (a reset of legal length shifts zeros through it) and ``accepted`` without
+  ``~reset`` (every flop it drives resets first).
+- The ECO's nets goal was first written as 1,400 rerouted nets, below its own stated derivation of 1,421;
+  the first run measured 1,414 and the goal now gives the derivation's figure (``runs/eco_capture.rst``).
+- Figures through the SRAMs (their timing, power and IR drop) rest on typical-only views and are estimates.
+- The project's own mode constraints source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``.
+  The delivered SDCs are generated with the reference pins written out and read in a plain ``sta``
+  session. In shift that session needs a run-time copy of the kit's ICG Liberty in which the falling
+  CLK to GCLK arcs lose their conditions, because OpenSTA drops the ICG's clock arc when SE is held at 1
+  (integration notes, Hand-off views). A top that times shift flat in OpenSTA needs the same copy.
+- The loop-latency assertion reads the RTL's own names, so it runs as the project's own check on the RTL,
+  not in the sign-off bench, which is also run on netlists (``runs/loop_latency.rst``).
+- Release 2.0: mutant 18 (bit 12 of the negated search value in the correlator's peak magnitude)
+  survives the grade's sign-off run, although the release 1.1 runs caught it on the same RTL and bench.
+  No run of the bench makes that bit decide a peak in every draw. The bench is locked for the grade, so no
+  better test was added (``runs/signoff_1200.rst``).
+- Release 2.0: the sign-off's RTL check proves 5,966 of 7,012 registers' next states and takes the
+  interpolator tap sums (1,046 of 21,671 compare points) from 64 random runs of 20,000 cycles, as in
+  releases 1.0 and 1.1. The project's own equivalence check of the final netlist against the patched RTL
+  is a full proof.
+- Release 2.0: the clk_apb tree carries six delay buffers, so its insertion is 254.4 ps at SS against
+  111.7 ps in release 1.0; a top that balances its own APB flops to the block must take the new figures
+  (integration notes, Release 2.0).

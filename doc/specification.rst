@@ -325,6 +325,34 @@ Implementation targets
    * - routing
      - signals on M1 to M7, power on M8 and M9
 
+The 1,200 MHz grade
+~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 is a speed grade for hubs built on a 76.8 GS/s converter, whose subcarriers run at 2.4 GBd.
+At two symbols per polarization per cycle the slice then needs clk_core at 1.2 GHz (0.833 ns), the
+converter rate divided by 64. The grade implements the release 1.1 function (the frozen RTL with the
+capture patch) again from synthesis, on the same outline, pins and pin order, so it drops into the same
+hub slot. Its targets are those above, with two changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0 and 1.1
+     - 1,200 MHz grade
+   * - clk_core period
+     - 0.889 ns
+     - 0.833 ns
+   * - SRAM power for IR drop
+     - 1.5 mW per 256x32, 2.5 mW per 256x64, 2.0 mW per 128x64
+     - 1.6 mW per 256x32, 2.67 mW per 256x64, 2.14 mW per 128x64
+
+An SRAM's dynamic power grows with its clock, so the grade's SRAM figures are the ones above scaled by
+1.2/1.125 and rounded up, 16.02 mW for the eight macros against 15.0 mW. Like those, they are estimates.
+Every bound that follows from the clk_core period (the scan-port and reset budgets and the bound on the
+crossings) follows the grade's period. clk_apb, scan_clk, the modes, the port budgets in ps and every
+other target stay as they are.
+
 Memories
 --------
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Layout runs of sawfish_tr on the RTL of commit 9d12fac. WNS and hold are the worst setup and hold slack of
+Layout runs of sawfish_tr on the RTL of commit 9d12fac, and from eco_capture on the patched RTL. WNS and hold are the worst setup and hold slack of
 clk_core in ps, at SS for setup and over SS and FF for hold. Overflow counts gcell edges over the global
 router's reserve after its last pass (none was short of tracks in any run). Cell area excludes fill, decap
 and taps.
@@ -28,6 +28,9 @@ release, working checkout       sign-off        +25.2     0         +10.7     n/
 release, clean checkout         sign-off        +25.2     0         +10.7     n/a       0        6,947.9    46,493
 eco_capture                     final (ECO)     +11.7     0         +6.7      n/a       0        6,987.9    46,953
 signoff_eco                     sign-off        +20.7     0         +11.0     n/a       0        6,987.9    46,953
+grade_trial1                    global route    +7.1      0         +9.9      1         n/a      n/a        n/a
+grade_trial2                    final           +17.3     0         +15.2     0         0        6,983.1    46,122
+signoff_1200                    sign-off        +23.0     0         +13.9     n/a       0        6,983.1    46,122
 ==============================  ==============  ========  ========  ========  ========  =======  =========  ========
 
 The slack of first_route and global_route_overflow is that after the repair that follows the tree, on
@@ -44,3 +47,9 @@ The rows eco_capture and signoff_eco are the release 1.1 ECO on the routed closu
 (``runs/eco_capture.rst``, ``runs/signoff_eco.rst``), with the patched RTL. eco_capture's slack is the flow's
 final report on the ECO database (clk_core, whose scan links in the flow's shift paths read +4.1 ps), and its DRC the
 router's count after its last pass. No global route ran on its own there, so it has no overflow figure.
+
+The rows grade_trial1, grade_trial2 and signoff_1200 are the 1,200 MHz grade (833 ps) on the patched RTL
+(``runs/grade_trials.rst``, ``runs/signoff_1200.rst``). grade_trial1's slack is the trial report at global
+route (its worst path is the APB-to-core crossing) and its hold that of the repair after the tree; it
+stopped before detailed routing on one gcell edge over the reserve. grade_trial2's slack is the flow's
+final report with extracted parasitics.

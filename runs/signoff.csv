@@ -13,6 +13,20 @@ sawfish_tr,setup_slack_ns,0.02522
 sawfish_tr,synth_cells,39829
 sawfish_tr,timed_endpoints,29211
 sawfish_tr,wire_length_um,336318
+sawfish_tr_1200,bench_symbols_per_cycle,2
+sawfish_tr_1200,cell_area_um2,6983.13
+sawfish_tr_1200,core_area_um2,18812.9
+sawfish_tr_1200,die_area_um2,20016.6
+sawfish_tr_1200,excepted_endpoints,1038
+sawfish_tr_1200,exceptions,16
+sawfish_tr_1200,hold_slack_ns,0.013931
+sawfish_tr_1200,max_delays_ns,12.708
+sawfish_tr_1200,period_ns,0.833
+sawfish_tr_1200,power_mw,52.3787
+sawfish_tr_1200,setup_slack_ns,0.022986
+sawfish_tr_1200,synth_cells,40584
+sawfish_tr_1200,timed_endpoints,29227
+sawfish_tr_1200,wire_length_um,327546
 sawfish_tr_capture_eco,bench_symbols_per_cycle,2
 sawfish_tr_capture_eco,cell_area_um2,6987.87
 sawfish_tr_capture_eco,core_area_um2,18812.9

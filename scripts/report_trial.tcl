@@ -1,13 +1,17 @@
 # Setup at SS on a placed, clocked or globally routed database of the flow, with the SDC that the flow wrote
 # beside it and parasitics estimated as the flow does: the worst endpoint of each unit, both clk_core and
-# clk_apb crossings and each port group. TRIAL_ODB, TRIAL_SDC and TRIAL_PARASITICS (placement or
-# global_routing) name the inputs.
+# clk_apb crossings and each port group. TRIAL_ODB, TRIAL_SDC and TRIAL_PARASITICS (placement,
+# global_routing, or extracted with TRIAL_SPEF) name the inputs.
 source [file join [file dirname [info script]] corner_liberty.tcl]
 foreach file [corner_liberty $::env(PLATFORM_DIR) ss] { read_liberty $file }
 read_db $::env(TRIAL_ODB)
 read_sdc $::env(TRIAL_SDC)
 source [file join [file dirname [info script]] .. flow parasitics.tcl]
-estimate_parasitics -$::env(TRIAL_PARASITICS)
+if {$::env(TRIAL_PARASITICS) eq "extracted"} {
+    read_spef $::env(TRIAL_SPEF)
+} else {
+    estimate_parasitics -$::env(TRIAL_PARASITICS)
+}
 
 proc unit_of {name} {
     set unit [lindex [split $name .] 0]
