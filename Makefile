@@ -32,7 +32,8 @@ PLACED_NETLIST := $(FLOW_RESULTS)/3_3_place_gp.v
 
 # The function checks of release 1.0's source and of the patched source (which releases 1.1 and 2.0 share),
 # the release 1.0 flow and the grade's flow run side by side.
-ci: eco-source $(CELL_MODEL_DIR)/.done
+ci:
+	$(MAKE) --no-print-directory eco-source $(CELL_MODEL_DIR)/.done
 	$(MAKE) --no-print-directory -j4 --output-sync=target function eco-function ci-release grade-ci
 	@echo "ci passed"
 
