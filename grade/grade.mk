@@ -110,13 +110,12 @@ grade-offsets:
 
 # CONTINUOUS INTEGRATION
 # The grade's flow through global placement with its checks, the placed netlist proved equal to the patched
-# RTL, the early sign-off on the placed DEF and the grade's lock. The function checks of the patched source
-# are those of release 1.1.
+# RTL, and the early sign-off on the placed DEF, which also holds the grade's limits to their lock. The
+# function checks of the patched source are those of release 1.1.
 .PHONY: grade-ci
 grade-ci: grade-synth
 	$(GRADE_MAKE) -j1 ci-flow equivalence-placed
 	$(GRADE_MAKE) -j1 CI_DIR=$(CI_DIR)/grade early
-	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock --out $(CI_DIR)/grade_lock
 
 # PICTURE
 .PHONY: grade-picture
