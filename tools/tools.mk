@@ -28,8 +28,10 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_MAKE += CLOCK_TREE_EXTRA_ARGS='-max_skew 0'
 
 # $(call global_route_clean,LOG) prints the final congestion table's total and fails unless it counts no
-# gcell edge over the router's reserve.
-global_route_clean = sed -n '/GRT-0096/,/^Total/p' $(1) | tail -n 1 | tee /dev/stderr | grep -Eq '^Total .* 0 / +0 / +0$$'
+# gcell edge over the router's reserve. The total goes to the open stderr, since reopening /dev/stderr where
+# it is a log file would truncate that log.
+global_route_clean = sed -n '/GRT-0096/,/^Total/p' $(1) | tail -n 1 | { read -r total; echo "$$total" >&2; echo "$$total"; } \
+	| grep -Eq '^Total .* 0 / +0 / +0$$'
 
 # $(call run_layout_script,SCRIPT,LOG) runs a Tcl script on the flow's results
 run_layout_script = FLOW_RESULTS=$(abspath $(FLOW_RESULTS)) CHECK_DIR=$(abspath $(CHECK_DIR)) PLATFORM_DIR=$(PLATFORM_DIR) \
