@@ -284,7 +284,7 @@ against the requirements, the release 1.1 layout and its sign-off.
      - The budget table said every ps of insertion is lost at the equalizer outputs, but their delays count from the mean clk_core arrival, so insertion cancels and only the lateness of the east output registers against the mean counts.
      - minor
      - The row names that lateness.
-     - the worst eq_ path at SS and the output registers' clock against the mean (``runs/signoff_1200.rst``)
+     - the worst ``eq_`` path at SS and the output registers' clock against the mean (``runs/signoff_1200.rst``)
    * - G4
      - The table's figures were off: the register paths go from +17 to +23 ps to about -39 to -33 ps, the NCO to about -33 ps, and the scaled SRAM powers sum to 16.02 mW.
      - minor

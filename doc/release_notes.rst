@@ -19,7 +19,8 @@ are release 1.0's.
 
 Commits: the period variable and the grade's constraints at 4865074, the grade's synthesis setting at
 e15f3bb, the grade's flow, checks, views and sign-off configuration at a4c9d98, and the recorded sign-off in
-``runs/signoff.csv`` at the commit that records it (``runs/signoff_1200.rst``).
+``runs/signoff.csv`` at c9e2b99 (``runs/signoff_1200.rst``). The release run passed on commit c9e2b99
+(``runs/release.rst``).
 
 ===================  ==================================  =================================
 Item                 Grade sign-off (``signoff_1200``)   Limit

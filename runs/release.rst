@@ -1,6 +1,54 @@
 Release runs
 ============
 
+Release 2.0
+-----------
+
+``signoff run signoff/sawfish_tr_1200.toml --release`` ran alone in the working checkout, with the locked
+limits beside it, on the grade's layout of ``runs/grade_trials.rst`` and the configuration of commit
+c9e2b99. It took 15 minutes 35 seconds and ended::
+
+   PASS  lock         3 of 3 items passed
+   PASS  frozen       3 of 3 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS sawfish_tr_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check passed against the rows of ``runs/signoff.csv`` that the recorded sign-off wrote
+(``runs/signoff_1200.rst``). At a release coverage and mutants count the bench alone: coverage was 97.4% of
+lines and 96.4% of branches, the general draw caught 29 of 30 (survivor 18, mutant 28 set aside by rule)
+and the control draw 17 of 20 (survivors 90, 92 and 94, as for release 1.1).
+
+``.ci/run`` in a fresh clone of commit a2a5543 with an empty HOME, alone on the machine, passed in 7 minutes
+36 seconds. The function checks of release 1.0's source and of the patched source, and the release 1.0 and
+grade flows through global placement with their equivalence proofs, early sign-offs and own checks, ran as
+four lanes side by side. An earlier clone of commit 80b908f failed there, since the grade's lock check ran on
+its own and judges nothing in a clone without the lock; the early sign-off, which includes the lock check,
+now covers it.
+
+``make signoff`` in a fresh clone of commit a2a5543, with an empty build folder and an empty HOME, rebuilt
+release 1.0 with its checks and whole sign-off, the release 1.1 ECO with its checks, views and sign-off,
+and then the grade from synthesis to GDS with its own checks and bad cases, offset paths, hand-off views and
+whole sign-off. It took 74 minutes 18 seconds and gave::
+
+   SIGNOFF PASS sawfish_tr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sawfish_tr_capture_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sawfish_tr_1200: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The three record checks passed against ``runs/signoff.csv``, and the lock check was not applicable in a
+clone outside the working tree. The final DEF and netlist of release 1.0 (MD5
+602f7b9e76b31c56c64b380cfd021581 and 198678ce9eba9e42b85c8fca1713f17c), of the ECO (MD5
+112866a7c4e51bd3d2154e5584cc787c and aa88ef4dba42f86107153b5ed6a914aa) and of the grade (MD5
+795ea19e9dbab77734ad7c70178651c8 and b8fbff9cb8165fe5754b24e5cd728322) are byte for byte those of the
+working build. The grade's pins equal release 1.1's, its abstract and pin order equal release 1.1's views,
+and every bad case of its own checks failed for its own reason.
+
+The make log of that run lost its first part when the grade's global-route gate reopened ``/dev/stderr``
+(the log), which truncated it, so the verdicts of the first two sign-offs above are read from their own
+``report.json`` files in the same build folder. The gate now writes to the open stderr (commit 5048e3e);
+the run itself was not affected.
+
 Release 1.1
 -----------
 

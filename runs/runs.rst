@@ -31,6 +31,8 @@ signoff_eco                     sign-off        +20.7     0         +11.0     n/
 grade_trial1                    global route    +7.1      0         +9.9      1         n/a      n/a        n/a
 grade_trial2                    final           +17.3     0         +15.2     0         0        6,983.1    46,122
 signoff_1200                    sign-off        +23.0     0         +13.9     n/a       0        6,983.1    46,122
+release 2.0, working checkout   sign-off        +23.0     0         +13.9     n/a       0        6,983.1    46,122
+release 2.0, clean checkout     sign-off        +23.0     0         +13.9     n/a       0        6,983.1    46,122
 ==============================  ==============  ========  ========  ========  ========  =======  =========  ========
 
 The slack of first_route and global_route_overflow is that after the repair that follows the tree, on
