@@ -50,10 +50,12 @@ EQ_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wi
 	$(foreach macro,fakeram7_256x32 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 # $(call prepare_equivalence,NETLIST,STAGES,JOB_DIR): the netlist without its scan outputs, the stages of its
-# synthesis and the job file. Scan shift is held off, since the RTL has no scan path. The layout's netlist
+# synthesis and the job file. EQ_RENAME names a sed script that gives registers of the netlist copy the names
+# that the stages give them, where a layout change put other cells in their place. Scan shift is held off, since the RTL has no scan path. The layout's netlist
 # drives scan_out by assign statements, which go too, and may put the port on a header line of its own.
 define prepare_equivalence
-	perl -0pe 's/,\s*scan_out\s*\)/)/' $(1) | sed -e '/^ *output *\[7:0\] *scan_out *;/d' -e 's/(scan_out\[[0-9]\])/()/' -e '/^ *assign scan_out\[[0-9]\] *=/d' > $(3)/in/netlist.v
+	perl -0pe 's/,\s*scan_out\s*\)/)/' $(1) | sed -e '/^ *output *\[7:0\] *scan_out *;/d' -e 's/(scan_out\[[0-9]\])/()/' -e '/^ *assign scan_out\[[0-9]\] *=/d' \
+	  $(if $(EQ_RENAME),| sed -f $(abspath $(EQ_RENAME))) > $(3)/in/netlist.v
 	cp -r $(2) $(3)/in/stages
 	printf '%s\n' \
 	  "input_paths:" \
