@@ -49,15 +49,18 @@ grade-checks: eco-source
 	$(GRADE_MAKE) check-pins check-cells check-clock
 	$(MAKE) --no-print-directory grade-pins-equal
 
-# Pin names, layers, shapes and places of the final DEF equal release 1.1's, line for line.
+# Pin names, layers, shapes and places of the final DEF equal those of the reference (release 1.1's), line
+# for line.
 PINS_EQUAL_DEF ?= $(GRADE_RESULTS)/6_final.def
+PINS_REFERENCE_DEF ?= $(RELEASE_11_DEF)
+PINS_EQUAL_BUILD ?= $(GRADE_CHECKS_BUILD)
 grade-pins-equal:
-	mkdir -p $(GRADE_CHECKS_BUILD)
-	$(call pins_section,$(RELEASE_11_DEF)) > $(GRADE_CHECKS_BUILD)/pins_release_11.txt
-	$(call pins_section,$(PINS_EQUAL_DEF)) > $(GRADE_CHECKS_BUILD)/pins_grade.txt
-	test "$$(grep -c '^ *- .*USE SIGNAL' $(GRADE_CHECKS_BUILD)/pins_release_11.txt)" = 350
-	diff -q $(GRADE_CHECKS_BUILD)/pins_release_11.txt $(GRADE_CHECKS_BUILD)/pins_grade.txt
-	@echo "grade-pins-equal: the 350 pins equal release 1.1's"
+	mkdir -p $(PINS_EQUAL_BUILD)
+	$(call pins_section,$(PINS_REFERENCE_DEF)) > $(PINS_EQUAL_BUILD)/pins_reference.txt
+	$(call pins_section,$(PINS_EQUAL_DEF)) > $(PINS_EQUAL_BUILD)/pins_layout.txt
+	test "$$(grep -c '^ *- .*USE SIGNAL' $(PINS_EQUAL_BUILD)/pins_reference.txt)" = 350
+	diff -q $(PINS_EQUAL_BUILD)/pins_reference.txt $(PINS_EQUAL_BUILD)/pins_layout.txt
+	@echo "grade-pins-equal: the 350 pins of $(PINS_EQUAL_DEF) equal those of $(PINS_REFERENCE_DEF)"
 
 # Each check must still reject its bad case on the grade's layout: a cut chain, a register without its
 # reset, an allowed loop latency one cycle short, an XQ tap table facing west, a tap-table clock behind six
@@ -92,16 +95,18 @@ grade-handoff: eco-source
 
 # OFFSET PATHS
 # Setup and hold into and out of every offset clock pin, at SS and FF in both modes, for the offset table
-GRADE_OFFSETS := $(GRADE_CHECKS_BUILD)/offsets.txt
+OFFSETS_RESULTS ?= $(GRADE_RESULTS)
+OFFSETS_BUILD ?= $(GRADE_CHECKS_BUILD)
+GRADE_OFFSETS = $(OFFSETS_BUILD)/offsets.txt
 .PHONY: grade-offsets
 grade-offsets:
-	mkdir -p $(GRADE_CHECKS_BUILD)
+	mkdir -p $(OFFSETS_BUILD)
 	printf '%-24s %-6s %-6s %12s %12s %12s %12s\n' "offset pin" mode corner "setup in" "setup out" "hold in" "hold out" > $(GRADE_OFFSETS)
 	for mode in func shift; do for corner in ss ff; do \
 	  sdc="$(abspath constraints/$(DESIGN)_1200.sdc constraints/$(DESIGN).func.sdc)"; \
 	  test $$mode = shift && sdc=$(abspath constraints/$(DESIGN).shift.sdc); \
-	  log=$(GRADE_CHECKS_BUILD)/offsets_$${mode}_$${corner}.log; \
-	  OFFSETS_DEF=$(abspath $(GRADE_RESULTS))/6_final.def OFFSETS_SPEF=$(abspath $(GRADE_RESULTS))/6_final.spef \
+	  log=$(OFFSETS_BUILD)/offsets_$${mode}_$${corner}.log; \
+	  OFFSETS_DEF=$(abspath $(OFFSETS_RESULTS))/6_final.def OFFSETS_SPEF=$(abspath $(OFFSETS_RESULTS))/6_final.spef \
 	    OFFSETS_SDC="$$sdc" OFFSETS_CORNER=$$corner OFFSETS_MODE=$$mode OFFSETS_PINS='u_tap_table_*.u_ram/clk' \
 	    $(call run_layout_script,scripts/report_offsets.tcl,$$log) || { tail -n 5 $$log; exit 1; }; \
 	  grep '^u_tap_table' $$log >> $(GRADE_OFFSETS) || exit 1; \
