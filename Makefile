@@ -19,7 +19,7 @@ EQ_DIR := $(BUILD)/equivalence
 # Weak cells as in the platform, scan flops (placed only by the swap), and the Q-output flops without a scan twin
 FLOW_DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
 
-.PHONY: check-pins test-pins-check ci ci-release function eco-function early equivalence-placed signoff synth floorplan place cts route finish layout equivalence equivalence-final ci-flow check-floorplan check-clock check-cells test-checks picture unit-picture clean-flow handoff test-handoff-check
+.PHONY: check-pins test-pins-check ci ci-release function eco-function insert-function early equivalence-placed signoff synth floorplan place cts route finish layout equivalence equivalence-final ci-flow check-floorplan check-clock check-cells test-checks picture unit-picture clean-flow handoff test-handoff-check
 
 # CONTINUOUS INTEGRATION
 # The bench on the RTL with its coverage and mutants, the flow through global placement with its checks, the placed and
@@ -30,11 +30,11 @@ CI_DIR := build/ci
 PLACED_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
 PLACED_NETLIST := $(FLOW_RESULTS)/3_3_place_gp.v
 
-# The function checks of release 1.0's source and of the patched source (which releases 1.1 and 2.0 share),
-# the release 1.0 flow and the grade's flow run side by side.
+# The function checks of release 1.0's source, of the patched source (which releases 1.1 and 2.0 share)
+# and of the doubly patched source of release 2.1, the release 1.0 flow and the grade's flow run side by side.
 ci:
-	$(MAKE) --no-print-directory eco-source $(CELL_MODEL_DIR)/.done
-	$(MAKE) --no-print-directory -j4 --output-sync=target function eco-function ci-release grade-ci
+	$(MAKE) --no-print-directory eco-source insert-source $(CELL_MODEL_DIR)/.done
+	$(MAKE) --no-print-directory -j4 --output-sync=target function eco-function insert-function ci-release grade-ci
 	@echo "ci passed"
 
 # Each lane runs its own steps in order.
@@ -51,6 +51,10 @@ function:
 # The release 1.1 configuration's function checks on the patched copy
 eco-function: eco-source
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/eco_function
+
+# The release 2.1 configuration's function checks on the doubly patched copy
+insert-function: insert-source
+	signoff run $(INSERT_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/insert_function
 
 $(PLACED_NETLIST): $(PLACED_ODB)
 	STAGE_ODB=$(abspath $(PLACED_ODB)) NETLIST_OUT=$(abspath $@) $(call run_layout_script,scripts/write_netlist.tcl,$@.log)
@@ -76,7 +80,8 @@ test-floorplan-check:
 # SIGN-OFF
 # From a clean build to GDS, then the whole sign-off and the project's own checks; then the release 1.1 ECO on
 # that layout, its own checks and hand-off views, and its sign-off; then the 1,200 MHz grade from synthesis to
-# GDS, its checks, offset paths and views, and its sign-off. Outside CI.
+# GDS, its checks, offset paths and views, and its sign-off; then the grade's spare cells and the release 2.1
+# metal-only ECO on them, each with its checks and sign-off. Outside CI.
 ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_capture_eco.toml
 signoff:
 	$(MAKE) --no-print-directory layout
@@ -89,6 +94,13 @@ signoff:
 	$(MAKE) --no-print-directory grade-layout
 	$(MAKE) --no-print-directory grade-checks grade-test-checks grade-offsets grade-handoff
 	signoff run $(GRADE_SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory spare-layout
+	$(MAKE) --no-print-directory spare-checks spare-test-checks
+	signoff run $(SPARE_SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory insert-synth
+	$(MAKE) --no-print-directory insert-layout
+	$(MAKE) --no-print-directory insert-checks insert-test-checks insert-offsets insert-handoff insert-gds-layers
+	signoff run $(INSERT_SIGNOFF_CONFIG)
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -359,3 +371,5 @@ include checks.mk
 include tb/loop_latency.mk
 include eco/eco.mk
 include grade/grade.mk
+include spare/spare.mk
+include eco/insert.mk
