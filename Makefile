@@ -99,7 +99,7 @@ signoff:
 	signoff run $(SPARE_SIGNOFF_CONFIG)
 	$(MAKE) --no-print-directory insert-synth
 	$(MAKE) --no-print-directory insert-layout
-	$(MAKE) --no-print-directory insert-checks insert-test-checks insert-offsets insert-handoff insert-gds-layers
+	$(MAKE) --no-print-directory insert-checks insert-test-checks insert-offsets insert-handoff insert-gds-layers insert-test-gds-layers
 	signoff run $(INSERT_SIGNOFF_CONFIG)
 
 # SYNTHESIS

@@ -89,6 +89,8 @@ insert-test-checks: insert-source $(CELL_MODEL_DIR)/.done
 # pin order must equal the grade's, and the GDS layers that differ from the spare database's are listed.
 INSERT_HANDOFF_DIR := $(INSERT_BUILD)/handoff
 INSERT_LAYER_DIFF := $(INSERT_CHECKS_BUILD)/gds_layers.txt
+# The layers that a metal-only change keeps: M1 with the cell pins, and the grid's M8, M9 and their vias
+INSERT_KEPT_LAYERS := M1,M8,M9,V7,V8
 .PHONY: insert-handoff insert-gds-layers
 insert-handoff: insert-source
 	$(INSERT_MAKE) HANDOFF_DIR=$(INSERT_HANDOFF_DIR) VIEWS_SCRATCH=$(INSERT_BUILD)/views_scratch handoff test-handoff-check
@@ -99,8 +101,18 @@ insert-handoff: insert-source
 
 insert-gds-layers:
 	mkdir -p $(INSERT_CHECKS_BUILD)
-	$(PYTHON_EXE) scripts/gds_layer_diff.py $(SPARE_RESULTS)/6_final.gds $(INSERT_RESULTS)/6_final.gds > $(INSERT_LAYER_DIFF)
+	$(PYTHON_EXE) scripts/gds_layer_diff.py $(SPARE_RESULTS)/6_final.gds $(INSERT_RESULTS)/6_final.gds \
+	  $(PLATFORM_DIR)/KLayout/asap7.lyp --keep $(INSERT_KEPT_LAYERS) > $(INSERT_LAYER_DIFF) || { cat $(INSERT_LAYER_DIFF); exit 1; }
 	cat $(INSERT_LAYER_DIFF)
+
+# The comparison must fail on a GDS with one more M1 shape.
+.PHONY: insert-test-gds-layers
+insert-test-gds-layers:
+	mkdir -p $(INSERT_CHECKS_BUILD)
+	$(PYTHON_EXE) tests/cases/gds_extra_m1.py $(INSERT_RESULTS)/6_final.gds $(INSERT_CHECKS_BUILD)/extra_m1.gds
+	! $(PYTHON_EXE) scripts/gds_layer_diff.py $(SPARE_RESULTS)/6_final.gds $(INSERT_CHECKS_BUILD)/extra_m1.gds \
+	  $(PLATFORM_DIR)/KLayout/asap7.lyp --keep $(INSERT_KEPT_LAYERS) > $(INSERT_CHECKS_BUILD)/bad_gds_layers.txt
+	grep 'FAIL: kept layer M1 differs' $(INSERT_CHECKS_BUILD)/bad_gds_layers.txt
 
 # PICTURE
 .PHONY: insert-picture

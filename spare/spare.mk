@@ -59,7 +59,7 @@ SPARE_PINS_EQUAL = PINS_REFERENCE_DEF=$(GRADE_RESULTS)/6_final.def PINS_EQUAL_BU
 .PHONY: spare-checks spare-test-checks
 
 spare-checks: eco-source
-	$(SPARE_MAKE) equivalence-final
+	$(SPARE_MAKE) SYNTH_DIR=$(GRADE_BUILD)/synth equivalence-final
 	$(SPARE_MAKE) $(SPARE_SCAN) scan-shift
 	$(SPARE_MAKE) check-pins check-cells stage-check-clock
 	$(MAKE) --no-print-directory grade-pins-equal PINS_EQUAL_DEF=$(SPARE_RESULTS)/6_final.def $(SPARE_PINS_EQUAL)
