@@ -295,3 +295,49 @@ against the requirements, the release 1.1 layout and its sign-off.
      - minor
      - The bar is 8% of standard-cell area, scan-link hold buffers included.
      - ``make check-cells`` on the grade's layout (``make grade-checks``)
+
+Release 2.1 review
+------------------
+
+The release 2.1 section of the plan (spare cells in the grade, and the insert interrupt as a metal-only
+change on them) was reviewed against the requirements, the grade's layout and its sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - The read-data splices (IRQ_STATUS and IRQ_ENABLE bit 3, ID bit 1) sit on the APB-to-core crossing, bound at one clk_core period, the grade's worst crossing. core_read_data loads only when a request completes, so a term spliced at its D would change a held response when an insert lands, and an OR of two spare gates costs about 35 to 50 ps at SS with no resizing afterwards. With QN-only flops and tie-low inputs the change takes about 18 gates, not a dozen.
+     - serious
+     - The read-data terms join at the register-map inputs of each bit's state-selection gate, before state selection and the load enable. The LVT group beside the read multiplexer takes them. ID bit 0 loses its term by moving a decode input to the tie net, with one gate to keep CONTROL bit 0. Each spliced endpoint's slack at SS is taken from the spare database before the ECO is run.
+     - the spliced-endpoint table (``make insert-endpoints``, ``runs/eco_insert.rst``), the ECO's sign-off
+   * - N2
+     - A configuration that includes a locked limits file of another name passes the lock check, so a new configuration could include the 889 ps limits by mistake.
+     - minor
+     - Each release 2.1 configuration includes its own locked limits file, the grade's limits under its name.
+     - the lock check of both configurations (``runs/signoff_spare.rst``, ``runs/signoff_insert.rst``)
+   * - N3
+     - "The nearest scan chain" can be the clk_apb chain near the APB slave, which mixes trees and fails hold at FF in shift on the link.
+     - minor
+     - Spare flops join only clk_core chains, at their tails, so no grade flop's scan input changes.
+     - scan shift of every chain on both layouts (``make spare-checks``, ``make insert-checks``), hold at FF in shift in both sign-offs
+   * - N4
+     - The nearest ungated leaf beside the NCO can be the branch that clocks the tap tables early, so a spare flop there would carry an unlisted offset.
+     - minor
+     - A spare flop takes the nearest balanced leaf that drives register clock pins only, never the tap-table branch, a macro clock pin or a gated branch, within 40 um. Each flop's leaf is logged, and skew is measured with the spares in.
+     - ``spare_flops.txt`` of the spare stage, the clock check on both layouts (``make spare-checks``), the sign-off's clock check
+   * - N5
+     - At 100 ppm an insert comes about every 5,000 cycles, so an enabled IRQ_STATUS.insert raises the interrupt every few microseconds.
+     - minor
+     - The specification states that the bit is a wake-up, which firmware disables in its handler before it reads SLIP_COUNT.
+     - the bench's insert tests at the 100 ppm rate, enabled and then disabled (run ``slips`` of the release 2.1 bench)
+   * - N6
+     - The plan rerouted on M1 to M7, but signals route on M2 to M7, and M1 holds the rails and cell pins.
+     - minor
+     - The ECO routes on M2 to M7, and the frozen table keeps M1, M8, M9 and the grid's V7 and V8.
+     - the frozen check of the ECO configuration, and the GDS layer comparison (``make insert-gds-layers``). The sign-off's M1 item counts the ECO's new VIA12 cuts as M1 changes and stays open (release notes, Release 2.1)

@@ -310,6 +310,62 @@ grade-synth``, ``grade-layout``, ``grade-checks``, ``grade-test-checks``, ``grad
 crossings and for each port group, and ``scripts/report_offsets.tcl`` the slack into and out of every
 offset clock pin at one corner in one mode.
 
+Spare cells and the metal-only ECO
+----------------------------------
+
+Release 2.1 starts from the routed grade. ``spare/spare_cells.tcl`` (``make spare-layout``, settings in
+``spare/config.mk``) adds spare groups in free sites and leaves the spare database in
+``build/spare_1200``. ``eco/insert_eco.tcl`` (``make insert-layout``) then makes the insert interrupt on
+those spares, with no cell added, moved or resized, and leaves the ECO database in ``build/insert/flow``.
+The flow's final step writes the DEF, netlist and parasitics and merges the GDS of each, as for the release
+1.1 ECO.
+
+A group holds fifteen cells: two SDFHx1, two NAND2x1, two NOR2x1, an AND2x2, an OR2x2, two INVx1, an
+AOI22x1, an OAI22x1, a BUFx2, a TIELOx1 and a TIEHIx1. That is 6.64 um of row, or 1.79 um2. The x1 and x2
+drives are used, not the weaker xp33 cells, since a spare often drives a wire to the next group and can't
+be resized afterwards. The groups are RVT except the one at the read multiplexer, which is LVT. None is
+SLVT. Every logic input and the flops' D pins sit on the group's tie-low net. The outputs stay open.
+
+The plan is derived from the outline:
+
+- The uniform grid has a pitch of 15 um, so that every site of the rows lies within 7.5 um of a group in
+  x and y. That is 9 by 9 points over the 137.16 um core, centred in it.
+- Points within 3 um of a macro are dropped. The SRAMs, their halos and their hold bands take 19% of the
+  core, and 30 points fall there.
+- The dense grid has a pitch of 8 um. The register-file region is 51.4 by 9.9 um, which gives one row of
+  six points. Beside the NCO, the loop filter and capture control a square of three by three points is
+  centred on the mean place of each unit's registers. The NCO's and the loop filter's squares overlap, so
+  a point nearer than 4 um to one already taken is skipped. Uniform points inside a dense box are left out.
+- One LVT group sits at the mean place of the 32 core_read_data flops, beside the read multiplexer, since
+  a change of the register map lands on the APB-to-core crossing there.
+
+That gives 49 uniform groups, 26 dense ones and the LVT group: 76 groups, 1,140 cells and 136.3 um2, or
+1.92% of the grade's 7,086 um2 of standard cells.
+
+Every grade cell is locked while the spares are legalised, so none moves. The fillers are taken out first,
+and afterwards those clear of every new cell are created again under their own names and places. The gaps
+round the spares are filled afresh (``SPARE_FILLER_*``).
+
+Each spare flop takes its clock from a leaf of the ungated clk_core tree: a net reached from the root mux
+through buffers and inverters only, whose loads are register clock pins only. That leaves out the tap-table
+branch, every macro clock pin and every gated branch. A leaf counts as balanced if the arrival at its
+registers is within 10 ps of the median leaf at SS (all 106 such leaves are, from 249.0 to 261.5 ps).
+Pairs of flop and leaf are taken nearest first over the whole die, a leaf takes at most eight spare flops,
+and a flop takes no leaf farther than 40 um. A longer clock wire slowed the slew of every sink on its leaf:
+with stubs up to 86 um the sign-off's clock check read 62.0 ps at TT against its 60 ps limit. So two
+groups over the gated correlator have no flops, and 19 flops that find no leaf with room within reach are
+taken out again. 129 spare flops remain, and the spare cells come to 1,117 cells, 127.9 um2 and 1.81%.
+
+The spare flops join the clk_core chains at their tails. Each flop goes to the chain of its nearest clk_core
+chain flop, the spare flops of a chain follow its last flop, nearest first, and the last of them drives the
+chain's port buffer. So no grade flop's scan input changes, and the clk_apb chain takes none. A flop's
+scan enable comes from the net of its nearest chain flop. Hold on the new links is repaired with every
+other cell and net held, and the 12 buffers that this inserts are named ``spare_link_*``.
+
+The ECO script finds every net of the change by its place in the grade's logic and maps each gate onto
+the nearest unused spare of its type, preferring the LVT group for the read-data terms (integration notes,
+Release 2.1). Only the nets that gain or lose a pin are routed again, on M2 to M7.
+
 What was run
 ------------
 

@@ -384,3 +384,61 @@ block takes 2.06 points of the specification's 3% and the top must keep its own 
 straps within 0.94 points. That is 0.13 points less than for releases 1.0 and 1.1. The six ``sta``
 sessions of the hand-off check pass on the grade's views, with worst setup and hold of 17.5 and 27.4 ps
 (func, SS), 203.8 and 23.8 ps (func, TT) and 238.5 and 15.2 ps (func, FF), and the same hold in shift.
+
+Release 2.1
+-----------
+
+Release 2.1 is the grade with the insert interrupt (specification, The insert interrupt), made as a
+metal-only change. Its base is the routed grade with spare cells in free sites, and the change itself
+rewires 19 of those spares and routes 42 nets again on M2 to M7. Every cell of the grade keeps its place
+and size, and the ECO adds, removes, moves and resizes none, so a hub that has masks of the spare base can
+take release 2.1 on its metal and via layers alone (release notes, Release 2.1, lists the layers that
+differ). The views are made from the ECO's final layout by the same rules and checks, with ``make
+insert-handoff``, into ``build/insert/handoff``. A hub changes the views, the ID it expects and its
+interrupt handler, and nothing at the pins:
+
+=================  ===========================================================================================
+View               Change against release 2.0
+=================  ===========================================================================================
+GDS                The spare base (1,117 spare and tie cells and 12 scan-link buffers added to the grade in
+                   free sites) with the ECO's wiring. Same SRAM places, grid and pins.
+abstract (LEF)     Unchanged, byte for byte (``make insert-handoff`` compares it with the grade's).
+pin order          Unchanged, byte for byte (``make insert-handoff``), and every pin of the final DEF equals
+                   the grade's (``make insert-checks``).
+netlist            The ECO's netlist. Ports are unchanged. The two spare flops of the change keep their spare
+                   names (``spare_g52_flop1`` holds IRQ_STATUS.insert and ``spare_g53_flop0``
+                   IRQ_ENABLE.insert), as do the 17 spare gates.
+SPEF               Extracted from the ECO's layout.
+constraints        Those of the grade. The reference pins are ``spare_g55_flop0/CLK`` for clk_core (262.7 ps at
+                   SS, mean 262.6), ``u_apb_bridge.core_address[9]$_DFFE_PP_/CLK`` for clk_apb (254.4 ps,
+                   mean 254.5) and ``u_register_file.reference_staging[19]$_DFFE_PP_/CLK`` for scan_clk
+                   (265.7 ps, mean 265.8).
+timing models      Written from the ECO's layout. Same ports, clocks and arcs, with the ECO's delays.
+=================  ===========================================================================================
+
+The scan chains are longer by the spare flops at their tails: 1,003, 1,016, 1,005, 1,009, 1,001, 1,001 and
+991 flops on the seven clk_core chains, and 87 on the clk_apb chain as before. A tester's patterns for the
+grade do not fit release 2.1's chains. The spare flops load zero in capture, so they shift out as ones
+through their inverting outputs.
+
+Firmware that runs on release 2.1 reads ID[15:0] = 0x0002. It may enable IRQ_STATUS.insert for a wake-up
+on the first insert, and must then clear IRQ_ENABLE.insert in its handler, since at 100 ppm inserts come
+about every 5,000 cycles. Firmware that leaves IRQ_ENABLE at its reset value sees the interrupt output of
+release 2.0.
+
+Insertion delay from the pin, from ``make insert-checks`` on the ECO's final layout, with the spare flops
+on their leaves:
+
+==================================  =========  =========  =========
+Insertion delay from the pin        SS (ps)    TT (ps)    FF (ps)
+==================================  =========  =========  =========
+clk_core, earliest sink             254.8      193.2      157.7
+clk_core, mean                      262.7      199.4      166.0
+clk_core, latest sink               284.9      216.7      180.0
+clk_core skew                       30.0       23.4       22.3
+clk_apb, mean                       254.5      181.3      140.3
+==================================  =========  =========  =========
+
+The six ``sta`` sessions of the hand-off check pass on release 2.1's views, with worst setup and hold of
+16.0 and 33.3 ps (func, SS), 203.3 and 21.2 ps (func, TT) and 238.2 and 11.0 ps (func, FF).
+

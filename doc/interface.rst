@@ -159,8 +159,8 @@ Addresses are byte addresses. Every register resets with ``core_rst_n`` and keep
    * - 0x000
      - ID
      - RO
-     - 0x53540001
-     - block identifier and version
+     - 0x53540002
+     - block identifier and version. [31:16] 0x5354, [15:0] the functional release: 0x0001 for releases 1.0 to 2.0, 0x0002 for release 2.1
    * - 0x004
      - CONTROL
      - RW
@@ -200,12 +200,12 @@ Addresses are byte addresses. Every register resets with ``core_rst_n`` and keep
      - IRQ_STATUS
      - W1C
      - 0x0
-     - [0] discard, [1] training done, [2] capture done
+     - [0] discard, [1] training done, [2] capture done, [3] insert (from release 2.1)
    * - 0x030
      - IRQ_ENABLE
      - RW
      - 0x1
-     - [2:0] enables for IRQ_STATUS
+     - [3:0] enables for IRQ_STATUS ([3] from release 2.1, reset 0)
    * - 0x040
      - TRAIN_CONTROL
      - RW
@@ -287,3 +287,10 @@ Requests that meet
      - The bit stays set.
    * - SLIP_COUNT write in the cycle of a slip
      - The counter is cleared and that slip is not counted.
+   * - IRQ_STATUS write of 1 to bit 3 in the cycle of an insert (from release 2.1)
+     - The bit stays set.
+   * - IRQ_ENABLE write in the cycle of an insert (from release 2.1)
+     - The enable takes the written value, and IRQ_STATUS.insert is set. The interrupt output follows both
+       at the next edge.
+   * - SLIP_COUNT write in the cycle of an insert (from release 2.1)
+     - The counter is cleared and that insert is not counted, and IRQ_STATUS.insert is still set.

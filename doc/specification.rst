@@ -65,7 +65,7 @@ The NCO phase is the read point relative to window sample 8, in units of 2^-20 s
 
 ``step_used`` is the loop filter's ``step`` register, or the FREQ_OVERRIDE register while CONTROL.loop_open is 1. The accumulate and both comparisons complete in one cycle.
 
-A phase beyond +2 samples means that the leaf is slower than nominal and the read point has run one symbol ahead. Moving it back by two samples repeats the previous symbol, so word k's slot 0 is sent invalid (insert). A phase below -2 samples means that the leaf is faster than nominal, and moving the read point forward skips one symbol (discard). A discard increments the discard counter, sets IRQ_STATUS.discard and is flagged with the word to the correlator and capture. Both slots of a discarded word are valid.
+A phase beyond +2 samples means that the leaf is slower than nominal and the read point has run one symbol ahead. Moving it back by two samples repeats the previous symbol, so word k's slot 0 is sent invalid (insert). A phase below -2 samples means that the leaf is faster than nominal, and moving the read point forward skips one symbol (discard). A discard increments the discard counter, sets IRQ_STATUS.discard and is flagged with the word to the correlator and capture. Both slots of a discarded word are valid. From release 2.1 an insert also sets IRQ_STATUS.insert.
 
 Tap-table address
 ~~~~~~~~~~~~~~~~~
@@ -352,6 +352,29 @@ An SRAM's dynamic power grows with its clock, so the grade's SRAM figures are th
 Every bound that follows from the clk_core period (the scan-port and reset budgets and the bound on the
 crossings) follows the grade's period. clk_apb, scan_clk, the modes, the port budgets in ps and every
 other target stay as they are.
+
+The insert interrupt (release 2.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hub firmware follows each leaf's clock offset through its slips. Up to release 2.0 a discard raised
+IRQ_STATUS.discard, but an insert was only counted in SLIP_COUNT, so firmware had to poll for it. Release
+2.1 adds IRQ_STATUS[3] (insert) and IRQ_ENABLE[3], and changes the ID:
+
+- Every insert sets IRQ_STATUS.insert, by the same rule as the other bits. A write of 1 clears it, and a
+  write of 1 in the cycle that sets it leaves it set.
+- IRQ_ENABLE.insert resets to 0, so the interrupt output of a hub that does not enable the bit is that of
+  release 2.0.
+- ID reads 0x53540002. Releases 1.0 to 2.0 all read 0x53540001. From release 2.1 on, ID[15:0] changes with
+  every functional release, and ID[31:16] stays 0x5354.
+- Both new bits clear with ``core_rst_n``. The interrupt output is high while any IRQ_STATUS bit is set
+  together with its IRQ_ENABLE bit, now over bits 3 to 0.
+
+At a leaf offset of 100 ppm an insert comes about every 5,000 cycles, so an enabled IRQ_STATUS.insert
+raises the interrupt every few microseconds. The bit is a wake-up, as the discard bit is: firmware clears
+IRQ_ENABLE.insert in its handler and reads SLIP_COUNT for the count.
+
+Release 2.1 is the grade (0.833 ns) with this change made in its metal layers on spare cells. Its targets
+are those of the grade.
 
 Memories
 --------
