@@ -588,6 +588,8 @@ module sawfish_tr_tb;
     finish_run();
   end
 
+  `include "sawfish_tr_peak_tests.svh"
+
   // TESTS
   initial begin
     scoreboard board;
@@ -608,7 +610,7 @@ module sawfish_tr_tb;
       "slip_saturation": test_slip_saturation();
       "gaps": test_gaps();
       "tables": test_tables();
-      "training": test_training();
+      "training": begin test_training(); test_peak_search(); end
       "capture": test_capture();
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();
