@@ -115,9 +115,18 @@ insert-test-gds-layers:
 	grep 'FAIL: kept layer M1 differs' $(INSERT_CHECKS_BUILD)/bad_gds_layers.txt
 
 # PICTURE
+# The part of the ECO layout that holds the spares of the change, the gates in one highlight colour and the
+# two flops in another
 .PHONY: insert-picture
 insert-picture:
-	$(INSERT_MAKE) picture PICTURE_OUT=doc/layout_1200_insert.png
+	mkdir -p $(INSERT_CHECKS_BUILD)
+	awk 'NR > 1 && $$1 != "rewire" {print $$3}' $(INSERT_RESULTS)/eco_gates.txt > $(INSERT_CHECKS_BUILD)/picture_cells.txt
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(abspath $(INSERT_RESULTS))/6_final.def \
+	  PICTURE_ECO_CELLS=$(abspath $(INSERT_CHECKS_BUILD))/picture_cells.txt \
+	  PICTURE_PNG=$(abspath $(INSERT_CHECKS_BUILD))/layout_insert_full.png PICTURE_RESOLUTION=0.02 \
+	  openroad -exit -no_init scripts/eco_picture.tcl > $(INSERT_CHECKS_BUILD)/picture.log 2>&1 || { tail -n 20 $(INSERT_CHECKS_BUILD)/picture.log; exit 1; }
+	convert $(INSERT_CHECKS_BUILD)/layout_insert_full.png -resize 800x800 -colors 64 doc/layout_1200_insert.png
+	ls -l doc/layout_1200_insert.png
 
 # OFFSET PATHS
 .PHONY: insert-offsets

@@ -82,6 +82,14 @@ spare-test-checks: eco-source $(CELL_MODEL_DIR)/.done
 	@echo "the own checks fail on their bad cases on the spare layout"
 
 # PICTURE
+# The spare database with every spare gate in one highlight colour and every spare flop in another
 .PHONY: spare-picture
 spare-picture:
-	$(SPARE_MAKE) picture PICTURE_OUT=doc/layout_1200_spare.png
+	mkdir -p $(SPARE_CHECKS_BUILD)
+	awk 'NR > 1 {print $$2}' $(SPARE_RESULTS)/spare_cells.txt > $(SPARE_CHECKS_BUILD)/picture_cells.txt
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(abspath $(SPARE_RESULTS))/6_final.def \
+	  PICTURE_ECO_CELLS=$(abspath $(SPARE_CHECKS_BUILD))/picture_cells.txt \
+	  PICTURE_PNG=$(abspath $(SPARE_CHECKS_BUILD))/layout_spare_full.png PICTURE_RESOLUTION=0.14 \
+	  openroad -exit -no_init scripts/eco_picture.tcl > $(SPARE_CHECKS_BUILD)/picture.log 2>&1 || { tail -n 20 $(SPARE_CHECKS_BUILD)/picture.log; exit 1; }
+	convert $(SPARE_CHECKS_BUILD)/layout_spare_full.png -resize 600x600 -colors 64 doc/layout_1200_spare.png
+	ls -l doc/layout_1200_spare.png
