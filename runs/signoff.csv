@@ -27,6 +27,34 @@ sawfish_tr_1200,setup_slack_ns,0.022986
 sawfish_tr_1200,synth_cells,40584
 sawfish_tr_1200,timed_endpoints,29227
 sawfish_tr_1200,wire_length_um,327546
+sawfish_tr_1200_insert_eco,bench_symbols_per_cycle,2
+sawfish_tr_1200_insert_eco,cell_area_um2,7111.76
+sawfish_tr_1200_insert_eco,core_area_um2,18812.9
+sawfish_tr_1200_insert_eco,die_area_um2,20016.6
+sawfish_tr_1200_insert_eco,excepted_endpoints,1042
+sawfish_tr_1200_insert_eco,exceptions,16
+sawfish_tr_1200_insert_eco,hold_slack_ns,0.011089
+sawfish_tr_1200_insert_eco,max_delays_ns,12.708
+sawfish_tr_1200_insert_eco,period_ns,0.833
+sawfish_tr_1200_insert_eco,power_mw,52.6435
+sawfish_tr_1200_insert_eco,setup_slack_ns,0.022029
+sawfish_tr_1200_insert_eco,synth_cells,40389
+sawfish_tr_1200_insert_eco,timed_endpoints,29489
+sawfish_tr_1200_insert_eco,wire_length_um,331140
+sawfish_tr_1200_spare,bench_symbols_per_cycle,2
+sawfish_tr_1200_spare,cell_area_um2,7111.76
+sawfish_tr_1200_spare,core_area_um2,18812.9
+sawfish_tr_1200_spare,die_area_um2,20016.6
+sawfish_tr_1200_spare,excepted_endpoints,1038
+sawfish_tr_1200_spare,exceptions,16
+sawfish_tr_1200_spare,hold_slack_ns,0.011081
+sawfish_tr_1200_spare,max_delays_ns,12.708
+sawfish_tr_1200_spare,period_ns,0.833
+sawfish_tr_1200_spare,power_mw,52.6429
+sawfish_tr_1200_spare,setup_slack_ns,0.022029
+sawfish_tr_1200_spare,synth_cells,46122
+sawfish_tr_1200_spare,timed_endpoints,29485
+sawfish_tr_1200_spare,wire_length_um,330696
 sawfish_tr_capture_eco,bench_symbols_per_cycle,2
 sawfish_tr_capture_eco,cell_area_um2,6987.87
 sawfish_tr_capture_eco,core_area_um2,18812.9
