@@ -1,6 +1,74 @@
 Sawfish-TR release notes
 ========================
 
+Release 2.1
+-----------
+
+Release 2.1 is the grade with the insert interrupt (specification, The insert interrupt): IRQ_STATUS[3],
+IRQ_ENABLE[3] and ID 0x53540002, made as a metal-only change. Its base is the routed grade with spare
+cells in free sites (``runs/spare_cells.rst``), which no later all-layer change had. The change rewires
+19 spares of that base, and no cell is added, removed, moved or resized (``runs/eco_insert.rst``). ``make``
+still rebuilds releases 1.0, 1.1 and 2.0 byte for byte, and builds the spare database from the routed grade
+and the ECO from the routed spare database.
+
+The RTL, model and bench of the change are a second patch, ``eco/insert_interrupt.patch``, that make
+applies after the capture patch. The spare stage is ``spare/spare_cells.tcl`` with ``spare/config.mk``
+(flow notes, Spare cells and the metal-only ECO), and the ECO is ``eco/insert_eco.tcl``, with their rules
+in ``spare/spare.mk`` and ``eco/insert.mk``.
+
+Commits: the spare stage and its configuration at 7efcb53, the ECO, the patch's RTL and model part and the
+ECO's configuration at 2854547, the checks at 93f51d3, the bench part of the patch at 1e0d3a2, the base
+bench's peak-search test at 015dcad, and the recorded sign-offs in ``runs/signoff.csv`` at 2b77cde
+(``runs/signoff_spare.rst``, ``runs/signoff_insert.rst``).
+
+===================  ==================================  ==================================  ======================
+Item                 Spare base (``signoff_spare``)      Release 2.1 (``signoff_insert``)    Limit
+===================  ==================================  ==================================  ======================
+Setup at SS          +22.0 ps (func), +6.88 ns (shift)   +22.0 ps (func), +6.88 ns (shift)   0 at 833 ps
+Hold at SS and FF    +32.1 ps at SS, +11.1 ps at FF      +32.1 ps at SS, +11.1 ps at FF      0
+APB-to-core          +53.5 ps on core_read_data[0]       +23.0 ps on core_read_data[3]       0, one clk_core period
+crossing at SS       (``make insert-endpoints``)         (``make insert-endpoints``)
+clk_core insertion   284.7 ps latest, 262.6 ps mean      284.9 ps latest, 262.7 ps mean      350 ps
+clk_core skew        29.9 ps at SS                       30.0 ps at SS                       80 ps
+Hold buffers         2.87% of standard-cell area         2.87% of standard-cell area         under 8%
+SLVT cells           9.49% of cells                      9.49% of cells                      at most 28%
+Static IR drop       2.06% (estimate)                    2.06% (estimate)                    3%
+Power                52.64 mW (estimate)                 52.64 mW (estimate)                 no limit
+Cells                47,251 placed                       47,251 placed, 0 added              ECO: none added,
+                                                                                             moved or resized
+Nets routed again    357 by the stage (459 in the        42 by the ECO, 50 in the layout     53 (42 and a quarter)
+                     sign-off's count)
+Sign-off verdict     SIGNOFF PASS, 29 passed             SIGNOFF OPEN, 28 passed, the        SIGNOFF PASS
+                                                         frozen check's M1 item open
+===================  ==================================  ==================================  ======================
+
+The hold-buffer share is 2,626 cells and 204.0 um2 of 7,111.8 um2 (``check-cells``), the grade's hold
+buffers over an area that now holds the spare cells. The 12 buffers on the spare flops' scan links are named
+``spare_link_*`` and are not counted by the check. With them the share is below 2.9%.
+
+The GDS layers that differ between the spare database and release 2.1 (``make insert-gds-layers``) are M2
+to M7 and V1 to V6. M1, M8, M9, V7, V8 and every base layer are equal; M1 has 17 more shapes, the M1
+enclosures of new VIA12 cuts, which lie inside the cell pins and leave the M1 region unchanged.
+
+Intentional clock offsets of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same four tap-table clock pins as in the grade, from ``make insert-checks`` on the ECO's layout, negative
+for an early clock. The spare flops take no offset and no offset branch.
+
+======================  ========  ========  ========
+Clock pin               SS (ps)   TT (ps)   FF (ps)
+======================  ========  ========  ========
+u_tap_table_xi.u_ram    -24.0     -18.1     -15.4
+u_tap_table_xq.u_ram    -20.6     -16.2     -14.2
+u_tap_table_yi.u_ram    -33.2     -22.7     -17.0
+u_tap_table_yq.u_ram    -20.9     -15.3     -12.9
+======================  ========  ========  ========
+
+The slack of every path that these offsets touch, from ``make insert-offsets``, stays within 4.9 ps of the
+grade's table in func mode at SS and FF. The worst hold is +25.8 ps into the YQ table at FF and the worst
+hold out of a table +157.6 ps, both as in the grade.
+
 Release 2.0
 -----------
 
@@ -287,8 +355,10 @@ These stand for every release unless an item names one.
   not in the sign-off bench, which is also run on netlists (``runs/loop_latency.rst``).
 - Release 2.0: mutant 18 (bit 12 of the negated search value in the correlator's peak magnitude)
   survives the grade's sign-off run, although the release 1.1 runs caught it on the same RTL and bench.
-  No run of the bench makes that bit decide a peak in every draw. The bench is locked for the grade, so no
-  better test was added (``runs/signoff_1200.rst``).
+  No run of the bench makes that bit decide a peak in every draw. The bench was locked for the grade, so no
+  better test was added then (``runs/signoff_1200.rst``). Since the release 2.1 work the base bench's
+  training run also runs a peak search in which that bit decides the peak of every rail at every seed, and
+  the grade's draw catches mutant 18 in it (``runs/release.rst``).
 - Release 2.0: the sign-off's RTL check proves 5,966 of 7,012 registers' next states and takes the
   interpolator tap sums (1,046 of 21,671 compare points) from 64 random runs of 20,000 cycles, as in
   releases 1.0 and 1.1. The project's own equivalence check of the final netlist against the patched RTL
@@ -296,3 +366,38 @@ These stand for every release unless an item names one.
 - Release 2.0: the clk_apb tree carries six delay buffers, so its insertion is 254.4 ps at SS against
   111.7 ps in release 1.0; a top that balances its own APB flops to the block must take the new figures
   (integration notes, Release 2.0).
+- Release 2.1: the sign-off's frozen check counts every new VIA12 cut of the ECO as an M1 change (40 in
+  the recorded run), although each lies inside the cell pin it lands on. Every cell pin of the kit is on M1,
+  so a metal-only change that connects any spare fails that item. It stands open in ``signoff/pending`` as
+  a tool fault, so the ECO's sign-off ends SIGNOFF OPEN and its release run does not pass
+  (``runs/release.rst``). The GDS layer comparison stands in for it and finds the M1 region unchanged.
+- Release 2.1: the project's equivalence check pairs registers by name, so its copy of the ECO netlist
+  names the two spare flops of the change by their RTL registers (``eco_registers.txt``). The sign-off's
+  equiv proves the ECO netlist without that renaming.
+- Release 2.1: the spare cells are 1.81% of the standard-cell area, against the plan's 2%. Two groups over
+  the gated correlator have no flops, and 19 further spare flops were left out, because no balanced leaf
+  with room lay within 40 um, and longer clock wires broke the clock slew limit (``runs/spare_cells.rst``).
+  129 spare flops remain.
+- Release 2.1: the spare flops lengthen the seven clk_core scan chains, so a tester's patterns for the
+  grade do not fit it. The delivered clk_core reference pin is a spare flop's clock pin
+  (``spare_g55_flop0/CLK``), the register nearest the mean latency.
+- Release 2.1: the hold-buffer share of ``check-cells`` counts the grade's hold buffers, not the 12
+  ``spare_link_*`` buffers that the spare stage put on the new scan links.
+- Release 2.1: the sign-off's mutant draw hits none of the new register-file lines. Five hand-made mutants
+  of them (bit 3 not cleared, a clear that wins over the set, IRQ_ENABLE[3] resetting to 1, bit 3 missing
+  from the interrupt, ID bit 0 still 1) are each killed by the ``slips`` run of the release 2.1 bench.
+  Survivors 92 and 94 of the control draw stand as before, and mutant 28, which cannot be killed, is
+  proved equivalent in one draw and set aside in another.
+- Release 2.1: the model sets IRQ_STATUS.insert at the NCO's edge, one edge before the register file sees
+  ``slip_insert``, as it does for the discard bit. The scoreboard's fork over landing edges covers that,
+  and the meet tests place their writes from the ports, relative to the insert that a SLIP_COUNT write
+  drops.
+- Release 1.1 and later: test=aligned_capture depends on the seed. Under the project's simulator it fails
+  at seeds 1, 2, 4, 6, 7 and 8 on the patched source, because the bench sets the leaf's training block
+  before the clk_apb edge on which the arm is written, so the block can fall below lag 0 of the correlator's
+  window. The sign-off's runs pass at their seed. Starting the block after that edge and four symbols later
+  passed seeds 1 to 12 in a trial copy. The test is part of the locked capture patch and was not changed.
+- Release 1.1 and later: test=reset_core fails under the project's simulator at seed 1, where
+  ``core_rst_n`` falls in the same time step as a clk_core edge and the bench counts that edge as in reset
+  while the design samples the level before the fall. The sign-off's simulator orders the race the other
+  way and passes. Moving the sweep's reset edges off the clock edges would remove the race.

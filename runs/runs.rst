@@ -33,6 +33,11 @@ grade_trial2                    final           +17.3     0         +15.2     0 
 signoff_1200                    sign-off        +23.0     0         +13.9     n/a       0        6,983.1    46,122
 release 2.0, working checkout   sign-off        +23.0     0         +13.9     n/a       0        6,983.1    46,122
 release 2.0, clean checkout     sign-off        +23.0     0         +13.9     n/a       0        6,983.1    46,122
+spare_cells, attempts 1 to 4    sign-off parts  +20.2     0         +5.2      n/a       n/a      n/a        n/a
+spare_cells                     final (spare)   n/a       n/a       n/a       n/a       0        7,111.8    47,251
+signoff_spare                   sign-off        +22.0     0         +11.1     n/a       0        7,111.8    47,251
+eco_insert                      final (ECO)     n/a       n/a       n/a       n/a       0        7,111.8    47,251
+signoff_insert                  sign-off        +22.0     0         +11.1     n/a       0        7,111.8    47,251
 ==============================  ==============  ========  ========  ========  ========  =======  =========  ========
 
 The slack of first_route and global_route_overflow is that after the repair that follows the tree, on
@@ -55,3 +60,12 @@ The rows grade_trial1, grade_trial2 and signoff_1200 are the 1,200 MHz grade (83
 route (its worst path is the APB-to-core crossing) and its hold that of the repair after the tree; it
 stopped before detailed routing on one gcell edge over the reserve. grade_trial2's slack is the flow's
 final report with extracted parasitics.
+
+The rows spare_cells, signoff_spare, eco_insert and signoff_insert are release 2.1: the spare stage on the
+routed grade and the metal-only ECO on the spare database (``runs/spare_cells.rst``,
+``runs/signoff_spare.rst``, ``runs/eco_insert.rst``, ``runs/signoff_insert.rst``). The attempts row gives the
+worst setup and hold over the four spare attempts that the clock or frozen check failed, from the sign-off
+checks that each ran. Neither stage runs a timing repair of its own apart from the scan links, so their
+slack is the sign-off's. The ECO's spliced endpoints are tabled in ``runs/eco_insert.rst``; its sign-off
+is OPEN on the frozen check's M1 item alone.
+
