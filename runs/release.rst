@@ -1,6 +1,44 @@
 Release runs
 ============
 
+Release 2.1
+-----------
+
+``signoff run signoff/sawfish_tr_1200_insert_eco.toml --release`` ran in the working checkout, with the
+locked limits beside it, on the ECO layout of ``runs/eco_insert.rst`` and the configuration of commit
+2b77cde. It took 20 minutes 58 seconds and ended::
+
+   FAIL  frozen       10 of 11 items passed
+           fail layer/M1: 40 changes: _02279_ (VIA12 new at 49.761 19.791), ... [open: tool: ...]
+   PASS  record       16 of 16 items passed
+   SIGNOFF FAIL sawfish_tr_1200_insert_eco (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults
+
+A release run takes no pending row, so the frozen check's M1 item, open as a tool fault in the recorded
+run (``runs/signoff_insert.rst``), fails it. Every other check passed, the record check included.
+
+``.ci/run`` in a fresh clone of commit acf7bf9 with an empty HOME, alone on the machine, passed in 9 minutes
+16 seconds. It adds the release 2.1 configuration's function checks (design, bench, coverage and mutants on
+the doubly patched source) as a fifth lane to the four of release 2.0.
+
+``make signoff`` in a fresh clone of commit 2b77cde, with an empty build folder and an empty HOME, rebuilt
+releases 1.0, 1.1 and 2.0 with their checks, views and sign-offs, then built the spare database from the
+routed grade and the ECO from the routed spare database, each with its own checks and bad cases, the ECO's
+offset paths, hand-off views and GDS layer comparison. It took 117 minutes 42 seconds, exited 0 and gave::
+
+   SIGNOFF PASS sawfish_tr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sawfish_tr_capture_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sawfish_tr_1200: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sawfish_tr_1200_spare: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN sawfish_tr_1200_insert_eco (not signed off): 28 passed; open: frozen; not applicable: lock, antenna, rebuilt, levels, faults
+
+The five record checks passed against ``runs/signoff.csv``, and the lock check was not applicable in a
+clone outside the working tree. The final DEF and netlist of each layout equal the working build's: release
+1.0 602f7b9e.../198678ce..., the release 1.1 ECO 112866a7.../aa88ef4d..., the grade
+795ea19e.../b8fbff9c..., the spare database 38f3745f0ad78c1dc45d1157a82a95fc/17969d5fa9e9b175da4ca262f6f253ad
+and the release 2.1 ECO 486afc74491725d2fe52f36ad2b37348/3603ba1664350900aa7bea0865b08e46. The grade's draw
+caught mutant 18 in test=training. The route gate of release 2.0's fix wrote both global-route totals
+(``0 / 0 / 0``) to the run's stderr file, and its make log of 7,000 lines ran to the end.
+
 Release 2.0
 -----------
 

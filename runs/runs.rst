@@ -38,6 +38,7 @@ spare_cells                     final (spare)   n/a       n/a       n/a       n/
 signoff_spare                   sign-off        +22.0     0         +11.1     n/a       0        7,111.8    47,251
 eco_insert                      final (ECO)     n/a       n/a       n/a       n/a       0        7,111.8    47,251
 signoff_insert                  sign-off        +22.0     0         +11.1     n/a       0        7,111.8    47,251
+release 2.1, clean checkout     sign-off        +22.0     0         +11.1     n/a       0        7,111.8    47,251
 ==============================  ==============  ========  ========  ========  ========  =======  =========  ========
 
 The slack of first_route and global_route_overflow is that after the repair that follows the tree, on
