@@ -42,6 +42,8 @@ proc place_beside {name partner side orientation} {
 # band, the XI/XQ multiplier strips fill the gap to the YI/YQ column, and the YI/YQ strips lie east of that.
 set west_band 18.0
 set strip_gap 30.0
+if {[info exists ::env(MACRO_WEST_BAND)]} { set west_band $::env(MACRO_WEST_BAND) }
+if {[info exists ::env(MACRO_COLUMN_GAP)]} { set strip_gap $::env(MACRO_COLUMN_GAP) }
 set column_bottom $::env(TAP_COLUMN_BOTTOM)
 lassign [macro_size u_tap_table_xi.u_ram] table_width table_height
 set west_column $west_band
@@ -55,6 +57,7 @@ place_beside u_tap_table_yi.u_ram u_tap_table_yq.u_ram north MY
 # stands back to back, so that one faces west and the other east, with the east band left for the output
 # registers.
 set east_band 18.0
+if {[info exists ::env(MACRO_EAST_BAND)]} { set east_band $::env(MACRO_EAST_BAND) }
 lassign [macro_size u_reference_bank_x.u_ram] bank_width bank_height
 set bank_x [expr {$side - $east_band - 2 * $bank_width}]
 place_at u_reference_bank_x.u_ram $bank_x [expr {$side - $bank_height}] R0
@@ -81,6 +84,18 @@ foreach inst [$block getInsts] {
     } else {
         create_blockage -region [list [expr {$x0 - $halo - $band}] $y0 [expr {$x0 - $halo}] $y1] -max_density 50
     }
+}
+
+# COLUMN GAP DENSITY
+# On a compact outline the training correlator spills from the east part into the gap and its nets cross
+# the east column on M6, the only free horizontal layer over a table. MACRO_GAP_DENSITY holds the gap
+# between the bands at that density during global placement.
+if {[info exists ::env(MACRO_GAP_DENSITY)]} {
+    set west_box [[$block findInst u_tap_table_xq.u_ram] getBBox]
+    set east_box [[$block findInst u_tap_table_yq.u_ram] getBBox]
+    set top_box [[$block findInst u_tap_table_yi.u_ram] getBBox]
+    create_blockage -region [list [expr {double([$west_box xMax]) / $dbu + $halo + $band}] [expr {double([$west_box yMin]) / $dbu}] \
+        [expr {double([$east_box xMin]) / $dbu - $halo}] [expr {double([$top_box yMax]) / $dbu}]] -max_density $::env(MACRO_GAP_DENSITY)
 }
 
 source $::env(FLOW_DIR)/regions.tcl

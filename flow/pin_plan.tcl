@@ -63,11 +63,18 @@ proc pin_plan {} {
     # with clk_apb and its reset between the write and read data. A slot that would put a pin under an M5
     # supply strap pair (offset 0.3 um, pitch 5.4 um, 0.384 um wide) is skipped, so every pin leaves its
     # track free to the cells.
-    set groups {
-        3.0 1.0 {clk_core core_rst_n}
-        7.0 0.96 {scan_clk scan_mode scan_en scan_in scan_out}
-        36.0 0.48 {apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata clk_apb apb_presetn apb_prdata apb_pready apb_pslverr apb_irq}
-    }
+    # A smaller die takes the test and APB groups further west, in the same order (PIN_TEST_START,
+    # PIN_TEST_PITCH and PIN_APB_START).
+    set test_start 7.0
+    set test_pitch 0.96
+    set apb_start 36.0
+    if {[info exists ::env(PIN_TEST_START)]} { set test_start $::env(PIN_TEST_START) }
+    if {[info exists ::env(PIN_TEST_PITCH)]} { set test_pitch $::env(PIN_TEST_PITCH) }
+    if {[info exists ::env(PIN_APB_START)]} { set apb_start $::env(PIN_APB_START) }
+    set groups [list \
+        3.0 1.0 {clk_core core_rst_n} \
+        $test_start $test_pitch {scan_clk scan_mode scan_en scan_in scan_out} \
+        $apb_start 0.48 {apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata clk_apb apb_presetn apb_prdata apb_pready apb_pslverr apb_irq}]
     foreach {start pitch buses} $groups {
         set x [expr {$start - $pitch}]
         foreach bus $buses {
