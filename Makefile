@@ -76,6 +76,10 @@ test-floorplan-check:
 	! FLOORPLAN_CASE=$(abspath tests/cases/tap_tables_facing_west.tcl) FLOORPLAN_ODB=$(abspath $(FLOW_RESULTS))/2_floorplan.odb \
 	  $(FLOORPLAN_CHECK_ENV) $(call run_layout_script,scripts/check_floorplan.tcl,$(CHECK_DIR)/bad_case.log)
 	grep 'pins facing west' $(CHECK_DIR)/bad_case.log
+	! FLOORPLAN_CASE=$(abspath tests/cases/bank_channel_narrow.tcl) FLOORPLAN_ODB=$(abspath $(FLOW_RESULTS))/2_floorplan.odb \
+	  $(FLOORPLAN_CHECK_ENV) $(call run_layout_script,scripts/check_floorplan.tcl,$(CHECK_DIR)/bad_channel_case.log)
+	grep 'FAIL: u_tap_table_yi.u_ram and u_reference_bank_x.u_ram leave a .* under 12 um' $(CHECK_DIR)/bad_channel_case.log
+	grep -q 'check_floorplan: FAIL, 1 faults' $(CHECK_DIR)/bad_channel_case.log
 
 # SIGN-OFF
 # From a clean build to GDS, then the whole sign-off and the project's own checks; then the release 1.1 ECO on
@@ -285,12 +289,17 @@ check-pins:
 	$(PINS_CHECK_ENV) $(call run_layout_script,scripts/check_pins.tcl,$(CHECK_DIR)/check_pins.log) || { grep -E 'FAIL|Error' $(CHECK_DIR)/check_pins.log; exit 1; }
 	tail -n 1 $(CHECK_DIR)/check_pins.log
 
+# A pin moved under the west capture buffer fails twice, off its planned place and under the macro's halo.
 test-pins-check:
 	mkdir -p $(CHECK_DIR)
 	! PINS_CASE=$(abspath tests/cases/pin_moved.tcl) $(PINS_CHECK_ENV) \
 	  $(call run_layout_script,scripts/check_pins.tcl,$(CHECK_DIR)/bad_pins_case.log)
 	grep 'FAIL: chn_xi\[5\] stands at' $(CHECK_DIR)/bad_pins_case.log
 	grep -q 'check_pins: 350 pins planned, 1 failures' $(CHECK_DIR)/bad_pins_case.log
+	! PINS_CASE=$(abspath tests/cases/pin_under_macro.tcl) $(PINS_CHECK_ENV) \
+	  $(call run_layout_script,scripts/check_pins.tcl,$(CHECK_DIR)/bad_pins_macro_case.log)
+	grep 'FAIL: apb_pslverr at .* stands under u_capture_buffer_x.u_ram' $(CHECK_DIR)/bad_pins_macro_case.log
+	grep -q 'check_pins: 350 pins planned, 2 failures' $(CHECK_DIR)/bad_pins_macro_case.log
 
 # CLOCK AND CELL CHECKS
 # Insertion delay, skew and offsets of clk_core at every corner: on the tree as built, before repair, and on
@@ -314,19 +323,28 @@ check-cells:
 	$(CELLS_CHECK_ENV) $(call run_layout_script,scripts/check_cells.tcl,$(CHECK_DIR)/check_cells.log) || { grep FAIL $(CHECK_DIR)/check_cells.log; exit 1; }
 	grep -E '^(cells|utilization|hold|SLVT|check_cells)' $(CHECK_DIR)/check_cells.log
 
-# Each check must reject its bad case: the floorplan check an XQ tap table facing west, the clock check a
-# tap-table clock behind six extra buffers, the cell check a layout turned to SLVT, the pin check a moved pin.
+# Each check must reject its bad case: the floorplan check an XQ tap table facing west and reference banks
+# 11 um from the YI table, the clock check a tap-table clock behind six extra buffers, the cell check a layout
+# turned to SLVT and one whose hold buffers are renamed and upsized, the pin check a moved pin.
 test-checks: test-pins-check
 	mkdir -p $(CHECK_DIR)
 	! FLOORPLAN_CASE=$(abspath tests/cases/tap_tables_facing_west.tcl) FLOORPLAN_ODB=$(abspath $(FLOW_RESULTS))/2_floorplan.odb \
 	  $(FLOORPLAN_CHECK_ENV) $(call run_layout_script,scripts/check_floorplan.tcl,$(CHECK_DIR)/bad_case.log)
 	grep 'pins facing west' $(CHECK_DIR)/bad_case.log
+	! FLOORPLAN_CASE=$(abspath tests/cases/bank_channel_narrow.tcl) FLOORPLAN_ODB=$(abspath $(FLOW_RESULTS))/2_floorplan.odb \
+	  $(FLOORPLAN_CHECK_ENV) $(call run_layout_script,scripts/check_floorplan.tcl,$(CHECK_DIR)/bad_channel_case.log)
+	grep 'FAIL: u_tap_table_yi.u_ram and u_reference_bank_x.u_ram leave a .* under 12 um' $(CHECK_DIR)/bad_channel_case.log
+	grep -q 'check_floorplan: FAIL, 1 faults' $(CHECK_DIR)/bad_channel_case.log
 	! CLOCK_CASE=$(abspath tests/cases/clock_late_table.tcl) CLOCK_CHECK_DEF=$(abspath $(FLOW_RESULTS))/4_1_tree.def $(CLOCK_CHECK_ENV) \
 	  $(call run_layout_script,scripts/check_clock.tcl,$(CHECK_DIR)/bad_clock_case.log)
 	grep 'FAIL: u_tap_table_xi.u_ram/clk offset' $(CHECK_DIR)/bad_clock_case.log
 	! CELLS_CASE=$(abspath tests/cases/cells_all_slvt.tcl) $(CELLS_CHECK_ENV) \
 	  $(call run_layout_script,scripts/check_cells.tcl,$(CHECK_DIR)/bad_cells_case.log)
 	grep 'FAIL: SLVT cells' $(CHECK_DIR)/bad_cells_case.log
+	! CELLS_CASE=$(abspath tests/cases/hold_buffers_renamed.tcl) $(CELLS_CHECK_ENV) \
+	  $(call run_layout_script,scripts/check_cells.tcl,$(CHECK_DIR)/bad_hold_case.log)
+	grep 'FAIL: hold buffers take' $(CHECK_DIR)/bad_hold_case.log
+	grep -q 'check_cells: 1 failures' $(CHECK_DIR)/bad_hold_case.log
 
 # PICTURE
 # The final DEF, cells and macros only, drawn off screen at a resolution where cells show, then scaled down
@@ -373,3 +391,4 @@ include eco/eco.mk
 include grade/grade.mk
 include spare/spare.mk
 include eco/insert.mk
+include compact/compact.mk

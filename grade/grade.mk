@@ -63,8 +63,9 @@ grade-pins-equal:
 	@echo "grade-pins-equal: the 350 pins of $(PINS_EQUAL_DEF) equal those of $(PINS_REFERENCE_DEF)"
 
 # Each check must still reject its bad case on the grade's layout: a cut chain, a register without its
-# reset, an allowed loop latency one cycle short, an XQ tap table facing west, a tap-table clock behind six
-# extra buffers, a layout turned to SLVT, and a pin moved by a track against the plan and against
+# reset, an allowed loop latency one cycle short, an XQ tap table facing west, reference banks 11 um from
+# the YI table, a tap-table clock behind six extra buffers, a layout turned to SLVT, hold buffers renamed and
+# upsized, a pin under the west capture buffer, and a pin moved by a track against the plan and against
 # release 1.1.
 grade-test-checks: eco-source $(CELL_MODEL_DIR)/.done
 	mkdir -p $(GRADE_CHECKS_BUILD)

@@ -20,12 +20,37 @@ proc um {value} {
 }
 
 # FLOW SETTINGS
-set config [read [set channel [open [file join [file dirname [info script]] .. flow config.mk]]]]
-close $channel
+# FLOORPLAN_CONFIG names the settings (flow/config.mk by default). An included file is read where it is
+# included, and a later export of a name overrides an earlier one, as make reads them.
+proc read_settings {path} {
+    global settings
+    if {[catch {open $path} channel]} { fail "no flow settings $path"; return }
+    set lines [split [read $channel] \n]
+    close $channel
+    foreach line $lines {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        if {[regexp {^include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)$} $line -> relative]} {
+            read_settings [file join [file dirname $path] $relative]
+        } elseif {[regexp {^export\s+(\w+)\s*(\?=|:=|=)\s*(.*)$} $line -> name operator value]} {
+            if {$operator ne "?=" || ![dict exists $settings $name]} { dict set settings $name $value }
+        } else {
+            fail "$path: line not read: $line"
+        }
+    }
+}
+set settings_file [file join [file dirname [info script]] .. flow config.mk]
+if {[info exists ::env(FLOORPLAN_CONFIG)] && $::env(FLOORPLAN_CONFIG) ne ""} { set settings_file $::env(FLOORPLAN_CONFIG) }
+set settings {}
+read_settings $settings_file
 proc setting {name} {
-    global config
-    if {![regexp -line "^export $name = (.*)\$" $config -> value]} { fail "flow/config.mk sets no $name" }
-    return [string trim $value]
+    global settings settings_file odb failures
+    if {![dict exists $settings $name]} {
+        fail "$settings_file sets no $name"
+        puts "check_floorplan: FAIL, $failures faults in $odb"
+        exit 1
+    }
+    return [dict get $settings $name]
 }
 if {[setting MIN_ROUTING_LAYER] ne "M2" || [setting MAX_ROUTING_LAYER] ne "M7"} { fail "signal layers are not M2 to M7" }
 set target [setting FLOORPLAN_UTILIZATION]
@@ -118,6 +143,22 @@ foreach {upper lower} {u_tap_table_xi u_tap_table_xq u_tap_table_yi u_tap_table_
 }
 if {[lindex [box_um [$block findInst u_tap_table_xi.u_ram]] 0] >= [lindex [box_um [$block findInst u_tap_table_yi.u_ram]] 0]} {
     fail "the XI/XQ column is not west of the YI/YQ column"
+}
+
+# REFERENCE BANK CHANNEL
+# Where bank X stands beside the top of the YI table, the channel between their pin edges must take both
+# halos and both input hold bands (2 x 2 + 2 x 4 um).
+lassign [box_um [$block findInst u_tap_table_yi.u_ram]] tx0 ty0 tx1 ty1
+lassign [box_um [$block findInst u_reference_bank_x.u_ram]] bx0 by0 bx1 by1
+set bank_channel [expr {$bx0 - $tx1}]
+set bank_overlap [expr {min($ty1, $by1) - max($ty0, $by0)}]
+if {$bank_overlap > 0} {
+    puts [format "reference bank channel %.2f um beside %.2f um of the YI table (at least 12 um)" $bank_channel $bank_overlap]
+    if {$bank_channel < 12.0} {
+        fail [format "u_tap_table_yi.u_ram and u_reference_bank_x.u_ram leave a %.2f um channel where they overlap, under 12 um" $bank_channel]
+    }
+} else {
+    puts [format "reference bank channel %.2f um, with bank X %.2f um clear of the YI table's top" $bank_channel [expr {-$bank_overlap}]]
 }
 
 # PINS

@@ -50,6 +50,37 @@ proc latency {clock pin corner} {
     }
     expr {($early + $late) / 2}
 }
+
+# FUNCTIONAL REFERENCE
+# A metal change can rewire a spare cell, so a spare flop never serves as a reference. Where the helper
+# picked one, the clock's other register clock pins are ranked by its own measure, the largest distance from
+# the mean over the corners, and the nearest is taken.
+dict for {name reference} $references {
+    lassign $reference clock pin
+    if {![string match spare_* [get_full_name [get_cells -of_objects [get_pins $pin]]]]} {
+        puts "reference $clock: $pin kept, a functional register"
+        continue
+    }
+    set means [lmap corner $corners { mean_clock_arrival $clock $corner }]
+    set ranked {}
+    foreach register_pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $register_pin]
+        if {[string match spare_* [get_full_name $cell]] || [get_property $cell is_macro] || [get_property $cell is_clock_gate]} continue
+        set distance 0.0
+        foreach corner $corners mean $means {
+            if {[catch {latency $clock $register_pin $corner} arrival]} { set distance ""; break }
+            set distance [expr {max($distance, abs($arrival - $mean))}]
+        }
+        if {$distance ne ""} { lappend ranked [list $distance [get_full_name $register_pin]] }
+    }
+    if {![llength $ranked]} { error "$clock reaches no functional register" }
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] distance best
+    if {[regexp {[{}\\]} $best] || [llength [get_pins $best]] != 1} { error "reference pin $best of $clock is not found again by name" }
+    puts [format "reference %s: %s is a spare flop, so %s takes its place, %.1f ps from the mean at worst, nearest of %d functional registers" \
+        $clock $pin $best $distance [llength $ranked]]
+    dict set references $name [list $clock $best]
+}
+
 set notes {}
 dict for {name reference} $references {
     lassign $reference clock pin

@@ -44,6 +44,10 @@ stage-test-layout-checks:
 	! CELLS_CASE=$(abspath tests/cases/cells_all_slvt.tcl) $(CELLS_CHECK_ENV) \
 	  $(call run_layout_script,scripts/check_cells.tcl,$(CHECK_DIR)/bad_cells_case.log)
 	grep 'FAIL: SLVT cells' $(CHECK_DIR)/bad_cells_case.log
+	! CELLS_CASE=$(abspath tests/cases/hold_buffers_renamed.tcl) $(CELLS_CHECK_ENV) \
+	  $(call run_layout_script,scripts/check_cells.tcl,$(CHECK_DIR)/bad_hold_case.log)
+	grep 'FAIL: hold buffers take' $(CHECK_DIR)/bad_hold_case.log
+	grep -q 'check_cells: 1 failures' $(CHECK_DIR)/bad_hold_case.log
 	! CLOCK_CASE=$(abspath tests/cases/clock_late_table.tcl) $(STAGE_CLOCK_CHECK) \
 	  $(call run_layout_script,scripts/check_clock.tcl,$(CHECK_DIR)/bad_clock_case.log)
 	grep 'FAIL: u_tap_table_xi.u_ram/clk offset' $(CHECK_DIR)/bad_clock_case.log
@@ -65,8 +69,8 @@ spare-checks: eco-source
 	$(MAKE) --no-print-directory grade-pins-equal PINS_EQUAL_DEF=$(SPARE_RESULTS)/6_final.def $(SPARE_PINS_EQUAL)
 
 # Each check must still reject its bad case on the spare layout: a cut chain, the grade's chain lengths
-# (which lack the spare flops), a pin moved by a track against the grade, a layout turned to SLVT and a
-# late tap-table clock.
+# (which lack the spare flops), a pin moved by a track against the grade, a pin under the west capture
+# buffer, a layout turned to SLVT, hold buffers renamed and upsized and a late tap-table clock.
 spare-test-checks: eco-source $(CELL_MODEL_DIR)/.done
 	mkdir -p $(SPARE_CHECKS_BUILD)
 	sed -f tests/cases/scan_chain_cut.sed $(SPARE_RESULTS)/6_final.v > $(SPARE_CHECKS_BUILD)/scan_cut.v
