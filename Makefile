@@ -31,10 +31,11 @@ PLACED_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
 PLACED_NETLIST := $(FLOW_RESULTS)/3_3_place_gp.v
 
 # The function checks of release 1.0's source, of the patched source (which releases 1.1 and 2.0 share)
-# and of the doubly patched source of release 2.1, the release 1.0 flow and the grade's flow run side by side.
+# and of the doubly patched source of release 2.1 (which the derivative shares), and the flows of release
+# 1.0, the grade and the derivative run side by side.
 ci:
 	$(MAKE) --no-print-directory eco-source insert-source $(CELL_MODEL_DIR)/.done
-	$(MAKE) --no-print-directory -j4 --output-sync=target function eco-function insert-function ci-release grade-ci
+	$(MAKE) --no-print-directory -j4 --output-sync=target function eco-function insert-function ci-release grade-ci compact-ci
 	@echo "ci passed"
 
 # Each lane runs its own steps in order.
@@ -85,7 +86,8 @@ test-floorplan-check:
 # From a clean build to GDS, then the whole sign-off and the project's own checks; then the release 1.1 ECO on
 # that layout, its own checks and hand-off views, and its sign-off; then the 1,200 MHz grade from synthesis to
 # GDS, its checks, offset paths and views, and its sign-off; then the grade's spare cells and the release 2.1
-# metal-only ECO on them, each with its checks and sign-off. Outside CI.
+# metal-only ECO on them, each with its checks and sign-off; then the compact derivative from the release 2.1
+# netlist to GDS, its checks, offset paths and views, and its sign-off. Outside CI.
 ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_capture_eco.toml
 signoff:
 	$(MAKE) --no-print-directory layout
@@ -105,6 +107,9 @@ signoff:
 	$(MAKE) --no-print-directory insert-layout
 	$(MAKE) --no-print-directory insert-checks insert-test-checks insert-offsets insert-handoff insert-gds-layers insert-test-gds-layers
 	signoff run $(INSERT_SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory compact-layout
+	$(MAKE) --no-print-directory compact-checks compact-test-checks compact-offsets compact-handoff
+	signoff run $(COMPACT_SIGNOFF_CONFIG)
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -325,7 +330,8 @@ check-cells:
 
 # Each check must reject its bad case: the floorplan check an XQ tap table facing west and reference banks
 # 11 um from the YI table, the clock check a tap-table clock behind six extra buffers, the cell check a layout
-# turned to SLVT and one whose hold buffers are renamed and upsized, the pin check a moved pin.
+# turned to SLVT and one whose hold buffers are renamed and upsized (with the utilization bound lifted, since
+# the upsizing raises it too), the pin check a moved pin.
 test-checks: test-pins-check
 	mkdir -p $(CHECK_DIR)
 	! FLOORPLAN_CASE=$(abspath tests/cases/tap_tables_facing_west.tcl) FLOORPLAN_ODB=$(abspath $(FLOW_RESULTS))/2_floorplan.odb \
@@ -341,7 +347,7 @@ test-checks: test-pins-check
 	! CELLS_CASE=$(abspath tests/cases/cells_all_slvt.tcl) $(CELLS_CHECK_ENV) \
 	  $(call run_layout_script,scripts/check_cells.tcl,$(CHECK_DIR)/bad_cells_case.log)
 	grep 'FAIL: SLVT cells' $(CHECK_DIR)/bad_cells_case.log
-	! CELLS_CASE=$(abspath tests/cases/hold_buffers_renamed.tcl) $(CELLS_CHECK_ENV) \
+	! CELLS_CASE=$(abspath tests/cases/hold_buffers_renamed.tcl) $(CELLS_CHECK_ENV) UTILIZATION_LIMIT=100 \
 	  $(call run_layout_script,scripts/check_cells.tcl,$(CHECK_DIR)/bad_hold_case.log)
 	grep 'FAIL: hold buffers take' $(CHECK_DIR)/bad_hold_case.log
 	grep -q 'check_cells: 1 failures' $(CHECK_DIR)/bad_hold_case.log

@@ -20,7 +20,8 @@ compact-place: compact-synth
 	$(COMPACT_MAKE) place
 
 compact-layout: compact-synth
-	$(COMPACT_MAKE) layout
+	$(COMPACT_MAKE) finish
+	$(COMPACT_CHECK_MAKE) check-floorplan check-pins check-clock check-cells
 
 # TRIALS
 # Placement on the compact outline without spares, then a global route of the placed database with the
@@ -47,3 +48,96 @@ compact-trial-route:
 	  --log $(COMPACT_TRIAL_ROUTE)/route_trial.log --report $(COMPACT_TRIAL_ROUTE)/congestion.rpt $(addprefix --lef ,$(MACRO_LEFS)) --image $(COMPACT_TRIAL_ROUTE)/congestion.ppm \
 	  > $(COMPACT_TRIAL_ROUTE)/congestion_map.txt
 	cat $(COMPACT_TRIAL_ROUTE)/congestion_map.txt
+
+# CHECKS
+# The project's own checks on the derivative and the RTL with both patches: equivalence of the final netlist,
+# the four-state reset check, scan shift with the stitch's chain lengths, the loop latency, the floorplan
+# against the derivative's settings, the pins against the plan on the compact die, the clock and the cells.
+# The cell check holds utilization to 70%, the figure at which the derivative's global route was seen clean.
+compact_setting = $(shell sed -n 's/^export $(1) = //p' $(COMPACT_CONFIG))
+COMPACT_CHECKS_BUILD := $(COMPACT_BUILD)/own_checks
+COMPACT_UTILIZATION_LIMIT := 70
+COMPACT_SCAN = SCAN_NETLIST=$(COMPACT_RESULTS)/6_final.v CHECKS_BUILD=$(COMPACT_CHECKS_BUILD)
+COMPACT_LOOP_LATENCY = $(subst $(INSERT_CHECKS_BUILD)/loop_latency,$(COMPACT_CHECKS_BUILD)/loop_latency,$(INSERT_LOOP_LATENCY))
+COMPACT_LAYOUT_ENV = FLOORPLAN_CONFIG=$(abspath $(COMPACT_CONFIG)) \
+	$(foreach name,PIN_TEST_START PIN_TEST_PITCH PIN_APB_START,$(name)=$(call compact_setting,$(name)))
+COMPACT_CHECK_MAKE = $(COMPACT_LAYOUT_ENV) $(COMPACT_MAKE) CELLS_CHECK_ENV="CELLS_CHECK_DEF=$(abspath $(COMPACT_RESULTS))/6_final.def UTILIZATION_LIMIT=$(COMPACT_UTILIZATION_LIMIT)"
+
+.PHONY: compact-checks compact-test-checks compact-pin-order compact-check-clock
+compact-checks: insert-source
+	$(COMPACT_MAKE) equivalence-final
+	$(COMPACT_MAKE) CHECKS_BUILD=$(COMPACT_CHECKS_BUILD) reset-xcheck
+	$(COMPACT_MAKE) $(COMPACT_SCAN) scan-shift
+	$(COMPACT_MAKE) $(COMPACT_LOOP_LATENCY) loop-latency-check
+	$(COMPACT_CHECK_MAKE) check-floorplan check-pins check-clock check-cells
+
+compact-check-clock:
+	$(COMPACT_MAKE) check-clock
+
+# Each check must still reject its bad case on the derivative: a cut chain and the grade's chain lengths,
+# a register without its reset, an allowed loop latency one cycle short, the floorplan cases (a table facing
+# west, the banks too near the YI table), a late tap-table clock, the cell cases (all SLVT, hold buffers
+# renamed and upsized), the pin cases (a moved pin, a pin under a macro) and a pin order with two pins
+# swapped.
+compact-test-checks: insert-source $(CELL_MODEL_DIR)/.done
+	mkdir -p $(COMPACT_CHECKS_BUILD)
+	sed -f tests/cases/scan_chain_cut.sed $(COMPACT_RESULTS)/6_final.v > $(COMPACT_CHECKS_BUILD)/scan_cut.v
+	! $(COMPACT_MAKE) $(COMPACT_SCAN) SCAN_NETLIST=$(COMPACT_CHECKS_BUILD)/scan_cut.v CHECKS_BUILD=$(COMPACT_CHECKS_BUILD)/bad_scan scan-shift > /dev/null 2>&1
+	grep -q 'SCAN SHIFT CHECK FAIL' $(COMPACT_CHECKS_BUILD)/bad_scan/scan_shift.log
+	! $(COMPACT_MAKE) $(COMPACT_SCAN) SCAN_STITCH_LOG=$(GRADE_LOGS)/3_3_place_gp.log CHECKS_BUILD=$(COMPACT_CHECKS_BUILD)/bad_lengths scan-shift > /dev/null 2>&1
+	grep -q 'SCAN SHIFT CHECK FAIL' $(COMPACT_CHECKS_BUILD)/bad_lengths/scan_shift.log
+	rm -rf $(COMPACT_CHECKS_BUILD)/bad_rtl && mkdir -p $(COMPACT_CHECKS_BUILD)/bad_rtl && cp -r $(INSERT_SOURCE)/rtl $(COMPACT_CHECKS_BUILD)/bad_rtl/
+	patch -s -d $(COMPACT_CHECKS_BUILD)/bad_rtl -p1 < tests/cases/reset_x_lost_insert_irq_reset.patch
+	! $(MAKE) --no-print-directory reset-xcheck RTL_FILES="$$(echo $(COMPACT_CHECKS_BUILD)/bad_rtl/rtl/*.sv)" CHECKS_BUILD=$(COMPACT_CHECKS_BUILD)/bad_reset > /dev/null 2>&1
+	grep -q 'RESET X CHECK FAIL' $(COMPACT_CHECKS_BUILD)/bad_reset/reset_x.log
+	$(COMPACT_MAKE) $(COMPACT_LOOP_LATENCY) test-loop-latency-check
+	$(COMPACT_CHECK_MAKE) PINS_CHECK_DEF=$(COMPACT_RESULTS)/6_final.def test-checks test-floorplan-check
+	@echo "the own checks fail on their bad cases on the derivative"
+
+# PIN ORDER
+# Every pin stands on release 2.0's edge and in its order along that edge, from the hand-off pin files.
+COMPACT_HANDOFF_DIR := $(COMPACT_BUILD)/handoff
+PIN_ORDER_REFERENCE ?= $(GRADE_HANDOFF_DIR)/$(DESIGN).pins
+PIN_ORDER_FILE ?= $(COMPACT_HANDOFF_DIR)/$(DESIGN).pins
+pin_order = awk 'NR > 1 { print $$2, ($$2 == "south" ? $$4 : $$5), $$1 }' $(1) | sort -k1,1 -k2,2n | awk '{ print $$1, $$3 }'
+compact-pin-order:
+	mkdir -p $(COMPACT_CHECKS_BUILD)
+	$(call pin_order,$(PIN_ORDER_REFERENCE)) > $(COMPACT_CHECKS_BUILD)/pin_order_reference.txt
+	$(call pin_order,$(PIN_ORDER_FILE)) > $(COMPACT_CHECKS_BUILD)/pin_order_layout.txt
+	test "$$(wc -l < $(COMPACT_CHECKS_BUILD)/pin_order_reference.txt)" = 350
+	diff -q $(COMPACT_CHECKS_BUILD)/pin_order_reference.txt $(COMPACT_CHECKS_BUILD)/pin_order_layout.txt
+	@echo "compact-pin-order: the 350 pins of $(PIN_ORDER_FILE) keep the edges and order of $(PIN_ORDER_REFERENCE)"
+
+# HAND-OFF VIEWS
+# The derivative's views by the rules and checks of release 1.0, its pin order held to release 2.0's, which
+# must fail with two pins swapped, and its offset table
+.PHONY: compact-handoff compact-offsets
+compact-handoff: insert-source
+	$(COMPACT_MAKE) HANDOFF_DIR=$(COMPACT_HANDOFF_DIR) VIEWS_SCRATCH=$(COMPACT_BUILD)/views_scratch handoff test-handoff-check
+	$(GRADE_MAKE) HANDOFF_DIR=$(GRADE_HANDOFF_DIR) VIEWS_SCRATCH=$(GRADE_BUILD)/views_scratch $(GRADE_HANDOFF_DIR)/$(DESIGN).pins
+	$(MAKE) --no-print-directory compact-pin-order
+	sed -e 's/^chn_xq\[0\] /chn_xq[@] /' -e 's/^chn_xq\[1\] /chn_xq[0] /' -e 's/^chn_xq\[@\] /chn_xq[1] /' \
+	  $(COMPACT_HANDOFF_DIR)/$(DESIGN).pins > $(COMPACT_CHECKS_BUILD)/pins_swapped.pins
+	! $(MAKE) --no-print-directory compact-pin-order PIN_ORDER_FILE=$(COMPACT_CHECKS_BUILD)/pins_swapped.pins > $(COMPACT_CHECKS_BUILD)/bad_pin_order.log 2>&1
+	grep -q 'differ' $(COMPACT_CHECKS_BUILD)/bad_pin_order.log
+
+compact-offsets:
+	$(MAKE) --no-print-directory grade-offsets OFFSETS_RESULTS=$(COMPACT_RESULTS) OFFSETS_BUILD=$(COMPACT_CHECKS_BUILD)
+
+# CONTINUOUS INTEGRATION
+# The derivative's flow through global placement with its spares and stitch, the floorplan check against its
+# own settings, the pin check and its bad cases on the placed DEF, and the early sign-off, which also holds
+# the derivative's limits to their lock.
+.PHONY: compact-ci
+compact-ci: compact-synth
+	$(COMPACT_LAYOUT_ENV) $(COMPACT_MAKE) -j1 ci-flow
+	$(COMPACT_CHECK_MAKE) PINS_CHECK_DEF=$(COMPACT_RESULTS)/3_3_place_gp.def check-pins test-pins-check
+	$(COMPACT_MAKE) -j1 CI_DIR=$(CI_DIR)/compact early
+
+# PICTURE
+# At the scale of release 2.1's picture (600 pixels for its 141.48 um die), so that the two compare
+.PHONY: compact-picture
+compact-picture:
+	$(COMPACT_MAKE) picture PICTURE_OUT=$(COMPACT_CHECKS_BUILD)/layout_compact_600.png
+	convert $(COMPACT_CHECKS_BUILD)/layout_compact_600.png -resize 545x545 doc/layout_compact.png
+	ls -l doc/layout_compact.png

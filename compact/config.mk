@@ -31,6 +31,11 @@ export COMPACT_DIR = $(PROJECT_DIR)/compact
 export COMPACT_SPARES ?= 1
 export POST_GLOBAL_PLACE_TCL = $(COMPACT_DIR)/post_global_place.tcl
 
+# CLOCK TREE
+# The grade's six delay buffers left the clk_apb tree 17.4 ps ahead of clk_core's mean (248.2 against
+# 265.6 ps at SS) on the compact outline; a seventh, about 24 ps at SS, brings it within 7 ps.
+export CLOCK_APB_DELAY_STOPS = 7
+
 # ROUTING
 # Less of the router's reserve on M6, the only horizontal layer over the tap tables
 export PRE_GLOBAL_ROUTE_TCL = $(COMPACT_DIR)/global_route.tcl

@@ -44,7 +44,7 @@ stage-test-layout-checks:
 	! CELLS_CASE=$(abspath tests/cases/cells_all_slvt.tcl) $(CELLS_CHECK_ENV) \
 	  $(call run_layout_script,scripts/check_cells.tcl,$(CHECK_DIR)/bad_cells_case.log)
 	grep 'FAIL: SLVT cells' $(CHECK_DIR)/bad_cells_case.log
-	! CELLS_CASE=$(abspath tests/cases/hold_buffers_renamed.tcl) $(CELLS_CHECK_ENV) \
+	! CELLS_CASE=$(abspath tests/cases/hold_buffers_renamed.tcl) $(CELLS_CHECK_ENV) UTILIZATION_LIMIT=100 \
 	  $(call run_layout_script,scripts/check_cells.tcl,$(CHECK_DIR)/bad_hold_case.log)
 	grep 'FAIL: hold buffers take' $(CHECK_DIR)/bad_hold_case.log
 	grep -q 'check_cells: 1 failures' $(CHECK_DIR)/bad_hold_case.log
