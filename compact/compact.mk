@@ -139,5 +139,20 @@ compact-ci: compact-synth
 .PHONY: compact-picture
 compact-picture:
 	$(COMPACT_MAKE) picture PICTURE_OUT=$(COMPACT_CHECKS_BUILD)/layout_compact_600.png
-	convert $(COMPACT_CHECKS_BUILD)/layout_compact_600.png -resize 545x545 doc/layout_compact.png
+	convert $(COMPACT_CHECKS_BUILD)/layout_compact_600.png -resize 545x545 -colors 64 doc/layout_compact.png
 	ls -l doc/layout_compact.png
+
+# APB-TO-CORE CROSSING
+# Worst setup at SS and hold at FF into every core_read_data flop, which the crossing's one-period bound
+# ends at, on the extracted layout
+COMPACT_CROSSING_PINS = $(foreach bit,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31,u_register_file.core_read_data\[$(bit)\]$$_DFFE_PP_/D)
+.PHONY: compact-crossing
+compact-crossing:
+	mkdir -p $(COMPACT_CHECKS_BUILD)
+	for corner in ss ff; do \
+	  log=$(COMPACT_CHECKS_BUILD)/crossing_$${corner}.log; \
+	  ENDPOINTS_DEF=$(abspath $(COMPACT_RESULTS))/6_final.def ENDPOINTS_SPEF=$(abspath $(COMPACT_RESULTS))/6_final.spef ENDPOINTS_CORNER=$$corner \
+	    ENDPOINTS_SDC="$(abspath constraints/$(DESIGN)_1200.sdc constraints/$(DESIGN).func.sdc)" ENDPOINTS_PINS='$(COMPACT_CROSSING_PINS)' \
+	    $(call run_layout_script,scripts/report_endpoints.tcl,$$log) || { tail -n 5 $$log; exit 1; }; \
+	  grep '^endpoint ' $$log | sort -k4 -g | head -n 3; \
+	done

@@ -341,3 +341,44 @@ change on them) was reviewed against the requirements, the grade's layout and it
      - minor
      - The ECO routes on M2 to M7, and the frozen table keeps M1, M8, M9 and the grid's V7 and V8.
      - the frozen check of the ECO configuration, and the GDS layer comparison (``make insert-gds-layers``). The sign-off's M1 item counts the ECO's new VIA12 cuts as M1 changes and stays open (release notes, Release 2.1)
+
+Release 3.0 review
+------------------
+
+The release 3.0 section of the plan (the compact derivative) was reviewed against the requirements, the
+released flow scripts and documents, and the sign-off command's help.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The 65% outline ends near 70% final utilization as the cell check counts it, against the 65% bound that the check holds release 1.0 to, and the floorplan check read 53% from release 1.0's settings, so both would fail the derivative as planned. The die was to be fixed before any trial route.
+     - serious
+     - A placed and globally routed trial on the 65% outline comes first, read with its congestion map and worst paths. The derivative's utilization bound is 70%, the figure at which its global route was seen clean, and the floorplan check reads the derivative's own settings (65%). The locked die bound is 16,800 um2.
+     - the trial and its attempts (``make compact-trial``, ``runs/compact_trials.rst``), the cell and floorplan checks on the derivative (``make compact-checks``), the sign-off's size check
+   * - P2
+     - Spares placed before global placement can't be centred on the NCO, loop filter, capture control or core_read_data registers, which have no place yet.
+     - serious
+     - Spares go in right after global placement, from its positions, and are fixed before the stitch, detailed placement and the tree. The spare log gives each dense square's offsets from its unit's placed centre and the LVT group's distance to the read multiplexer.
+     - ``spare_cells.txt`` of the derivative (``runs/compact_layout.rst``), scan shift through every chain with the spare flops in (``make compact-checks``)
+   * - P3
+     - At fixed x positions the last 17 APB pins fall in the west capture buffer's halo or under it on the smaller die, and the pin check compared with the plan only.
+     - moderate
+     - The south groups are packed west in the same order. The pin check holds every pin clear of each macro near its edge, the macro's halo and the M5 straps, and fails on a pin placed under a macro.
+     - the pin check and its bad cases (``make compact-checks``, ``make compact-test-checks``), the pin order check against release 2.0 (``make compact-handoff``)
+   * - P4
+     - With release 1.0's band and gap the channel between reference bank X and the YI table is 7.5 um, under the 10 um that the floorplan check requires.
+     - moderate
+     - West band 16.4 um and gap 28.4 um (44.8 um, at most 45.5 um), east band 16.4 um, derived at the new density. The floorplan check holds that channel to at least 12 um.
+     - the floorplan check (12.86 um) and its bad case at 11 um (``make compact-checks``, ``make compact-test-checks``)
+   * - P5
+     - The IR estimate scaled the drop by die area, though the cell current sits on a standard-cell region that shrinks to about 75% and the worst drop is at the west capture buffer. The crossing's baseline was the spare database's, not the 2.1 ECO's.
+     - minor
+     - The plan expects about 2.7% of drop and a crossing near the grade's +53.8 ps, since the insert function is synthesized.
+     - the sign-off's IR figure and the worst crossing path at SS (``runs/signoff_compact.rst``)

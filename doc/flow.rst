@@ -366,6 +366,101 @@ The ECO script finds every net of the change by its place in the grade's logic a
 the nearest unused spare of its type, preferring the LVT group for the read-data terms (integration notes,
 Release 2.1). Only the nets that gain or lose a pin are routed again, on M2 to M7.
 
+Compact derivative
+------------------
+
+Release 3.0 lays the release 2.1 netlist out again on a smaller outline. ``make compact-layout`` runs the
+flow with ``compact/config.mk``, which includes the grade's settings and sets its own below, and leaves the
+database in ``build/compact``. The netlist is the one that ``make insert-synth`` makes from the RTL with both
+patches with the grade's synthesis settings (40,397 cells).
+
+=====================================  ==============
+Item                                   Value
+=====================================  ==============
+Cell area with scan twins              6,492.9 um2
+Macro area                             3,531.3 um2
+Core area at 65%                       15,420 um2
+Core side (rounded up to 0.54 um)      124.20 um
+Die side (margin 2.16 um)              128.52 um
+Die area                               16,517 um2
+Utilization at the floorplan           65.6%
+=====================================  ==============
+
+The die is 17.5% smaller than 20,017 um2. The synthesized area is 1.9% above release 1.0's 6,369 um2, which
+takes the side from the plan's 123.66 um to 124.20 um.
+
+Bands and macros. The west band and the column gap of release 1.0 were sized for about 60% density. The
+standard-cell region of the derivative ends near 66%, so the band is 18 x 60/66 = 16.4 um and the gap keeps
+the 12 um that release 1.0 left for the coefficient and address registers and the hold buffers beside a
+strip of 16.4 um: 28.4 um. The east band, which holds the output registers, scales the same way to 16.4 um.
+
+=====================  =============  ===========  ============
+Macro                  Orientation    x (um)       y (um)
+=====================  =============  ===========  ============
+u_tap_table_xq.u_ram   MY             16.42        11.90
+u_tap_table_xi.u_ram   MY             16.42        54.05
+u_tap_table_yq.u_ram   MY             53.14        11.90
+u_tap_table_yi.u_ram   MY             53.14        54.05
+u_reference_bank_x     R0             74.36        82.08
+u_reference_bank_y     MY             91.08        82.08
+u_capture_buffer_x     R0             74.36        0
+u_capture_buffer_y     MY             91.08        0
+=====================  =============  ===========  ============
+
+On the smaller core the reference banks come down to 82.08 um, beside the top 14 um of the YI table, so bank
+X's pins face the YI table's. That channel is 124.20 - 16.4 - 2 x 16.72 (the banks) less the west band, two
+tables and the gap: 74.36 - 61.50 = 12.86 um. It must take two halos and two hold bands (12 um), which the
+floorplan check holds. With release 1.0's band and gap it would have been 7.5 um.
+
+Pins. The plan of release 1.0 runs on the new die and columns. The west and east edges keep their centre at
+the tables' joint (56.17 um from the die's south edge) and their pitch of 0.72 um. On the south edge the
+west capture buffer now starts at die x 76.52 um, and release 1.0's APB group (from 36.0 to 81.47 um) would
+put its last pins under the buffer's halo, some on its own M5 straps. The groups are packed west in the same
+order (``PIN_TEST_START``, ``PIN_TEST_PITCH``, ``PIN_APB_START``): the test ports at 0.48 um from 7.02 to
+16.67 um and APB from 17.48 to 63.32 um, inside the register-file region's reach. The pin check holds every
+pin clear of each macro within 10 um of its edge, of that macro's halo and of the M5 straps.
+
+Placement. The first trial overflowed M6 over the east column, where the training correlator had spilled
+into the column gap (``runs/compact_trials.rst``). During global placement the gap between the columns' hold
+bands is held at 50% density (``MACRO_GAP_DENSITY``), like the hold bands, and the blockage goes before
+legalisation. The placer then needs a target density of 0.73 for the rest of the free area. The
+register-file region is derived as before and holds 357 registers and 581 logic cells.
+
+Spare cells. The groups are those of release 2.1, but they go in right after the first global placement
+(``compact/spare_place.tcl``, sourced ahead of the stitch), so that the dense squares can be centred on the
+placed registers of the NCO, the loop filter and capture control, and the LVT group on the core_read_data
+flops. Each cell is fixed in its row, stepping past taps, and no cell straddles the register-file region's
+edge. A uniform point in a macro's keep-out moves to the nearest free place within half a pitch, which keeps
+the groups that the narrow tables would cost; 13 moved and 9 deep inside macros were dropped. The spare flops'
+clocks join the ungated clk_core net, so the tree builder balances them with the other sinks, and the
+ordinary stitch takes them into the clk_core chains by place. The gates and ties are held against repair,
+which would otherwise merge the ties across groups.
+
+=====================================  ==================================================
+Item                                   Value
+=====================================  ==================================================
+Groups                                 77 (51 uniform, 25 dense, 1 LVT)
+Spare and tie cells                    1,155, 138.1 um2
+Share of standard-cell area            2.07% at placement, 1.96% of the final 7,057 um2
+Spare flops                            154
+Chains 0 to 6 (clk_core)               1,007 or 1,008 flops each
+Chain 7 (clk_apb)                      87 flops, no spares
+LVT group to the read multiplexer      6.8 um (2.7 um from the core_read_data flops)
+=====================================  ==================================================
+
+Clock tree. The trunk and the stock builder below it are the grade's. The tap-table clocks stay one tree
+level early, and the offsets come out 13.9 to 26.7 ps at SS. The grade's six delay buffers after the
+clk_apb mux left that tree 17.4 ps ahead of clk_core's mean on the shorter trunk, so the derivative has
+seven (``CLOCK_APB_DELAY_STOPS``): clk_apb arrives at 271.4 ps at SS against clk_core's mean of 264.7 ps.
+
+Grid. Layers, widths and pitches are the grade's.
+
+Routing. M6 keeps 20% of its capacity for the detailed router, against 25% on the other layers
+(``compact/global_route.tcl``). M6 is the only horizontal signal layer over a tap table, cell pins are on
+M1 and the tables' pins on M4, so M6 needs the least room for pin access. With 25% the full layout ended
+global routing with three to six edges over the reserve, all on M6 over the east column
+(``runs/compact_trials.rst``). With 20% it ends with none, and the detailed router with no violation.
+
 What was run
 ------------
 

@@ -409,10 +409,13 @@ netlist            The ECO's netlist. Ports are unchanged. The two spare flops o
                    names (``spare_g52_flop1`` holds IRQ_STATUS.insert and ``spare_g53_flop0``
                    IRQ_ENABLE.insert), as do the 17 spare gates.
 SPEF               Extracted from the ECO's layout.
-constraints        Those of the grade. The reference pins are ``spare_g55_flop0/CLK`` for clk_core (262.7 ps at
-                   SS, mean 262.6), ``u_apb_bridge.core_address[9]$_DFFE_PP_/CLK`` for clk_apb (254.4 ps,
-                   mean 254.5) and ``u_register_file.reference_staging[19]$_DFFE_PP_/CLK`` for scan_clk
-                   (265.7 ps, mean 265.8).
+constraints        Those of the grade. The reference pins are ``u_apb_bridge.result_data[19]$_DFFE_PP_/CLK``
+                   for clk_core (262.7 ps at SS, mean 262.6), ``u_apb_bridge.core_address[9]$_DFFE_PP_/CLK``
+                   for clk_apb (254.4 ps, mean 254.5) and
+                   ``u_register_file.reference_staging[19]$_DFFE_PP_/CLK`` for scan_clk (265.7 ps, mean
+                   265.8). The first views of release 2.1 named ``spare_g55_flop0/CLK`` for clk_core, a spare
+                   flop that a later metal change could rewire, so a reference pin is now always a functional
+                   register.
 timing models      Written from the ECO's layout. Same ports, clocks and arcs, with the ECO's delays.
 =================  ===========================================================================================
 
@@ -442,3 +445,58 @@ clk_apb, mean                       254.5      181.3      140.3
 The six ``sta`` sessions of the hand-off check pass on release 2.1's views, with worst setup and hold of
 16.0 and 33.3 ps (func, SS), 203.3 and 21.2 ps (func, TT) and 238.2 and 11.0 ps (func, FF).
 
+Release 3.0
+-----------
+
+Release 3.0 is the compact derivative (specification, The compact derivative): the release 2.1 function,
+ID 0x53540002, laid out again from synthesis at 0.833 ns on a die of 128.52 by 128.52 um (16,517 um2)
+instead of 141.48 by 141.48 um. Its clocks, modes, ports, budgets and limits are the grade's. A hub that
+moves from release 2.1 to 3.0 changes the slot's size and the pin positions, and nothing else at the
+boundary:
+
+- Every pin stays on its edge and in its order along that edge (``make compact-handoff`` compares the pin
+  order file with release 2.0's, edge by edge). The west and east pins keep their positions and pitch, since
+  both edges are still centred on the tables' joint at 56.17 um.
+- The south pins move west: ``clk_core`` and ``core_rst_n`` stay at 2.99 and 4.00 um, the test ports run at
+  0.48 um from 7.02 to 16.67 um, and APB from 17.48 to 63.32 um. The pin order file gives every bit.
+- The supply pins are the grid's M9 straps at the same pitch, on the smaller die.
+- Firmware and the ID are those of release 2.1.
+
+The views are made by the same rules and checks, with ``make compact-handoff``, into
+``build/compact/handoff``:
+
+=================  ===========================================================================================
+View               Change against release 2.1
+=================  ===========================================================================================
+GDS                A new layout: 46,320 cells with 77 spare groups placed from the start, on the compact die.
+abstract (LEF)     The smaller outline and the new pin positions; the same ports.
+pin order          The same edges and order as release 2.0; new positions on the south edge.
+netlist            From the derivative's layout. Ports are unchanged; the spare cells are named
+                   ``spare_gNN_*`` as in release 2.1, and the spare flops sit inside the chains.
+SPEF               Extracted from the derivative's layout.
+constraints        Those of the grade. The reference pins are ``u_interpolator_yq.product[3][3][7]$_DFF_P_/CLK``
+                   for clk_core (264.6 ps at SS, mean 264.7), ``u_apb_bridge.core_address[5]$_DFFE_PP_/CLK``
+                   for clk_apb (271.4 ps, mean 271.4) and ``u_capture_control.pending_half$_DFFE_PP_/CLK``
+                   for scan_clk (268.1 ps, mean 268.1).
+timing models      Written from the derivative's layout, one corner a session. Same ports, clocks and arcs.
+=================  ===========================================================================================
+
+The scan chains hold 1,007 or 1,008 flops on each of the seven clk_core chains, spare flops included, and 87
+on the clk_apb chain. Spare groups sit on a 15 um grid, 8 um over the register file, the NCO, the loop filter
+and capture control, with one LVT group beside the read multiplexer, for later metal-only changes as in
+release 2.1.
+
+Insertion delay from the pin, from ``make compact-checks`` on the final layout:
+
+==================================  =========  =========  =========
+Insertion delay from the pin        SS (ps)    TT (ps)    FF (ps)
+==================================  =========  =========  =========
+clk_core, earliest sink             255.9      191.5      157.0
+clk_core, mean                      264.7      199.1      164.3
+clk_core, latest sink               293.5      222.6      184.1
+clk_core skew                       37.6       31.1       27.1
+clk_apb, mean                       271.4      193.1      149.3
+==================================  =========  =========  =========
+
+The six ``sta`` sessions of the hand-off check pass on the derivative's views, with worst setup and hold of
+12.9 and 31.6 ps (func, SS), 198.7 and 22.5 ps (func, TT) and 237.5 and 12.1 ps (func, FF).

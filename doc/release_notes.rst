@@ -1,6 +1,68 @@
 Sawfish-TR release notes
 ========================
 
+Release 3.0
+-----------
+
+Release 3.0 is the compact derivative (specification, The compact derivative): the release 2.1 function
+and ID laid out again from synthesis at 0.833 ns on a die of 128.52 um square, 16,517 um2, 17.5% under the
+20,017 um2 of releases 1.0 to 2.1. The outline comes from a starting utilization of 65%, the data flow and
+macro order are release 1.0's, and the pins keep their edges and order. ``make`` still rebuilds releases
+1.0, 1.1, 2.0 and 2.1 byte for byte, and builds the derivative from the release 2.1 netlist.
+
+The derivative's settings are ``compact/config.mk`` and its rules ``compact/compact.mk`` (flow notes,
+Compact derivative). The first trial on the outline overflowed M6 over the east tap-table column, and the
+column gap held at half density during global placement cleared it (``runs/compact_trials.rst``). The full
+layout then needed M6's routing reserve at 20% to end global routing with no overflow.
+
+Commits: the derivative's flow, trials and configuration at a16eb4b, the project's own checks (hold buffers
+by connection, functional reference pins, pins clear of macros, the bank channel) at 48b8059, the
+derivative's checks, hand-off, CI lane and clock settings at e2ab2ae, the trial record at ca70b48.
+
+===================  ======================================  ======================
+Item                 Release 3.0 (``signoff_compact``)       Limit
+===================  ======================================  ======================
+Setup at SS          +18.2 ps (func), +4.70 ns (shift)       0 at 833 ps
+Hold at SS and FF    +31.1 ps at SS, +11.9 ps at FF          0
+APB-to-core          +49.7 ps on core_read_data[10]          0, one clk_core period
+crossing at SS       (``make compact-crossing``)
+clk_core insertion   293.5 ps latest, 264.7 ps mean          350 ps
+clk_core skew        37.6 ps at SS                           80 ps
+Offsets              13.9 to 26.7 ps early at SS             each under 100 ps
+Hold buffers         2.44% of standard-cell area             under 8%
+SLVT cells           9.06% of cells                          at most 28%
+Utilization          69.2% after routing                     70% (the derivative's)
+Static IR drop       2.72% on VSS, 2.58% on VDD (estimate)   3%
+Power                52.62 mW (estimate)                     no limit
+Die area             16,517 um2                              16,800 um2
+Cells                46,320 placed (40,389 synthesized)      about 50,000
+Global route         no edge over the reserve                no overflow
+===================  ======================================  ======================
+
+The worst setup path at SS is a timing-detector product, the worst hold at FF a write-data input of reference
+bank X. The worst IR drop lies at capture buffer Y, the east one of the pair on the south edge, where the grade's lay at buffer X.
+The hold-buffer share counts every hold buffer by its connections (2,150 cells, 172.5 um2). The spare cells
+are 1.96% of the final standard-cell area.
+
+Intentional clock offsets of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four tap-table clock pins, one tree level early as in the grade, from ``make compact-checks`` on the
+final layout, negative for an early clock:
+
+======================  ========  ========  ========
+Clock pin               SS (ps)   TT (ps)   FF (ps)
+======================  ========  ========  ========
+u_tap_table_xi.u_ram    -26.7     -20.8     -18.3
+u_tap_table_xq.u_ram    -16.3     -14.5     -14.2
+u_tap_table_yi.u_ram    -13.9     -10.4     -9.2
+u_tap_table_yq.u_ram    -17.5     -14.0     -12.9
+======================  ========  ========  ========
+
+Each offset is checked in both modes by ``make compact-offsets``: the worst hold into a table is +21.4 ps
+(XQ, func and shift, FF) and out of a table +156.6 ps (XI, SS), the worst setup into a table +300.6 ps and
+out of one +249.2 ps (func, SS), so every offset path has room.
+
 Release 2.1
 -----------
 
@@ -42,9 +104,11 @@ Sign-off verdict     SIGNOFF PASS, 29 passed             SIGNOFF OPEN, 28 passed
                                                          frozen check's M1 item open
 ===================  ==================================  ==================================  ======================
 
-The hold-buffer share is 2,626 cells and 204.0 um2 of 7,111.8 um2 (``check-cells``), the grade's hold
-buffers over an area that now holds the spare cells. The 12 buffers on the spare flops' scan links are named
-``spare_link_*`` and are not counted by the check. With them the share is below 2.9%.
+The hold-buffer share was first recorded as 2,626 cells and 204.0 um2 of 7,111.8 um2, the grade's hold
+buffers named ``hold*`` by the repair, which left out the 12 ``spare_link_*`` buffers on the spare flops'
+scan links. ``check-cells`` now counts hold buffers by their connections, whatever stage added them, and on
+the same two layouts it gives 2,630 buffers, 205.1 um2 and 2.88% for both (the 12 link buffers included),
+with no layout change.
 
 The GDS layers that differ between the spare database and release 2.1 (``make insert-gds-layers``) are M2
 to M7 and V1 to V6. M1, M8, M9, V7, V8 and every base layer are equal; M1 has 17 more shapes, the M1
@@ -379,10 +443,14 @@ These stand for every release unless an item names one.
   with room lay within 40 um, and longer clock wires broke the clock slew limit (``runs/spare_cells.rst``).
   129 spare flops remain.
 - Release 2.1: the spare flops lengthen the seven clk_core scan chains, so a tester's patterns for the
-  grade do not fit it. The delivered clk_core reference pin is a spare flop's clock pin
-  (``spare_g55_flop0/CLK``), the register nearest the mean latency.
-- Release 2.1: the hold-buffer share of ``check-cells`` counts the grade's hold buffers, not the 12
-  ``spare_link_*`` buffers that the spare stage put on the new scan links.
+  grade do not fit it. The first delivered views named a spare flop's clock pin (``spare_g55_flop0/CLK``)
+  as the clk_core reference, which a later metal change could rewire. The views are now written with a
+  functional register, ``u_apb_bridge.result_data[19]$_DFFE_PP_/CLK``, 0.2 ps from the mean at every corner.
+- Release 2.1: the hold-buffer share was first counted from the names that hold repair gives, which left
+  out the 12 ``spare_link_*`` buffers. The count by connections gives 2.88% on the spare base and on the
+  ECO. It also misses 77 to 110 of the repair's own ``hold*`` buffers in each release, those that drive
+  logic gates and look like a setup repair's buffers, and counts as many port and repair buffers that feed
+  registers, so its area is at or above the count by name on every layout.
 - Release 2.1: the sign-off's mutant draw hits none of the new register-file lines. Five hand-made mutants
   of them (bit 3 not cleared, a clear that wins over the set, IRQ_ENABLE[3] resetting to 1, bit 3 missing
   from the interrupt, ID bit 0 still 1) are each killed by the ``slips`` run of the release 2.1 bench.

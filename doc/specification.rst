@@ -376,6 +376,40 @@ IRQ_ENABLE.insert in its handler and reads SLIP_COUNT for the count.
 Release 2.1 is the grade (0.833 ns) with this change made in its metal layers on spare cells. Its targets
 are those of the grade.
 
+The compact derivative (release 3.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A hub carries 16 slices, so the slice's area is paid 16 times. Release 3.0 is the release 2.1 function
+(both patches, ID 0x53540002) laid out again from synthesis at 0.833 ns on a smaller outline, for hubs that
+place the slices in a tighter array. The core is sized as release 1.0's was, from the synthesized cell area
+with every flop counted as its scan twin plus the macro area, but at a starting utilization of 65% instead
+of 53%, rounded up to two rows and ten sites, with the same 2.16 um margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - releases 1.0 to 2.1
+     - release 3.0
+   * - starting utilization
+     - 53%
+     - 65%
+   * - core (um)
+     - 137.16 x 137.16
+     - 124.20 x 124.20
+   * - die (um)
+     - 141.48 x 141.48
+     - 128.52 x 128.52
+   * - die area
+     - 20,017 um2
+     - 16,517 um2, at most 16,800 um2
+
+The clocks, modes, ports, port budgets, period, crossing bound and every other target are the grade's.
+The pins keep their edges and their order along each edge, so a hub changes only the slot's size and the
+pin positions (integration notes, Release 3.0). The derivative's utilization after routing is held to 70%
+instead of 65%, since its global route was seen clean at that density (Sawfish-TR layout flow, Compact
+derivative).
+
 Memories
 --------
 

@@ -38,6 +38,11 @@ spare_cells                     final (spare)   n/a       n/a       n/a       n/
 signoff_spare                   sign-off        +22.0     0         +11.1     n/a       0        7,111.8    47,251
 eco_insert                      final (ECO)     n/a       n/a       n/a       n/a       0        7,111.8    47,251
 signoff_insert                  sign-off        +22.0     0         +11.1     n/a       0        7,111.8    47,251
+compact_trial                   global route    -43.9     -373.3    n/a       23        n/a      n/a        n/a
+compact_trial, attempts a to d  global route    -44.4     -123.6    n/a       0 to 22   n/a      n/a        n/a
+compact_layout, attempts        global route    +14.9     0         +10.2     0 to 526  n/a      n/a        n/a
+compact_layout                  final           +14.2     0         +10.4     0         0        7,057.4    46,320
+signoff_compact                 sign-off        +18.2     0         +11.9     n/a       0        7,057.4    46,320
 release 2.1, clean checkout     sign-off        +22.0     0         +11.1     n/a       0        7,111.8    47,251
 ==============================  ==============  ========  ========  ========  ========  =======  =========  ========
 
@@ -70,3 +75,10 @@ checks that each ran. Neither stage runs a timing repair of its own apart from t
 slack is the sign-off's. The ECO's spliced endpoints are tabled in ``runs/eco_insert.rst``; its sign-off
 is OPEN on the frozen check's M1 item alone.
 
+The compact rows are release 3.0 on the RTL with both patches (``runs/compact_trials.rst``,
+``runs/compact_layout.rst``, ``runs/signoff_compact.rst``). compact_trial's slack is the trial report at
+global route on the placed database with ideal clocks and no repair. The attempts row gives the worst setup
+over the four placement attempts (a, at -44.4 ps; d met at +5.3 ps) and their range of overflow (c had
+none). The layout attempts are the full runs to global route that set the M6 reserve, with the worst setup
+and hold of the repair after the tree over them. compact_layout's slack is that of the repair after the
+tree, in the flow's estimate.
