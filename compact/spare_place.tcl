@@ -219,7 +219,27 @@ set kinds {flop0 SDFHx1 flop1 SDFHx1 nand0 NAND2x1 nand1 NAND2x1 nor0 NOR2x1 nor
     inv0 INVx1 inv1 INVx1 aoi AOI22x1 oai OAI22x1 buf BUFx2 tie_low TIELOx1 tie_high TIEHIx1}
 set clock_net [$block findNet u_core_clock_mux.clock_out]
 if {$clock_net eq "NULL"} { utl::error SPR 9 "no ungated clk_core net" }
-set scan_enable [[$block findBTerm scan_en] getNet]
+# A spare flop takes the scan enable of its nearest scan flop, so that scan_en keeps its buffer tree and no
+# spare hangs on the port's own net.
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set enable [[$inst findITerm SE] getNet]
+    if {$enable eq "NULL"} continue
+    lappend scan_flops [concat [spare_centre $inst] [list $enable]]
+}
+if {![llength $scan_flops]} { utl::error SPR 10 "no scan flop with a scan enable" }
+proc spare_enable {x y} {
+    set best ""
+    set best_distance 1e18
+    foreach flop $::spare_scan_flops {
+        lassign $flop fx fy net
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$distance < $best_distance} { set best $net; set best_distance $distance }
+    }
+    return $best
+}
+set ::spare_scan_flops $scan_flops
 set spare_cells {}
 set spare_area 0.0
 set index 0
@@ -265,7 +285,7 @@ foreach group $groups {
             if {![$iterm isInputSignal]} continue
             switch [[$iterm getMTerm] getName] {
                 CLK { $iterm connect $clock_net }
-                SE { $iterm connect $scan_enable }
+                SE { $iterm connect [spare_enable $slot $y] }
                 SI {}
                 default { $iterm connect $low_net }
             }
