@@ -33,7 +33,7 @@ export POST_GLOBAL_PLACE_TCL = $(COMPACT_DIR)/post_global_place.tcl
 
 # CLOCK TREE
 # The grade's six delay buffers left the clk_apb tree 17.4 ps ahead of clk_core's mean (248.2 against
-# 265.6 ps at SS) on the compact outline; a seventh, about 24 ps at SS, brings it within 7 ps.
+# 265.6 ps at SS) on the compact outline, and a seventh, about 24 ps at SS, brings it within 10 ps.
 export CLOCK_APB_DELAY_STOPS = 7
 
 # ROUTING

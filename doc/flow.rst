@@ -430,7 +430,8 @@ Spare cells. The groups are those of release 2.1, but they go in right after the
 (``compact/spare_place.tcl``, sourced ahead of the stitch), so that the dense squares can be centred on the
 placed registers of the NCO, the loop filter and capture control, and the LVT group on the core_read_data
 flops. Each cell is fixed in its row, stepping past taps, and no cell straddles the register-file region's
-edge. A uniform point in a macro's keep-out moves to the nearest free place within half a pitch, which keeps
+edge. Each spare flop takes the scan enable of its nearest scan flop, so that scan_en keeps its buffer
+tree. A uniform point in a macro's keep-out moves to the nearest free place within half a pitch, which keeps
 the groups that the narrow tables would cost; 13 moved and 9 deep inside macros were dropped. The spare flops'
 clocks join the ungated clk_core net, so the tree builder balances them with the other sinks, and the
 ordinary stitch takes them into the clk_core chains by place. The gates and ties are held against repair,
@@ -441,7 +442,7 @@ Item                                   Value
 =====================================  ==================================================
 Groups                                 77 (51 uniform, 25 dense, 1 LVT)
 Spare and tie cells                    1,155, 138.1 um2
-Share of standard-cell area            2.07% at placement, 1.96% of the final 7,057 um2
+Share of standard-cell area            2.07% at placement, 1.96% of the final 7,040 um2
 Spare flops                            154
 Chains 0 to 6 (clk_core)               1,007 or 1,008 flops each
 Chain 7 (clk_apb)                      87 flops, no spares
@@ -449,9 +450,10 @@ LVT group to the read multiplexer      6.8 um (2.7 um from the core_read_data fl
 =====================================  ==================================================
 
 Clock tree. The trunk and the stock builder below it are the grade's. The tap-table clocks stay one tree
-level early, and the offsets come out 13.9 to 26.7 ps at SS. The grade's six delay buffers after the
-clk_apb mux left that tree 17.4 ps ahead of clk_core's mean on the shorter trunk, so the derivative has
-seven (``CLOCK_APB_DELAY_STOPS``): clk_apb arrives at 271.4 ps at SS against clk_core's mean of 264.7 ps.
+level early, and the offsets come out 15.4 to 25.5 ps at SS. The grade's six delay buffers after the
+clk_apb mux left that tree 17.4 ps ahead of clk_core's mean on the shorter trunk (248.2 against 265.6 ps at
+SS in an earlier run of the derivative), so the derivative has seven (``CLOCK_APB_DELAY_STOPS``): clk_apb
+arrives at 274.6 ps at SS against clk_core's mean of 264.8 ps.
 
 Grid. Layers, widths and pitches are the grade's.
 

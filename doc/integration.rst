@@ -468,16 +468,16 @@ The views are made by the same rules and checks, with ``make compact-handoff``, 
 =================  ===========================================================================================
 View               Change against release 2.1
 =================  ===========================================================================================
-GDS                A new layout: 46,320 cells with 77 spare groups placed from the start, on the compact die.
+GDS                A new layout: 46,389 cells with 77 spare groups placed from the start, on the compact die.
 abstract (LEF)     The smaller outline and the new pin positions; the same ports.
 pin order          The same edges and order as release 2.0; new positions on the south edge.
 netlist            From the derivative's layout. Ports are unchanged; the spare cells are named
                    ``spare_gNN_*`` as in release 2.1, and the spare flops sit inside the chains.
 SPEF               Extracted from the derivative's layout.
-constraints        Those of the grade. The reference pins are ``u_interpolator_yq.product[3][3][7]$_DFF_P_/CLK``
-                   for clk_core (264.6 ps at SS, mean 264.7), ``u_apb_bridge.core_address[5]$_DFFE_PP_/CLK``
-                   for clk_apb (271.4 ps, mean 271.4) and ``u_capture_control.pending_half$_DFFE_PP_/CLK``
-                   for scan_clk (268.1 ps, mean 268.1).
+constraints        Those of the grade. The reference pins are ``u_interpolator_yi.product[3][1][5]$_DFF_P_/CLK``
+                   for clk_core (264.8 ps at SS, mean 264.8), ``u_apb_bridge.core_address[5]$_DFFE_PP_/CLK``
+                   for clk_apb (274.6 ps, mean 274.6) and ``u_interpolator_yq.tap_sum[1][7]$_DFF_P_/CLK`` for
+                   scan_clk (268.6 ps, mean 268.7).
 timing models      Written from the derivative's layout, one corner a session. Same ports, clocks and arcs.
 =================  ===========================================================================================
 
@@ -491,12 +491,12 @@ Insertion delay from the pin, from ``make compact-checks`` on the final layout:
 ==================================  =========  =========  =========
 Insertion delay from the pin        SS (ps)    TT (ps)    FF (ps)
 ==================================  =========  =========  =========
-clk_core, earliest sink             255.9      191.5      157.0
-clk_core, mean                      264.7      199.1      164.3
-clk_core, latest sink               293.5      222.6      184.1
-clk_core skew                       37.6       31.1       27.1
-clk_apb, mean                       271.4      193.1      149.3
+clk_core, earliest sink             259.5      195.3      160.4
+clk_core, mean                      264.8      200.0      165.7
+clk_core, latest sink               276.9      209.7      173.5
+clk_core skew                       17.3       14.3       13.1
+clk_apb, mean                       274.6      195.3      150.9
 ==================================  =========  =========  =========
 
 The six ``sta`` sessions of the hand-off check pass on the derivative's views, with worst setup and hold of
-12.9 and 31.6 ps (func, SS), 198.7 and 22.5 ps (func, TT) and 237.5 and 12.1 ps (func, FF).
+10.8 and 26.9 ps (func, SS), 198.8 and 21.9 ps (func, TT) and 236.9 and 13.1 ps (func, FF).

@@ -22,26 +22,26 @@ derivative's checks, hand-off, CI lane and clock settings at e2ab2ae, the trial 
 ===================  ======================================  ======================
 Item                 Release 3.0 (``signoff_compact``)       Limit
 ===================  ======================================  ======================
-Setup at SS          +18.2 ps (func), +4.70 ns (shift)       0 at 833 ps
-Hold at SS and FF    +31.1 ps at SS, +11.9 ps at FF          0
-APB-to-core          +49.7 ps on core_read_data[10]          0, one clk_core period
+Setup at SS          +13.4 ps (func), +6.94 ns (shift)       0 at 833 ps
+Hold at SS and FF    +28.8 ps at SS, +13.2 ps at FF          0
+APB-to-core          +61.0 ps on core_read_data[11]          0, one clk_core period
 crossing at SS       (``make compact-crossing``)
-clk_core insertion   293.5 ps latest, 264.7 ps mean          350 ps
-clk_core skew        37.6 ps at SS                           80 ps
-Offsets              13.9 to 26.7 ps early at SS             each under 100 ps
-Hold buffers         2.44% of standard-cell area             under 8%
-SLVT cells           9.06% of cells                          at most 28%
-Utilization          69.2% after routing                     70% (the derivative's)
+clk_core insertion   276.9 ps latest, 264.8 ps mean          350 ps
+clk_core skew        17.3 ps at SS                           80 ps
+Offsets              15.4 to 25.5 ps early at SS             each under 100 ps
+Hold buffers         2.53% of standard-cell area             under 8%
+SLVT cells           9.44% of cells                          at most 28%
+Utilization          69.1% after routing                     70% (the derivative's)
 Static IR drop       2.72% on VSS, 2.58% on VDD (estimate)   3%
-Power                52.62 mW (estimate)                     no limit
+Power                52.61 mW (estimate)                     no limit
 Die area             16,517 um2                              16,800 um2
-Cells                46,320 placed (40,389 synthesized)      about 50,000
+Cells                46,389 placed (40,389 synthesized)      about 50,000
 Global route         no edge over the reserve                no overflow
 ===================  ======================================  ======================
 
-The worst setup path at SS is a timing-detector product, the worst hold at FF a write-data input of reference
-bank X. The worst IR drop lies at capture buffer Y, the east one of the pair on the south edge, where the grade's lay at buffer X.
-The hold-buffer share counts every hold buffer by its connections (2,150 cells, 172.5 um2). The spare cells
+The worst setup path at SS is a YQ interpolator tap sum, the worst hold at FF a scan link from a spare flop
+into the correlator. The worst IR drop lies at capture buffer Y, the east one of the pair on the south edge, where the grade's lay at buffer X.
+The hold-buffer share counts every hold buffer by its connections (2,232 cells, 178.1 um2). The spare cells
 are 1.96% of the final standard-cell area.
 
 Intentional clock offsets of release 3.0
@@ -53,15 +53,15 @@ final layout, negative for an early clock:
 ======================  ========  ========  ========
 Clock pin               SS (ps)   TT (ps)   FF (ps)
 ======================  ========  ========  ========
-u_tap_table_xi.u_ram    -26.7     -20.8     -18.3
-u_tap_table_xq.u_ram    -16.3     -14.5     -14.2
-u_tap_table_yi.u_ram    -13.9     -10.4     -9.2
-u_tap_table_yq.u_ram    -17.5     -14.0     -12.9
+u_tap_table_xi.u_ram    -25.5     -19.2     -16.1
+u_tap_table_xq.u_ram    -20.2     -16.8     -15.6
+u_tap_table_yi.u_ram    -15.4     -12.0     -10.8
+u_tap_table_yq.u_ram    -22.4     -16.0     -13.0
 ======================  ========  ========  ========
 
-Each offset is checked in both modes by ``make compact-offsets``: the worst hold into a table is +21.4 ps
-(XQ, func and shift, FF) and out of a table +156.6 ps (XI, SS), the worst setup into a table +300.6 ps and
-out of one +249.2 ps (func, SS), so every offset path has room.
+Each offset is checked in both modes by ``make compact-offsets``: the worst hold into a table is +22.5 ps
+(XQ, func and shift, FF) and out of a table +164.0 ps (XI, SS), the worst setup into a table +191.7 ps (XI)
+and out of one +230.6 ps (XQ, func, SS), so every offset path has room.
 
 Release 2.1
 -----------

@@ -39,13 +39,18 @@ Spares and chains
 
 The three by three squares are centred on those places (the log gives each group's offset from its unit's
 centre, within 8.1 um for the inner points). Of the uniform grid, 13 points in a macro's keep-out moved
-beside it and 9 deep inside macros were dropped. On the final layout the spares are 1.96% of the 7,057 um2
-of standard cells.
+beside it and 9 deep inside macros were dropped. On the final layout the spares are 1.96% of the 7,040 um2
+of standard cells. Each spare flop takes the scan enable of its nearest scan flop.
 
 The stitch after the spares made seven clk_core chains of 1,007 or 1,008 flops, each with its share of the
 154 spare flops, and the clk_apb chain of 87 flops with none. Scan shift through all eight chains passes on
 the final netlist with those lengths and fails on a cut chain and on the grade's lengths
 (``make compact-checks``, ``make compact-test-checks``).
+
+A first build connected the spare flops' scan enables to the scan_en port's own net. The repair buffered it
+later, but at global placement the port drove 155 pins, and the floorplan check of the CI lane, which runs on
+that stage, failed (``scan_en drives 155 pins unbuffered``). The layout below is the rebuild with the nearest
+flop's scan enable, from global placement on. Its own checks, views and sign-off were all run again.
 
 Clock tree
 ----------
@@ -55,43 +60,43 @@ From ``make compact-checks`` on the final layout with its extracted parasitics:
 =================================  ========  ========  ========  ======
 Item                               SS (ps)   TT (ps)   FF (ps)   Limit
 =================================  ========  ========  ========  ======
-clk_core insertion, mean           264.7     199.1     164.3
-clk_core insertion, latest sink    293.5     222.6     184.1     350
-clk_core skew                      37.6      31.1      27.1      80
-u_tap_table_xi offset              -26.7     -20.8     -18.3     100
-u_tap_table_xq offset              -16.3     -14.5     -14.2     100
-u_tap_table_yi offset              -13.9     -10.4     -9.2      100
-u_tap_table_yq offset              -17.5     -14.0     -12.9     100
-clk_apb insertion, mean            271.4     193.1     149.3
+clk_core insertion, mean           264.8     200.0     165.7
+clk_core insertion, latest sink    276.9     209.7     173.5     350
+clk_core skew                      17.3      14.3      13.1      80
+u_tap_table_xi offset              -25.5     -19.2     -16.1     100
+u_tap_table_xq offset              -20.2     -16.8     -15.6     100
+u_tap_table_yi offset              -15.4     -12.0     -10.8     100
+u_tap_table_yq offset              -22.4     -16.0     -13.0     100
+clk_apb insertion, mean            274.6     195.3     150.9
 =================================  ========  ========  ========  ======
 
-The latest sink is the reference bank Y's clock pin. With the grade's six delay buffers after the clk_apb mux,
-clk_apb's mean was 248.2 ps at SS against clk_core's 265.6 ps. Seven bring it to 271.4 ps, 6.7 ps after
-clk_core's mean, and shift-mode hold passes at every corner (+9.2 ps at FF, on a reference-bank input, the
-same path as in func).
+The latest sink is capture buffer Y's clock pin. In an earlier run of the derivative with the grade's six
+delay buffers after the clk_apb mux, clk_apb's mean was 248.2 ps at SS against clk_core's 265.6 ps. Seven
+bring it to 274.6 ps, 9.8 ps after clk_core's mean, and shift-mode hold passes at every corner (+13.2 ps at
+FF, on a spare flop's scan link into the correlator, the same path as in func).
 
 Repair and routing
 ------------------
 
-The repair after the tree ended at +14.2 ps of setup and +10.4 ps of hold slack in the flow's estimate, with
-1,341 hold buffers, and the repair at global route added 822. Global routing ended with no gcell edge over
+The repair after the tree ended at +16.8 ps of setup and +10.9 ps of hold slack in the flow's estimate, with
+1,454 hold buffers, and the repair at global route added 786. Global routing ended with no gcell edge over
 the reserve, and the detailed router with no violation::
 
-   M6              296688         92747           31.26%             0 /  0 /  0
-   Total          2055468        540508           26.30%             0 /  0 /  0
+   Total          2055852        536467           26.09%             0 /  0 /  0
 
-=================================  ======================  ==============
-Item (``check-cells``)             Value                   Limit
-=================================  ======================  ==============
-Cells                              46,320                  about 50,000
-Utilization after routing          69.2%                   70%
-Hold buffers                       2,150, 172.5 um2, 2.44%  under 8%
-SLVT cells                         4,196, 9.06%            at most 28%
-=================================  ======================  ==============
+=================================  ========================  ==============
+Item (``check-cells``)             Value                     Limit
+=================================  ========================  ==============
+Cells                              46,389                    about 50,000
+Utilization after routing          69.1%                     70%
+Hold buffers                       2,232, 178.1 um2, 2.53%   under 8%
+SLVT cells                         4,380, 9.44%              at most 28%
+=================================  ========================  ==============
 
-The structural count of hold buffers takes 2,086 of the repair's 2,163 ``hold*`` buffers, 29 ``input*``,
-29 ``rebuffer*``, 5 ``load_slew*`` and one scan-input buffer. The 77 ``hold*`` buffers that it leaves out
+The structural count of hold buffers takes 2,156 of the repair's 2,240 ``hold*`` buffers, 36 ``input*``,
+34 ``rebuffer*``, 4 ``load_slew*`` and two scan-input buffers. The 84 ``hold*`` buffers that it leaves out
 drive logic gates, like a setup repair's buffers.
 
-The worst APB-to-core crossing path at SS ends at ``core_read_data[10]`` with +49.7 ps, from
-``u_apb_bridge.core_address[7]`` (``make compact-crossing``), against +53.8 ps in the grade.
+The worst APB-to-core crossing path at SS ends at ``core_read_data[11]`` with +61.0 ps, from
+``u_apb_bridge.core_address[7]`` (``make compact-crossing``), against +53.8 ps in the grade. The worst
+hold into those flops at FF is +46.2 ps.

@@ -41,8 +41,10 @@ signoff_insert                  sign-off        +22.0     0         +11.1     n/
 compact_trial                   global route    -43.9     -373.3    n/a       23        n/a      n/a        n/a
 compact_trial, attempts a to d  global route    -44.4     -123.6    n/a       0 to 22   n/a      n/a        n/a
 compact_layout, attempts        global route    +14.9     0         +10.2     0 to 526  n/a      n/a        n/a
-compact_layout                  final           +14.2     0         +10.4     0         0        7,057.4    46,320
-signoff_compact                 sign-off        +18.2     0         +11.9     n/a       0        7,057.4    46,320
+compact_layout, first build     final           +14.2     0         +10.4     0         0        7,057.4    46,320
+signoff_compact, first build    sign-off        +18.2     0         +11.9     n/a       0        7,057.4    46,320
+compact_layout                  final           +16.8     0         +10.9     0         0        7,039.6    46,389
+signoff_compact                 sign-off        +13.4     0         +13.2     n/a       0        7,039.6    46,389
 release 2.1, clean checkout     sign-off        +22.0     0         +11.1     n/a       0        7,111.8    47,251
 ==============================  ==============  ========  ========  ========  ========  =======  =========  ========
 
@@ -81,4 +83,5 @@ global route on the placed database with ideal clocks and no repair. The attempt
 over the four placement attempts (a, at -44.4 ps; d met at +5.3 ps) and their range of overflow (c had
 none). The layout attempts are the full runs to global route that set the M6 reserve, with the worst setup
 and hold of the repair after the tree over them. compact_layout's slack is that of the repair after the
-tree, in the flow's estimate.
+tree, in the flow's estimate. The first build took the spare flops' scan enable from the port's net and was
+rebuilt from global placement on with the nearest flop's (``runs/compact_layout.rst``).

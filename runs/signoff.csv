@@ -28,19 +28,19 @@ sawfish_tr_1200,synth_cells,40584
 sawfish_tr_1200,timed_endpoints,29227
 sawfish_tr_1200,wire_length_um,327546
 sawfish_tr_1200_compact,bench_symbols_per_cycle,2
-sawfish_tr_1200_compact,cell_area_um2,7057.45
+sawfish_tr_1200_compact,cell_area_um2,7039.62
 sawfish_tr_1200_compact,core_area_um2,15425.6
 sawfish_tr_1200_compact,die_area_um2,16517.4
 sawfish_tr_1200_compact,excepted_endpoints,1042
 sawfish_tr_1200_compact,exceptions,16
-sawfish_tr_1200_compact,hold_slack_ns,0.011889
+sawfish_tr_1200_compact,hold_slack_ns,0.01319
 sawfish_tr_1200_compact,max_delays_ns,12.708
 sawfish_tr_1200_compact,period_ns,0.833
-sawfish_tr_1200_compact,power_mw,52.6229
-sawfish_tr_1200_compact,setup_slack_ns,0.018247
+sawfish_tr_1200_compact,power_mw,52.6053
+sawfish_tr_1200_compact,setup_slack_ns,0.013448
 sawfish_tr_1200_compact,synth_cells,40389
 sawfish_tr_1200_compact,timed_endpoints,29543
-sawfish_tr_1200_compact,wire_length_um,313307
+sawfish_tr_1200_compact,wire_length_um,309856
 sawfish_tr_1200_insert_eco,bench_symbols_per_cycle,2
 sawfish_tr_1200_insert_eco,cell_area_um2,7111.76
 sawfish_tr_1200_insert_eco,core_area_um2,18812.9
