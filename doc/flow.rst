@@ -482,3 +482,7 @@ What was run
 - The grade (``runs/grade_trials.rst``) came from ``make grade-layout`` at commit a4c9d98. The flow's own
   report gives +17.3 ps of setup slack at SS and +15.2 ps of hold slack at FF, global routing ends with no
   gcell edge over the reserve, and its whole sign-off is ``runs/signoff_1200.rst``.
+- The compact derivative (``runs/compact_trials.rst``, ``runs/compact_layout.rst``) came from ``make
+  compact-trial`` with its attempts and ``make compact-layout`` at commit 387d7dc. The flow's own estimate
+  after the tree's repair gives +16.8 ps of setup and +10.9 ps of hold slack, global routing ends with no
+  gcell edge over the reserve, and its whole sign-off is ``runs/signoff_compact.rst``.

@@ -434,7 +434,9 @@ These stand for every release unless an item names one.
   the recorded run), although each lies inside the cell pin it lands on. Every cell pin of the kit is on M1,
   so a metal-only change that connects any spare fails that item. It stands open in ``signoff/pending`` as
   a tool fault, so the ECO's sign-off ends SIGNOFF OPEN and its release run does not pass
-  (``runs/release.rst``). The GDS layer comparison stands in for it and finds the M1 region unchanged.
+  (``runs/release.rst``). The GDS layer comparison stands in for it and finds the M1 region unchanged. A
+  frozen-only run of the ECO's configuration with the sign-off command's version 1.6d, during the release
+  3.0 work, failed the item in the same way (40 VIA12 cuts).
 - Release 2.1: the project's equivalence check pairs registers by name, so its copy of the ECO netlist
   names the two spare flops of the change by their RTL registers (``eco_registers.txt``). The sign-off's
   equiv proves the ECO netlist without that renaming.
