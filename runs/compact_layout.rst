@@ -100,3 +100,10 @@ drive logic gates, like a setup repair's buffers.
 The worst APB-to-core crossing path at SS ends at ``core_read_data[11]`` with +61.0 ps, from
 ``u_apb_bridge.core_address[7]`` (``make compact-crossing``), against +53.8 ps in the grade. The worst
 hold into those flops at FF is +46.2 ps.
+
+Grid and drop
+-------------
+
+The grid keeps the grade's layers, widths and pitches on the smaller die. The sign-off's static drop is
+2.72% on VSS and 2.58% on VDD, both worst at capture buffer Y on the south edge, against the plan's expected
+2.7% and the limit of 3% (``runs/signoff_compact.rst``), so the M8 and M9 pitch was not tightened.

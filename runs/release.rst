@@ -1,6 +1,34 @@
 Release runs
 ============
 
+Release 3.0
+-----------
+
+``signoff run signoff/sawfish_tr_1200_compact.toml --release`` ran in the working checkout, with the locked
+limits beside it, on the derivative's layout of ``runs/compact_layout.rst`` and the configuration of commit
+1d56730. It took 17 minutes 18 seconds and ended::
+
+   PASS  lock         3 of 3 items passed
+   PASS  frozen       1 of 1 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS sawfish_tr_1200_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check passed against the rows that the recorded sign-off wrote (``runs/signoff_compact.rst``).
+At a release coverage and mutants count the bench alone: 97.4% of lines and 96.4% of branches, the general
+draw caught 30 of 30 (two proved equivalent) and the control draw 17 of 20 (survivors 90, 92 and 94, as in
+release 2.0's release run, where 90 is the insert counter's saturation that only the extra bench reaches).
+
+``.ci/run`` in a fresh clone of commit 1d56730 with an empty HOME, alone on the machine, passed in 10
+minutes 24 seconds. It adds the compact derivative's lane (its flow through global placement with the
+spares and the stitch, the floorplan check against its own settings, the early sign-off and the pin check
+with its bad cases) to the five lanes of release 2.1. A first run, of commit 05c977d, failed that lane
+after 650 seconds, because the pin check ran before the early sign-off had written the placed DEF. One
+before it, of commit ec1a450, failed the lane's floorplan check on the first build's scan enable
+(``runs/compact_layout.rst``).
+
+
 Release 2.1
 -----------
 
