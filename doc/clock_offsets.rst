@@ -47,3 +47,23 @@ the tables are clocked before the repair after the tree, so that the scan links 
 repaired for hold with the offsets in place. The figures are in the release notes (Release 2.0). The NCO
 phase and the correlator accumulators launch and capture on the same flops, where an offset gains nothing,
 and they met with none.
+
+The compact derivative
+----------------------
+
+Release 3.0 keeps the grade's four offsets, made the same way (``TAP_TABLE_CLOCK_LEVELS`` of 1, from the
+grade's settings). No run of the derivative without them was made. From ``make compact-checks`` and ``make
+compact-offsets`` on its final layout, negative for an early clock, and the worst slack in ps into and out
+of each table:
+
+====================  =======  =======  =======  ====  ===========  ============  ==========  ===========
+Clock pin             SS (ps)  TT (ps)  FF (ps)  Mode  Setup in SS  Setup out SS  Hold in FF  Hold out SS
+====================  =======  =======  =======  ====  ===========  ============  ==========  ===========
+u_tap_table_xi.u_ram  -25.5    -19.2    -16.1    func  +191.7       +236.3        +30.6       +164.0
+u_tap_table_xq.u_ram  -20.2    -16.8    -15.6    func  +292.2       +230.6        +22.5       +170.8
+u_tap_table_yi.u_ram  -15.4    -12.0    -10.8    func  +195.9       +292.7        +25.2       +174.2
+u_tap_table_yq.u_ram  -22.4    -16.0    -13.0    func  +260.0       +276.8        +24.4       +177.1
+====================  =======  =======  =======  ====  ===========  ============  ==========  ===========
+
+In shift the hold figures are the same and setup has about 9.3 ns to spare. The worst hold into a table is
++22.5 ps, on the XQ table at FF, so every offset path keeps its margin.

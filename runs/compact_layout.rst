@@ -8,17 +8,17 @@ routing reserve are ``runs/compact_trials.rst``.
 Outline and floorplan
 ---------------------
 
-===========================================  ==========================================
-Item                                         Value
-===========================================  ==========================================
-Core side, from 6,492.9 + 3,531.3 um2 at 65%  124.20 um (230 rows)
-Die                                          128.52 x 128.52 um, 16,517 um2
-Utilization at the floorplan                 65.6% (``check-floorplan``: 65% +- 2)
-West band, column gap, east band             16.4, 28.4 and 16.4 um
-Channel from bank X to the YI table          12.86 um beside 14.1 um of the table
-Column gap density in global placement       50%, target density 0.73
-Register-file region                         357 registers and 581 logic cells
-===========================================  ==========================================
+=============================================  ==========================================
+Item                                           Value
+=============================================  ==========================================
+Core side, from 6,492.9 + 3,531.3 um2 at 65%   124.20 um (230 rows)
+Die                                            128.52 x 128.52 um, 16,517 um2
+Utilization at the floorplan                   65.6% (``check-floorplan``: 65% +- 2)
+West band, column gap, east band               16.4, 28.4 and 16.4 um
+Channel from bank X to the YI table            12.86 um beside 14.0 um of the table
+Column gap density in global placement         50%, target density 0.73
+Register-file region                           357 registers and 581 logic cells
+=============================================  ==========================================
 
 The floorplan check passes on ``2_floorplan.odb`` and ``3_5_place_dp.odb``, and the pin check places all
 350 pins as planned with none under a macro, its halo or an M5 strap.

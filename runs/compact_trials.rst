@@ -1,5 +1,5 @@
 Trials of the compact derivative
-===============================
+================================
 
 The derivative is the release 2.1 netlist (both patches, synthesized with the grade's settings) laid out
 again on the outline that the 65% rule gives: a core of 124.20 um and a die of 128.52 um. Before anything
@@ -42,17 +42,17 @@ M6. The worst paths at SS were in the correlator (-43.9 ps, an accumulator) and 
 Attempts
 --------
 
-==  ==============================================  ========  =========  ==============  ============
-#   Change from the first trial                     Overflow  Nets over  Worst setup at  Failing
-                                                    (M6)      the column SS (ps)         endpoints
-==  ==============================================  ========  =========  ==============  ============
-a   Density: target 0.72                            22 (21)   658        -44.4           9
-b   Floorplan: east band 10 um (banks and capture   22 (21)   730        -8.1            4
+==  ==============================================  ========  ==========  ==============  ============
+#   Change from the first trial                     Overflow  Nets over   Worst setup at  Failing
+                                                    (M6)      the column  SS (ps)         endpoints
+==  ==============================================  ========  ==========  ==============  ============
+a   Density: target 0.72                            22 (21)   658         -44.4           9
+b   Floorplan: east band 10 um (banks and capture   22 (21)   730         -8.1            4
     buffers 6.4 um further east)
-c   Density in a region: column gap held at 50%     0         439        -26.8           14
+c   Density in a region: column gap held at 50%     0         439         -26.8           14
     during global placement
-d   c with the east band of b, target 0.72          2 (1)     460        +5.3            0
-==  ==============================================  ========  =========  ==============  ============
+d   c with the east band of b, target 0.72          2 (1)     460         +5.3            0
+==  ==============================================  ========  ==========  ==============  ============
 
 - Attempt a gave the placer room to keep connected cells together, but the correlator stayed split.
 - Attempt b gave the east part 790 um2 more. Timing improved, since the correlator's halves came closer, but
