@@ -424,7 +424,9 @@ Placement. The first trial overflowed M6 over the east column, where the trainin
 into the column gap (``runs/compact_trials.rst``). During global placement the gap between the columns' hold
 bands is held at 50% density (``MACRO_GAP_DENSITY``), like the hold bands, and the blockage goes before
 legalisation. The placer then needs a target density of 0.73 for the rest of the free area. The
-register-file region is derived as before and holds 357 registers and 581 logic cells.
+register-file region is derived as before and holds 357 registers and 581 logic cells. The interpolator
+strips were not tried beside their own tables: the first global route had no room to spare, and the strip
+regions had overflowed even on release 1.0's larger outline.
 
 Spare cells. The groups are those of release 2.1, but they go in right after the first global placement
 (``compact/spare_place.tcl``, sourced ahead of the stitch), so that the dense squares can be centred on the

@@ -67,7 +67,9 @@ d   c with the east band of b, target 0.72          2 (1)     460         +5.3  
   band is the plan's derived 16.4 um, so it was not taken.
 
 Attempt c decided the layout: ``MACRO_GAP_DENSITY = 50`` and ``PLACE_DENSITY = 0.73`` in
-``compact/config.mk``. No larger outline was needed.
+``compact/config.mk``. No larger outline was needed. The interpolator strips beside their own tables were
+not tried, since the first global route left no room and their regions had overflowed on release 1.0's
+larger outline (``runs/closure_layout.rst``).
 
 The full layout
 ---------------
