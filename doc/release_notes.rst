@@ -17,7 +17,11 @@ layout then needed M6's routing reserve at 20% to end global routing with no ove
 
 Commits: the derivative's flow, trials and configuration at a16eb4b, the project's own checks (hold buffers
 by connection, functional reference pins, pins clear of macros, the bank channel) at 48b8059, the
-derivative's checks, hand-off, CI lane and clock settings at e2ab2ae, the trial record at ca70b48.
+derivative's checks, hand-off, CI lane and clock settings at e2ab2ae, the trial record at ca70b48, the spare
+flops' scan enable at 387d7dc, the recorded sign-off in ``runs/signoff.csv`` at 05c977d and the CI lane's
+order at 1d56730 (``runs/signoff_compact.rst``, ``runs/release.rst``). ``make signoff`` from a clean checkout
+of 1d56730 gave SIGNOFF PASS for five configurations and OPEN for the release 2.1 ECO on its M1 item alone in
+129 minutes 33 seconds, and ``--release`` on the derivative gave SIGNOFF PASS.
 
 ===================  ======================================  ======================
 Item                 Release 3.0 (``signoff_compact``)       Limit

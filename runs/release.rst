@@ -4,6 +4,28 @@ Release runs
 Release 3.0
 -----------
 
+``make signoff`` in a fresh clone of commit 1d56730, with an empty build folder and an empty HOME, alone on
+the machine, rebuilt releases 1.0, 1.1, 2.0, the spare base and release 2.1 with their checks, views and
+sign-offs, then laid out the compact derivative from the release 2.1 netlist with its checks and bad cases,
+offset paths and hand-off views. It took 129 minutes 33 seconds, exited 0 and gave::
+
+   SIGNOFF PASS sawfish_tr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sawfish_tr_capture_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sawfish_tr_1200: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sawfish_tr_1200_spare: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN sawfish_tr_1200_insert_eco (not signed off): 28 passed; open: frozen; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sawfish_tr_1200_compact: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The final DEF and netlist of releases 1.0, 1.1, 2.0, the spare base and 2.1 equal those of the release 2.1
+clean run below (602f7b9e.../198678ce..., 112866a7.../aa88ef4d..., 795ea19e.../b8fbff9c...,
+38f3745f.../17969d5f..., 486afc74.../3603ba16...), and the derivative's equal the working build's
+(578a004e929625f0377f0da59708933a/7af5b31fd09f100ef13bddf6d101c29d). The six equivalence proofs ended
+EQUIVALENT, the derivative's own checks passed and each failed its bad case, its pin order kept release
+2.0's edges and order, release 2.1's delivered clk_core reference is ``u_apb_bridge.result_data[19]`` and
+the derivative's ``u_interpolator_yi.product[3][1][5]``, and the grade's draw caught mutant 18 in
+test=training. The clean run started once before, beside the release run, and was stopped after 11
+minutes so that the two whole sign-offs would not overlap; this is the second start.
+
 ``signoff run signoff/sawfish_tr_1200_compact.toml --release`` ran in the working checkout, with the locked
 limits beside it, on the derivative's layout of ``runs/compact_layout.rst`` and the configuration of commit
 1d56730. It took 17 minutes 18 seconds and ended::

@@ -45,6 +45,8 @@ compact_layout, first build     final           +14.2     0         +10.4     0 
 signoff_compact, first build    sign-off        +18.2     0         +11.9     n/a       0        7,057.4    46,320
 compact_layout                  final           +16.8     0         +10.9     0         0        7,039.6    46,389
 signoff_compact                 sign-off        +13.4     0         +13.2     n/a       0        7,039.6    46,389
+release 3.0, working checkout   sign-off        +13.4     0         +13.2     n/a       0        7,039.6    46,389
+release 3.0, clean checkout     sign-off        +13.4     0         +13.2     n/a       0        7,039.6    46,389
 release 2.1, clean checkout     sign-off        +22.0     0         +11.1     n/a       0        7,111.8    47,251
 ==============================  ==============  ========  ========  ========  ========  =======  =========  ========
 
