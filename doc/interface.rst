@@ -247,6 +247,12 @@ Addresses are byte addresses. Every register resets with ``core_rst_n`` and keep
      - none
      - polarization p, word m (0 to 127), half h
 
+From release 3.1 a tap table is read only at an edge where its output might not hold the word at the
+address that its rail presents: an APB access of that table, the first edge after core reset or after an
+access, and any edge at which the address differs from the last one read for the rail. The words on the
+outputs are those of a read at every edge, so firmware can't tell release 3.1 from 3.0. After scan shift,
+a core reset and a reload of the tap tables are required before functional use.
+
 A write of the low half of a REFERENCE word is held in a staging register of that bank, and the write of the high half writes the whole word. Reads return each half from the bank. The SRAMs have no initial contents, so a location read before it is written returns unknown data.
 
 Requests that meet
@@ -259,6 +265,10 @@ Requests that meet
      - outcome
    * - APB access to a tap table while the rail reads it
      - The access takes the table's port for one cycle. That rail's word in that cycle reuses its previous coefficients and offset, corrected by the word's slip step (specification, Tap-table access from APB).
+   * - APB write of a new word at the address that a rail is reading, with the phase held (from release 3.1)
+     - The write clears that table's valid bit, so the table reads afresh at the next edge that reads for
+       the rail. The rail's words use the new word exactly as in release 3.0 (specification, Gated SRAM
+       clocks and tap-table reads).
    * - APB access to a reference bank while the correlator reads it
      - The correlator reads first. The APB access waits for a cycle in which the correlator does not read that bank.
    * - APB read of a capture buffer while capture is armed

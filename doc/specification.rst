@@ -77,7 +77,7 @@ At edge k+2 each rail r forms its address from the phase after the update for wo
     address   = position[7:0]
     offset    = position[11:8]                   (signed, -4 to +3)
 
-The table is read with this address at edge k+3. The coefficient register captures the read word at edge k+4, and the selected samples of rail r are registered at the same edge: output sample ``j`` (0 to 3) of word k multiplies tap ``t`` (0 to 3, bits 8t+7 to 8t of the table word) with window sample ``7 + offset + j + t``. The window used is its content after edge k+3.
+The table is read with this address at edge k+3 (from release 3.1 the table takes that edge only when its output does not already hold that address's word, section "Gated SRAM clocks and tap-table reads"). The coefficient register captures the read word at edge k+4, and the selected samples of rail r are registered at the same edge: output sample ``j`` (0 to 3) of word k multiplies tap ``t`` (0 to 3, bits 8t+7 to 8t of the table word) with window sample ``7 + offset + j + t``. The window used is its content after edge k+3.
 
 Tap-table access from APB
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -154,7 +154,7 @@ The NCO update at edge k+12, for word k+11, is the first to use word k's error. 
    * - k+14 (E11)
      - next table read
 
-The loop-latency target counts from the interpolator sample register (E4) to the next table read (E11), which is 7 cycles against the limit of 11. From read to read the loop is 11 cycles. Cycles in which the NCO waits for a valid word after a gap in ``chn_valid`` are not counted, because the loop takes the new step with the next valid word. The input and its valid bit reach the NCO two cycles ahead of the window, so that the accumulate for a word is enabled by that word's own valid bit.
+The loop-latency target counts from the interpolator sample register (E4) to the next table read (E11), which is 7 cycles (from release 3.1, E11 is the edge at which the table output equals a fresh read of the address that the loop formed) against the limit of 11. From read to read the loop is 11 cycles. Cycles in which the NCO waits for a valid word after a gap in ``chn_valid`` are not counted, because the loop takes the new step with the next valid word. The input and its valid bit reach the NCO two cycles ahead of the window, so that the accumulate for a word is enabled by that word's own valid bit.
 
 Training correlator
 -------------------
@@ -410,6 +410,46 @@ pin positions (integration notes, Release 3.0). The derivative's utilization aft
 instead of 65%, since its global route was seen clean at that density (Sawfish-TR layout flow, Compact
 derivative).
 
+Gated SRAM clocks and tap-table reads (release 3.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.1 is the release 3.0 function, ports, outline and pins with each SRAM's clock gated. Nothing
+changes at the ports, cycle for cycle: the ID stays 0x53540002, the loop latency 7 cycles, and firmware
+can't tell release 3.1 from 3.0.
+
+*Macro clock gates.* Each of the eight macros takes clk_core through its own integrated clock gate, whose
+test enable is ``scan_en``. In shift mode ``scan_en`` opens every gate, so the macros see scan_clk as
+before.
+
+*Reference banks and capture buffers.* The gate's enable is the registered chip enable that the
+correlator and the capture control already drive to the macro, so each takes exactly the edges at which
+it was selected before; the chip enable stays connected.
+
+*When a tap table is read.* A tap table's output holds the word of its last read until its next read, and
+a write does not change the output. Per table there is a last-read address (8 bits) and a valid bit. At
+each clk_core edge:
+
+- The table takes the edge (its gate is open) if an APB read or write of that table is made at that edge,
+  or the valid bit is low, or the table's address register differs from the last-read address.
+- If an APB access of that table is made at that edge, or core reset is asserted, the valid bit is
+  cleared and the last-read address keeps its value. The clear wins over any load on an access edge.
+- Otherwise (an edge that reads for the rail) the valid bit is set and the last-read address loads the
+  table's address register.
+
+The word on each table's output after every edge that reads for the rail is therefore the word stored
+at the address that the rail presents, exactly as with a read at every edge: a read that is skipped would
+have returned the word already on the output. The first edge after core reset and the first after any
+APB access read afresh. Every input of the enable is a register.
+
+*After shift.* Shift loads the valid bits and last-read addresses from the scan chains while the tables
+may be read or written on every scan_clk edge, so the two are unrelated afterwards. A core reset and a
+reload of the tap tables are required after shift and before functional use; core reset clears every
+valid bit.
+
+*Loop latency.* The endpoint of the loop latency (E11, the next table read) is the edge at which the
+table output equals a fresh read of the address that the loop formed, whether or not the table takes
+that edge.
+
 Memories
 --------
 
@@ -425,7 +465,7 @@ Memories
      - fakeram7_256x32
      - 4
      - APB
-     - the rail's address, every cycle
+     - the rail's address, every cycle (from release 3.1 only when the address changes, see above)
    * - reference banks, one per polarization
      - fakeram_256x64
      - 2
@@ -437,7 +477,7 @@ Memories
      - capture
      - APB
 
-The project models each macro itself: a plain write, no initial contents, and a read port that holds its word in cycles without a read. The kit's models OR a write into the old word, and fakeram7_128x64 has none. Every SRAM is on clk_core.
+The project models each macro itself: a plain write, no initial contents, and a read port that holds its word in cycles without a read. The kit's models OR a write into the old word, and fakeram7_128x64 has none. Every SRAM is on clk_core (from release 3.1 through its own clock gate).
 
 Size
 ----
