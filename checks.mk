@@ -34,7 +34,7 @@ scan-shift: $(CELL_MODEL_DIR)/.done
 # FOUR-STATE RESET
 reset-xcheck: $(CELL_MODEL_DIR)/.done
 	mkdir -p $(CHECKS_BUILD)
-	$(call run_simulation,reset_x_tb,tests/reset_x_tb.sv $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v,,$(CHECKS_BUILD)/reset_x.log)
+	$(call run_simulation,reset_x_tb,tests/reset_x_tb.sv $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v,$(RESET_X_OPTIONS),$(CHECKS_BUILD)/reset_x.log)
 	grep 'RESET X CHECK PASS' $(CHECKS_BUILD)/reset_x.log
 
 own-checks: reset-xcheck scan-shift loop-latency-check

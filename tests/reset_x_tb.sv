@@ -97,6 +97,24 @@ module reset_x_tb;
     apb_penable <= 1'b0;
   endtask
 
+`ifdef TAP_READ_FILTER
+  // TAP-TABLE VALID BITS
+  // Core reset must clear every valid bit, whatever shift left in them, so that the first read after reset
+  // is a fresh one.
+  int valid_checks = 0;
+  always @(negedge clk_core) begin
+    if (dut.core_reset === 1'b1 && $time > 5) begin
+      valid_checks++;
+      if (dut.u_tap_read_filter.last_valid !== 4'b0000) begin
+        failures++;
+        if (failures < 10)
+          $display("tap-table valid bits %b under core reset at %0t", dut.u_tap_read_filter.last_valid, $time);
+      end
+    end
+  end
+
+`endif
+
   initial begin
     // minimum lengths: core 3 clk_apb + 4 clk_core, APB 4 clk_apb
     #18.6 core_rst_n = 1'b1;
@@ -118,6 +136,11 @@ module reset_x_tb;
       check_known("after accesses");
     end
 
+`ifdef TAP_READ_FILTER
+    $display("tap-table valid bits checked in %0d cycles under core reset", valid_checks);
+    if (valid_checks == 0)
+      failures++;
+`endif
     if (failures == 0)
       $display("RESET X CHECK PASS");
     else
