@@ -87,7 +87,8 @@ test-floorplan-check:
 # that layout, its own checks and hand-off views, and its sign-off; then the 1,200 MHz grade from synthesis to
 # GDS, its checks, offset paths and views, and its sign-off; then the grade's spare cells and the release 2.1
 # metal-only ECO on them, each with its checks and sign-off; then the compact derivative from the release 2.1
-# netlist to GDS, its checks, offset paths and views, and its sign-off. Outside CI.
+# netlist to GDS, its checks, offset paths and views, and its sign-off; then release 3.1 from synthesis of the
+# third patch's source to GDS, its checks, offset paths and views, and its sign-off. Outside CI.
 ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_capture_eco.toml
 signoff:
 	$(MAKE) --no-print-directory layout
@@ -110,6 +111,10 @@ signoff:
 	$(MAKE) --no-print-directory compact-layout
 	$(MAKE) --no-print-directory compact-checks compact-test-checks compact-offsets compact-handoff
 	signoff run $(COMPACT_SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory gated-layout
+	$(MAKE) --no-print-directory gated-checks gated-test-checks gated-offsets gated-handoff
+	signoff run $(GATED_SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory hold-count-releases
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -398,3 +403,5 @@ include grade/grade.mk
 include spare/spare.mk
 include eco/insert.mk
 include compact/compact.mk
+include scripts/hold_count.mk
+include gated/gated.mk

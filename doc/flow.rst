@@ -465,6 +465,42 @@ M1 and the tables' pins on M4, so M6 needs the least room for pin access. With 2
 global routing with three to six edges over the reserve, all on M6 over the east column
 (``runs/compact_trials.rst``). With 20% it ends with none, and the detailed router with no violation.
 
+Gated release
+-------------
+
+Release 3.1 is the release 3.0 function with each SRAM clock gated, laid out again from synthesis.
+``make gated-layout`` synthesizes the RTL with all three patches with the grade's settings (39,817 cells,
+8 macro clock gates) and runs the flow with ``gated/config.mk``, which includes the derivative's settings
+unchanged (outline, bands, pins, spares, grid, density, M6 reserve) and sets only the clock step and the
+repair below. The database is in ``build/gated/flow``.
+
+Gates. Each macro's clock gate takes the place of the leaf-buffer copy that drove its clock pin in
+release 3.0. Before the tree is built, the clock step takes each gate's clock input off the tree, marks the
+gate-to-macro net as a clock net under dont_touch, so that the builder never sees or buffers it, and swaps
+the gate to its SLVT twin (``MACRO_CLOCK_GATE_CELL``). It stops unless the net from each gate reaches exactly
+one macro clock pin. After the tree, the gate is connected to the input net of the nearest leaf buffer of
+the ungated tree, the net the copy used to take, and placed at the macro pin, so every macro still sees
+exactly one cell below the tree. The step checks again that each gate drives its own macro's pin alone, and
+that all eight were connected.
+
+Gate size. The RTL's ICGx5 is an RVT cell. In the tree trial (``runs/gated_trials.rst``) it took 77 to
+82 ps at SS from the leaf net to the macro pin, against 39 to 48 ps for release 3.0's SLVT copy, and the
+latest macro pin came to 350.2 ps. Its SLVT twin takes 49 to 50 ps with 46 to 47 ps of slew at the pin, and
+the latest macro pin comes to 318 ps, well inside the 350 ps limit and the macro's 227 ps maximum
+transition.
+
+Offsets. Release 3.0's tap-table offsets were kept from the grade and never derived again. Release 3.1
+derived its own from a trial without them. Without offsets the tables' inputs met hold at FF after repair,
+at a cost of 94 more repair cells into the four tables (about 8 um2), and the read path out of each table
+kept 174 ps or more of setup at SS. Neither condition that the offset rule names was met, so release 3.1
+has no tap-table offset (``TAP_TABLE_CLOCK_LEVELS = 0``), and the tables are clocked 16 to 23 ps after the
+registers' mean at SS, from their own leaf nets.
+
+Repair. After the tree the flow repairs setup and then hold in two passes with the database saved between
+them (``HOLD_REPAIR_APART``), so that the hold pass's own cells can be read from the databases. The setup
+pass still inserts a few hold buffers of its own (48 in the release run), so the hold-buffer count takes
+the whole stage, as in the other releases.
+
 What was run
 ------------
 

@@ -112,13 +112,42 @@ set_dont_touch [get_nets [concat {clk_core clk_apb scan_clk} $port_buffer_nets]]
 # The tree builder would give the macros a tree of their own with its own latency. Their clock pins are taken
 # off here and hung on the register tree once it is built.
 set ::sram_clock_pins {}
+set ::sram_clock_gates {}
+set gated_macros [expr {[info exists ::env(MACRO_CLOCK_GATES)] && $::env(MACRO_CLOCK_GATES)}]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set iterm [$inst findITerm clk]
     lappend ::sram_clock_pins [list [$inst getName] [[$iterm getNet] getName]]
-    $iterm disconnect
+    if {!$gated_macros} {
+        $iterm disconnect
+        continue
+    }
+
+    # With gated macro clocks the gate comes off the tree instead, so that its output net, which must
+    # reach this one macro pin alone, is never a net that the builder buffers.
+    set gate_net [$iterm getNet]
+    set gate ""
+    set loads 0
+    foreach net_iterm [$gate_net getITerms] {
+        if {[$net_iterm isOutputSignal]} { set gate [$net_iterm getInst]; continue }
+        incr loads
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]] || $loads != 1 || [llength [$gate_net getBTerms]] > 0} {
+        utl::error FLW 926 "[$inst getName]/clk is not driven by a clock gate that drives this pin alone"
+    }
+    lappend ::sram_clock_gates [list [$inst getName] [$gate getName]]
+    if {[info exists ::env(MACRO_CLOCK_GATE_CELL)]} {
+        $gate swapMaster [[ord::get_db] findMaster $::env(MACRO_CLOCK_GATE_CELL)]
+    }
+    [$gate findITerm CLK] disconnect
+    $gate_net setSigType CLOCK
+    set_dont_touch [get_nets [$gate_net getName]]
 }
-utl::info FLW 922 "[llength $::sram_clock_pins] SRAM clock pins taken off the tree"
+if {$gated_macros} {
+    utl::info FLW 927 "[llength $::sram_clock_gates] SRAM clock gates taken off the tree"
+} else {
+    utl::info FLW 922 "[llength $::sram_clock_pins] SRAM clock pins taken off the tree"
+}
 
 # TRUNK
 # From the root mux a chain of strong buffers runs to the core centre. The tree builder starts below it and

@@ -61,6 +61,25 @@ foreach entry $::sram_clock_pins {
             set parent_net [[$driver findITerm A] getNet]
         }
     }
+    if {[llength $::sram_clock_gates] > 0} {
+        # The macro's own gate stands where the copy would, fed from the same net.
+        set gate [$block findInst [dict get [concat {*}$::sram_clock_gates] $macro_name]]
+        $gate setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+        $gate setPlacementStatus PLACED
+        [$gate findITerm CLK] connect $parent_net
+        set gate_net [[$gate findITerm GCLK] getNet]
+        set sinks {}
+        foreach iterm [$gate_net getITerms] {
+            if {![$iterm isOutputSignal]} { lappend sinks [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+        }
+        if {$sinks ne [list $macro_name/clk]} {
+            utl::error FLW 931 "[$gate getName] drives [llength $sinks] pins ($sinks), not $macro_name/clk alone"
+        }
+        lappend ::sram_clock_buffers [$gate getName]
+        utl::info FLW 932 [format "%s/clk behind its gate %s in place of a copy of %s, which stood %.1f um from the pin, fed from %s" \
+            $macro_name [$gate getName] [$best getName] [expr {$best_distance / double($dbu)}] [$parent_net getName]]
+        continue
+    }
     set buffer [odb::dbInst_create $block [$best getMaster] clock_sram_[string map {. _} $macro_name]]
     $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
     $buffer setPlacementStatus PLACED
@@ -72,6 +91,9 @@ foreach entry $::sram_clock_pins {
     lappend ::sram_clock_buffers [$buffer getName]
     utl::info FLW 930 [format "%s/clk behind a copy of %s, which stood %.1f um from the pin, fed from %s" \
         $macro_name [$best getName] [expr {$best_distance / double($dbu)}] [$parent_net getName]]
+}
+if {[llength $::sram_clock_gates] > 0 && [llength $::sram_clock_buffers] != [llength $::sram_clock_gates]} {
+    utl::error FLW 933 "[llength $::sram_clock_buffers] of [llength $::sram_clock_gates] SRAM clock gates connected"
 }
 global_connect
 detailed_placement
@@ -87,8 +109,16 @@ write_db $::env(RESULTS_DIR)/4_1_tree.odb
 report_clock_latency -clock clk_core
 
 # REPAIR
-# Setup and hold at both corners, then legalisation of the new cells.
-repair_timing_helper
+# Setup and hold at both corners, then legalisation of the new cells. With HOLD_REPAIR_APART the two passes
+# run one after the other with the database saved between them, so that the hold pass's own cells can be
+# counted from the databases.
+if {[info exists ::env(HOLD_REPAIR_APART)] && $::env(HOLD_REPAIR_APART)} {
+    repair_timing_helper -setup
+    write_db $::env(RESULTS_DIR)/4_1_setup.odb
+    repair_timing_helper -hold
+} else {
+    repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
