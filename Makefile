@@ -405,3 +405,4 @@ include eco/insert.mk
 include compact/compact.mk
 include scripts/hold_count.mk
 include gated/gated.mk
+include tests/gated/gated_bench.mk
