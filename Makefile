@@ -406,3 +406,4 @@ include compact/compact.mk
 include scripts/hold_count.mk
 include gated/gated.mk
 include tests/gated/gated_bench.mk
+include tests/power/power.mk

@@ -77,8 +77,41 @@ files = ["build/gated/source/model/sawfish_tr_model_pkg.sv", "build/gated/source
 inc = ["build/gated/source/tb"]
 plusargs = ["+test=slip_saturation"]
 
+# The tap-table read suppression, which the locked bench can't see, since every table write it makes in
+# traffic rewrites the stored word: a new word at each held address, APB reads of other addresses, core
+# resets while the address holds, long holds, steps and slips, training and capture after a long idle, a
+# per-cycle comparison of each table's output with its stored word, and the APB handshake's timing.
+[[extra_bench]]
+top = "sawfish_tr_gated_tb"
+files = ["build/gated/source/model/sawfish_tr_model_pkg.sv", "build/gated/source/tb/sawfish_tr_tb_pkg.sv", "tests/gated/gated_probe.sv", "tests/gated/sawfish_tr_gated_tb.sv"]
+inc = ["tests/gated"]
+plusargs = ["+test=write_held", "+test=read_other", "+test=reset_hold", "+test=steps", "+test=training_capture", "+test=handshake"]
+
+# An extra bench does not count at a release, so the lost clear of the valid bit on an APB write is planted
+# as a fault that the extra bench must fail.
+[[fault]]
+name = "drop_write_clear"
+build = "sh tests/faults/drop_write_clear.sh"
+command = "make gated-bench"
+says = "gated bench: FAIL"
+release = true
+
 # Release 3.1 takes release 3.0's slot unchanged.
 [frozen]
 start = "build/compact/results/asap7/sawfish_tr/base/6_final.def"
 keep = ["outline", "pins", "pin_order"]
 reason = "release 3.1 is a power-recovery release of the compact derivative, with release 3.0's outline, pins and pin order"
+
+# POWER
+# The workload is mostly the tap-table load over APB with the channel idle, where a compare that never
+# skipped a read would still look good, so power is measured from the end of the load. With the bench's
+# default seed, as the sign-off runs it, the last table write lands at 41,007.4 ns and the first channel word
+# at 41,031.5 ns.
+[power]
+from_ns = 41020
+
+# Release 3.0 drew 61.43 mW on this window (a power-only run of its layout, runs/power_gated.rst), and the
+# release's own target is at most 70% of that.
+[[goal]]
+figure = "power_mw"
+max = 43.0
