@@ -32,10 +32,10 @@ PLACED_NETLIST := $(FLOW_RESULTS)/3_3_place_gp.v
 
 # The function checks of release 1.0's source, of the patched source (which releases 1.1 and 2.0 share)
 # and of the doubly patched source of release 2.1 (which the derivative shares), and the flows of release
-# 1.0, the grade and the derivative run side by side.
+# 1.0, the grade, the derivative and release 3.1 run side by side.
 ci:
-	$(MAKE) --no-print-directory eco-source insert-source $(CELL_MODEL_DIR)/.done
-	$(MAKE) --no-print-directory -j4 --output-sync=target function eco-function insert-function ci-release grade-ci compact-ci
+	$(MAKE) --no-print-directory eco-source insert-source gated-source $(CELL_MODEL_DIR)/.done
+	$(MAKE) --no-print-directory -j4 --output-sync=target function eco-function insert-function ci-release grade-ci compact-ci gated-ci
 	@echo "ci passed"
 
 # Each lane runs its own steps in order.

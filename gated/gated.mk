@@ -139,12 +139,20 @@ gated-offsets:
 
 # CONTINUOUS INTEGRATION
 # Release 3.1's flow through global placement with its spares and stitch, the floorplan check, the early
-# sign-off on the placed DEF, the pin check with its bad cases, and the extra bench with its bad patches.
+# sign-off on the placed DEF, the pin check with its bad cases, the extra bench with its bad patches, and the
+# reset check's valid bits with their bad case.
 .PHONY: gated-ci
-gated-ci: gated-synth
+gated-ci: gated-synth $(CELL_MODEL_DIR)/.done
 	$(GATED_LAYOUT_ENV) $(GATED_MAKE) -j1 ci-flow
 	$(GATED_MAKE) -j1 CI_DIR=$(CI_DIR)/gated early
 	$(GATED_CHECK_MAKE) PINS_CHECK_DEF=$(GATED_RESULTS)/3_3_place_gp.def check-pins test-pins-check
+	$(MAKE) --no-print-directory gated-bench test-gated-bench
+	$(GATED_MAKE) $(GATED_RESET_X) reset-xcheck
+	rm -rf $(GATED_CHECKS_BUILD)/bad_rtl && mkdir -p $(GATED_CHECKS_BUILD)/bad_rtl && cp -r $(GATED_SOURCE)/rtl $(GATED_CHECKS_BUILD)/bad_rtl/
+	patch -s -d $(GATED_CHECKS_BUILD)/bad_rtl -p1 < tests/cases/reset_x_valid_not_cleared.patch
+	! $(MAKE) --no-print-directory reset-xcheck RTL_FILES="$$(echo $(GATED_CHECKS_BUILD)/bad_rtl/rtl/*.sv)" RESET_X_OPTIONS=-DTAP_READ_FILTER \
+	  CHECKS_BUILD=$(GATED_CHECKS_BUILD)/bad_reset > /dev/null 2>&1
+	grep -q 'tap-table valid bits 1111 under core reset' $(GATED_CHECKS_BUILD)/bad_reset/reset_x.log
 
 # PICTURE
 .PHONY: gated-picture
@@ -161,3 +169,17 @@ gated-macro-inputs-final:
 	  MACRO_INPUTS_SDC='$(abspath constraints/$(DESIGN)_1200.sdc constraints/$(DESIGN).func.sdc)' \
 	  $(call run_layout_script,scripts/report_macro_inputs.tcl,$(MACRO_INPUTS_OUT)/macro_inputs_final.log) || { tail -n 5 $(MACRO_INPUTS_OUT)/macro_inputs_final.log; exit 1; }
 	sed -n '/^macro /,$$p' $(MACRO_INPUTS_OUT)/macro_inputs_final.log
+
+# ROUTING DEMAND
+# Demand per layer and gcell of the final global route, against each layer's mean capacity, for the M6
+# reserve of the derivative
+CONGESTION_RESULTS ?= $(GATED_RESULTS)
+CONGESTION_LOGS ?= $(GATED_LOGS)
+CONGESTION_OUT ?= $(GATED_BUILD)/congestion
+.PHONY: gated-congestion
+gated-congestion:
+	mkdir -p $(CONGESTION_OUT)
+	python3 scripts/congestion_map.py --def $(CONGESTION_RESULTS)/5_1_grt.def --guides $(CONGESTION_RESULTS)/route.guide \
+	  --log $(CONGESTION_LOGS)/5_1_grt.log --report $(CONGESTION_OUT)/congestion.rpt $(addprefix --lef ,$(MACRO_LEFS)) \
+	  --image $(CONGESTION_OUT)/congestion.ppm > $(CONGESTION_OUT)/congestion_map.txt
+	cat $(CONGESTION_OUT)/congestion_map.txt

@@ -99,7 +99,7 @@ test-hold-count:
 	! $(HOLD_COUNT_MAKE) hold-count HOLD_COUNT_OUT=$(HOLD_TEST_OUT)/missing \
 	  HOLD_COUNT_STAGES="$$(sed -e '/^#/d' -e 's|RESULTS|$(HOLD_COUNT_RESULTS)|g' tests/cases/hold_stage_unsaved.txt | tr '\n' ' ')" \
 	  > $(HOLD_TEST_OUT)/missing.log 2>&1
-	grep 'FAIL: no database .*4_1_setup.odb' $(HOLD_TEST_OUT)/missing.log
+	grep 'FAIL: no database .*4_1_hold.odb' $(HOLD_TEST_OUT)/missing.log
 	! python3 scripts/hold_count.py --final tests/cases/hold_list_cut_short.txt --limit $(HOLD_COUNT_LIMIT) --out $(HOLD_TEST_OUT)/cut_short \
 	  --stage tree_repair $(HOLD_COUNT_OUT)/lists/tree_repair.before.txt $(HOLD_COUNT_OUT)/lists/tree_repair.after.txt \
 	  > $(HOLD_TEST_OUT)/cut_short.log 2>&1
