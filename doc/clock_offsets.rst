@@ -67,3 +67,26 @@ u_tap_table_yq.u_ram  -22.4    -16.0    -13.0    func  +260.0       +276.8      
 
 In shift the hold figures are the same and setup has about 9.3 ns to spare. The worst hold into a table is
 +22.5 ps, on the XQ table at FF, so every offset path keeps its margin.
+
+Release 3.1
+-----------
+
+Release 3.1 derived its offsets afresh and needs none. Each macro, tap tables included, is clocked through
+its own gate from the input net of its nearest leaf buffer (``TAP_TABLE_CLOCK_LEVELS`` of 0). In the
+clock-tree trial without offsets the tables' inputs met hold at FF after repair and the read path kept
+174 ps or more of setup at SS (``runs/gated_trials.rst``), so neither reason for an offset holds. The tables
+therefore arrive slightly late, from the tree's own balance and the gate, not by intent. From ``make
+gated-checks`` and ``make gated-offsets`` on the final layout, positive for a late clock, and the worst
+slack in ps into and out of each table:
+
+====================  =======  =======  =======  ====  ===========  ============  ==========  ===========
+Clock pin             SS (ps)  TT (ps)  FF (ps)  Mode  Setup in SS  Setup out SS  Hold in FF  Hold out SS
+====================  =======  =======  =======  ====  ===========  ============  ==========  ===========
+u_tap_table_xi.u_ram  +15.7    +11.7    +9.2     func  +135.5       +184.0        +30.7       +205.2
+u_tap_table_xq.u_ram  +10.7    +6.9     +4.2     func  +279.1       +187.3        +32.4       +193.3
+u_tap_table_yi.u_ram  +12.4    +9.7     +7.6     func  +137.0       +185.7        +28.6       +213.8
+u_tap_table_yq.u_ram  +17.9    +11.2    +6.7     func  +282.2       +178.2        +26.4       +216.0
+====================  =======  =======  =======  ====  ===========  ============  ==========  ===========
+
+In shift the hold figures are the same and setup has more than 9.2 ns to spare. Release 3.0's offsets were
+not derived again.

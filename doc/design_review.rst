@@ -382,3 +382,55 @@ released flow scripts and documents, and the sign-off command's help.
      - minor
      - The plan expects about 2.7% of drop and a crossing near the grade's +53.8 ps, since the insert function is synthesized.
      - the sign-off's IR figure and the worst crossing path at SS (``runs/signoff_compact.rst``)
+
+Release 3.1 review
+------------------
+
+The release 3.1 section of the plan (gated SRAM clocks and tap-table read suppression) was reviewed against
+the requirements, the released RTL and flow scripts, the kit's and the macros' Liberty, and the sign-off
+command's help, with no run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The macro loads its output only on a read, so after an APB write the output still holds the rail's previous read. If the access edge loaded the last-read address with valid set, the gate would stay shut and the coefficients would take the old word for as long as the phase holds.
+     - serious
+     - The last-read address and valid bit load only on an edge that reads for the rail (no APB access of the table on it), and every access edge clears valid. The clear wins over any load.
+     - the extra bench's writes of a new word at the held address for each table, and its bad patches in which the access no longer clears valid and in which the load wins (``make test-gated-bench``)
+   * - L2
+     - Nothing at a release would catch a lost clear: every tap-table write that the locked bench makes in traffic rewrites the word already stored.
+     - serious
+     - An extra bench in new files writes a different word at the held address in traffic at a step of 0 for each table, reads another address over APB, and asserts in every cycle outside a stolen one that each table's output equals the model's word at the registered address. Bad patches cover each term of the enable and of the clear. The configuration carries a fault checked with --release, which drops the write's clear of the valid bit.
+     - the extra bench (``[[extra_bench]]`` of the gated configuration, coverage and mutants), ``make test-gated-bench``, the fault entry in the release run (``runs/release.rst``)
+   * - L3
+     - The 3.0 flow disconnects every macro clock pin before the tree and reconnects it to a new leaf-buffer copy, which on the 3.1 netlist would leave all eight gates driving nothing. A gate below the copy would be a second stage that the builder leaves unbalanced.
+     - serious
+     - Each gate takes the place of the copy: its clock input comes off the tree before it is built and is connected afterwards where the copy was, the gate-to-macro net is kept from the builder, and the step stops unless each gate drives exactly one macro clock pin.
+     - the clock-tree trial (``runs/gated_trials.rst``), the equivalence proof of the final netlist (``make gated-checks``), the hold at FF of each macro's inputs before and after (``runs/gated_layout.rst``)
+   * - L4
+     - The 1.0 wrapper's ICGx1 gives about 360 ps of slew at SS into a macro clock pin against the macro's 227 ps limit, and about 190 ps of delay.
+     - serious
+     - A gate wrapper of its own for the macros with an ICGx5, swapped in the layout to its SLVT twin (the tree's leaf buffers' threshold), since the RVT cell brought the latest macro pin to 350 ps in the trial.
+     - the clock slew and insertion at each macro pin (``runs/gated_trials.rst``, ``runs/gated_layout.rst``, the sign-off's clock and electrical checks)
+   * - L5
+     - The whole workload run is about 89% table load with the channel idle, so a compare that never skips a read would still meet a target on the whole run.
+     - moderate
+     - The power window of the gated configuration starts at the end of the table load, release 3.0 is measured again on the same window, and the goal is at most 70% of that. The tap-table read rate was counted in an RTL simulation before the layout, and the record gives each table's gate edges per 1,000 cycles at 0 and 100 ppm.
+     - the power record (``runs/power_gated.rst``), the sign-off's goals check
+   * - L6
+     - Shift loads the valid bits and last-read addresses from the scan chains while the tables read or write on every scan_clk edge, so functional use without a core reset could suppress the first read.
+     - minor
+     - The specification requires a core reset and a table reload after shift. Core reset clears every valid bit.
+     - the four-state reset check, which holds every valid bit low under core reset, and its bad case (``make gated-checks``, ``make gated-test-checks``)
+   * - L7
+     - The loop latency is specified to the next table read, and with suppression the table may take no edge there.
+     - minor
+     - The specification defines the endpoint as the edge at which the table output equals a fresh read of the address that the loop formed.
+     - the loop-latency check (``make gated-checks``, 7 cycles) and the extra bench's per-cycle assertion

@@ -500,3 +500,57 @@ clk_apb, mean                       274.6      195.3      150.9
 
 The six ``sta`` sessions of the hand-off check pass on the derivative's views, with worst setup and hold of
 10.8 and 26.9 ps (func, SS), 198.8 and 21.9 ps (func, TT) and 236.9 and 13.1 ps (func, FF).
+
+Release 3.1
+-----------
+
+Release 3.1 is the release 3.0 function with each SRAM clock gated and the tap-table reads suppressed while
+the address holds (specification, Gated SRAM clocks and tap-table reads). It is laid out again from
+synthesis at 0.833 ns on release 3.0's slot, and a hub that takes it in place of release 3.0 changes
+nothing at the boundary:
+
+- The outline, every pin's position and the pin order are those of release 3.0 (the sign-off's frozen check
+  against release 3.0's routed DEF, and ``make gated-handoff`` against release 2.0's pin order).
+- The ports, the ID 0x53540002, the registers and every cycle at the ports are release 3.0's, so firmware
+  can't tell release 3.1 from 3.0.
+- After scan shift, a core reset and a reload of the tap tables are required before functional use, since
+  shift leaves the new valid bits and last-read addresses at the pattern's values.
+- Power in traffic is lower, which lowers the static drop a little (sign-off figures in the release notes).
+
+The views are made by the same rules and checks, with ``make gated-handoff``, into ``build/gated/handoff``:
+
+=================  ===========================================================================================
+View               Change against release 3.0
+=================  ===========================================================================================
+GDS                A new layout on the same slot, with eight macro clock gates at the macro pins, 79 spare
+                   groups and 45,948 standard cells.
+abstract (LEF)     The same outline, pins and ports.
+pin order          The same.
+netlist            From release 3.1's layout. Ports are unchanged; the gates are
+                   ``u_*.u_clock_gate.u_cell`` (ICGx5, SLVT), and the read filter's 36 registers sit in the
+                   chains.
+SPEF               Extracted from release 3.1's layout.
+constraints        Those of the grade. The reference pins are ``u_nco.address_offset[9]$_DFF_P_/CLK`` for
+                   clk_core (261.2 ps at SS, mean 261.3), ``u_apb_bridge.apb_prdata[0]$_SDFF_PP0_/CLK`` for
+                   clk_apb (270.8 ps, mean 270.8) and ``u_input_window.window_word[23]$_DFF_P_/CLK`` for
+                   scan_clk (264.2 ps, mean 264.2).
+timing models      Written from release 3.1's layout, one corner a session. Same ports, clocks and arcs.
+=================  ===========================================================================================
+
+The scan chains hold 1,013 or 1,014 flops on each of the seven clk_core chains and 87 on the clk_apb chain.
+
+Insertion delay from the pin, from ``make gated-checks`` on the final layout:
+
+==================================  =========  =========  =========
+Insertion delay from the pin        SS (ps)    TT (ps)    FF (ps)
+==================================  =========  =========  =========
+clk_core, earliest sink             254.0      191.9      157.4
+clk_core, mean                      261.3      196.9      162.8
+clk_core, latest sink               283.9      212.7      174.4
+clk_core skew                       29.9       20.8       17.0
+clk_apb, mean                       270.8      192.7      149.0
+==================================  =========  =========  =========
+
+The latest sinks are now the macro clock pins, behind their gates. The six ``sta`` sessions of the hand-off
+check pass on release 3.1's views, with worst setup and hold of 14.0 and 31.7 ps (func, SS), 201.1 and
+19.3 ps (func, TT) and 239.0 and 11.6 ps (func, FF).
