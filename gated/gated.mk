@@ -183,3 +183,8 @@ gated-congestion:
 	  --log $(CONGESTION_LOGS)/5_1_grt.log --report $(CONGESTION_OUT)/congestion.rpt $(addprefix --lef ,$(MACRO_LEFS)) \
 	  --image $(CONGESTION_OUT)/congestion.ppm > $(CONGESTION_OUT)/congestion_map.txt
 	cat $(CONGESTION_OUT)/congestion_map.txt
+
+# APB-TO-CORE CROSSING
+.PHONY: gated-crossing
+gated-crossing:
+	$(MAKE) --no-print-directory compact-crossing COMPACT_RESULTS=$(GATED_RESULTS) COMPACT_CHECKS_BUILD=$(GATED_CHECKS_BUILD)

@@ -41,6 +41,20 @@ sawfish_tr_1200_compact,setup_slack_ns,0.013448
 sawfish_tr_1200_compact,synth_cells,40389
 sawfish_tr_1200_compact,timed_endpoints,29543
 sawfish_tr_1200_compact,wire_length_um,309856
+sawfish_tr_1200_gated,bench_symbols_per_cycle,2
+sawfish_tr_1200_gated,cell_area_um2,7012.89
+sawfish_tr_1200_gated,core_area_um2,15425.6
+sawfish_tr_1200_gated,die_area_um2,16517.4
+sawfish_tr_1200_gated,excepted_endpoints,1042
+sawfish_tr_1200_gated,exceptions,16
+sawfish_tr_1200_gated,hold_slack_ns,0.011031
+sawfish_tr_1200_gated,max_delays_ns,12.708
+sawfish_tr_1200_gated,period_ns,0.833
+sawfish_tr_1200_gated,power_mw,39.7584
+sawfish_tr_1200_gated,setup_slack_ns,0.01755
+sawfish_tr_1200_gated,synth_cells,39809
+sawfish_tr_1200_gated,timed_endpoints,29711
+sawfish_tr_1200_gated,wire_length_um,306246
 sawfish_tr_1200_insert_eco,bench_symbols_per_cycle,2
 sawfish_tr_1200_insert_eco,cell_area_um2,7111.76
 sawfish_tr_1200_insert_eco,core_area_um2,18812.9
