@@ -1,6 +1,70 @@
 Sawfish-TR release notes
 ========================
 
+Release 3.1
+-----------
+
+Release 3.1 is the release 3.0 function with each SRAM clock gated and the tap-table reads suppressed while
+the address holds (specification, Gated SRAM clocks and tap-table reads), laid out again from synthesis at
+0.833 ns on release 3.0's outline, pins and pin order. The function at the ports, the ID 0x53540002 and the
+loop latency of 7 cycles are release 3.0's, and the locked bench passes on it unchanged. ``make`` still
+rebuilds releases 1.0 to 3.0 byte for byte.
+
+The change is a third patch, ``eco/gated_clocks.patch``, that make applies after the capture and insert
+patches: a gate wrapper of its own for the macros (``macro_clock_gate``, ICGx5) in each macro wrapper, the
+banks and buffers gated on their registered chip enables, and ``tap_read_filter`` with a last-read address
+and valid bit per table. The flow's settings are ``gated/config.mk`` and its rules ``gated/gated.mk`` (flow
+notes, Gated release). Each gate takes the place of release 3.0's leaf-buffer copy, swapped to its SLVT
+twin after the tree trial (``runs/gated_trials.rst``). The tap-table offsets were derived afresh from that
+trial and none is needed, while release 3.0's offsets were kept from the grade and were not derived again.
+The read suppression is tested by an extra bench in ``tests/gated`` with eight bad patches, and a release
+fault drops the write's clear of the valid bit (``runs/signoff_gated.rst``).
+
+Commits: the lock at 00140bf, the open-item list at 93663d1, the third patch with the specification and
+interface at 79e2693, the hold count from the databases at 82d0a9a (tool include 9da763a), the valid-bit
+reset check at 9b5a4fc, the flow, trial and configuration at 1ab30a2, the extra bench at 146a028, the power
+window, goal and fault at e6923c8, the checks and CI lane at ec870b5, the layout record at 4ae0a47 and the
+recorded sign-off in ``runs/signoff.csv`` at 104b3c1. ``--release`` on release 3.1 gave SIGNOFF PASS (31
+passed, with the fault).
+
+===================  ======================================  ======================
+Item                 Release 3.1 (``signoff_gated``)         Limit
+===================  ======================================  ======================
+Setup at SS          +17.6 ps (func), +6.93 ns (shift)       0 at 833 ps
+Hold at SS and FF    +30.9 ps at SS, +11.0 ps at FF          0
+APB-to-core          +63.1 ps on core_read_data[6]           0, one clk_core period
+crossing at SS       (``make gated-crossing``)
+Gating checks        161.8 ps setup at SS, 94.8 ps hold      0
+                     at FF, worst of the eight gates
+clk_core insertion   283.9 ps latest, 261.3 ps mean          350 ps
+clk_core skew        29.9 ps at SS                           80 ps
+Offsets              none; tap tables 10.7 to 17.9 ps late   each under 100 ps
+Hold buffers         2.98% of standard-cell area             under 8%
+SLVT cells           11.10% of cells                         at most 28%
+Utilization          68.9% after routing                     70% (the derivative's)
+Static IR drop       1.38% on VSS, 1.24% on VDD (estimate)   3%
+Power in traffic     39.76 mW, 64.7% of 3.0's 61.43 mW       70% of 3.0's
+Power, whole run     27.50 mW against 3.0's 52.61 mW         no limit
+Die area             16,517 um2                              16,800 um2
+Cells                45,948 placed (39,809 synthesized)      about 50,000
+Global route         no edge over the reserve, M6 30.9%      no overflow
+===================  ======================================  ======================
+
+The hold-buffer share is the count from the databases (``make hold-count``): 2,590 buffers, 209.0 um2,
+which takes the whole post-tree repair stage, its setup pass included. The hold pass alone, read from the
+database that release 3.1 saves between the two passes, added 1,537 buffers, and with the global-route
+stage that gives 2.68%. The same count on every release's layout, with no layout change, gives 4.25%
+(1.0), 4.29% (1.1), 2.92% (2.0), 2.88% (2.1 base and 2.1) and 2.75% (3.0).
+
+Power in traffic is measured from 41,020 ns, the end of the tap-table load, to the end of the workload
+(``runs/power_gated.rst``). Of the 21.67 mW saved on that window, 22.28 mW is in the SRAMs and the
+standard cells draw 0.61 mW more:
+
+- 9.38 mW is the skipped tap-table reads (the tables take 273 edges per 1,000 cycles in the workload's
+  traffic at 0 ppm and 330 at a 100 ppm leaf), which a real macro would also save.
+- 12.90 mW is the deselected reference banks and capture buffers, which rests on the abstract Liberty's
+  charge of 1.345 pJ for an edge with ce_in low, so it is model-only.
+
 Release 3.0
 -----------
 
@@ -375,6 +439,32 @@ Open items and known weaknesses
 
 These stand for every release unless an item names one.
 
+- Release 3.1: at a release, where the design's own bench alone counts, mutants 13, 16 and 107 in the read
+  filter and the macro gates survive, since the locked bench rewrites only words already stored and can't
+  see a stale tap word. The extra bench catches all three, and the release fault (the write's clear of the
+  valid bit dropped) makes the extra bench's failure part of every release run.
+- Release 3.1: mutant 92 (the correlator's reference-word step held off at a word end) survives every
+  bench. No input reaches it: an insert is the only word with one symbol, inserts are at least 64 words
+  apart, so the count is odd at the end of a reference word only at symbol 127, after which no reference
+  bit is used. An instrumented copy showed the mutated branch running only there with the results
+  unchanged. Mutant 94 (the acknowledge falling one clk_core cycle late) is caught only by the extra
+  bench's handshake test, with clk_core at three times clk_apb, which holds a transfer set up right after
+  another to one clk_apb cycle more than one from idle. The interface document does not state that rule.
+- Release 3.1: the hold count from the databases is exact for the stages that repair hold alone (the spare
+  links, the hold pass of release 3.1), and an upper bound where one stage repairs setup too: 24 setup
+  buffers in release 1.0's global-route stage, 46 in the release 1.1 ECO, 173 in release 3.0's post-tree
+  stage, and release 3.1's post-tree setup pass (509 inserted, 471 removed). That setup pass also inserted
+  48 hold buffers, so the hold pass alone is not the whole hold repair either. Cells that repair only
+  resized are not counted.
+- Release 3.1: the power window starts at a fixed 41,020 ns, found with the bench's default seed as the
+  sign-off runs it and checked inside the gap for seeds 1 to 6 in the simulator. The gate edges per 1,000
+  cycles were counted on the RTL, not the netlist. The IR drop of release 3.1 is at the window's power,
+  release 3.0's at its whole-run power, so the two are not on the same workload.
+- Release 3.1: the later macro clocks cost hold and setup margin at the macros: 12.9 ps of hold at FF into
+  reference bank X (22.6 ps in release 3.0) and 118.4 ps of setup at SS out of its read port (220.4 ps).
+  SLVT cells rose from 9.44% to 11.10% of cells.
+- Release 3.1: a first full layout with the post-tree repair in one pass was signed off in part and
+  replaced by the layout with two passes, so that the hold pass's cells can be read from the databases.
 - The clock tree is the allowed fallback of the plan: the stock tree builder below the project's own trunk.
   The H-tree with clock gates at its taps was not tried. It needs an always-enabled gate on every free
   branch, and on ASAP7 the flow's timer passes no clock edge through an ICG cell whose enable is tied to 1,
@@ -436,7 +526,7 @@ These stand for every release unless an item names one.
   (integration notes, Release 2.0).
 - Release 2.1: the sign-off's frozen check counts every new VIA12 cut of the ECO as an M1 change (40 in
   the recorded run), although each lies inside the cell pin it lands on. Every cell pin of the kit is on M1,
-  so a metal-only change that connects any spare fails that item. It stands open in ``signoff/pending`` as
+  so a metal-only change that connects any spare fails that item. It stands open in ``tb/pending`` as
   a tool fault, so the ECO's sign-off ends SIGNOFF OPEN and its release run does not pass
   (``runs/release.rst``). The GDS layer comparison stands in for it and finds the M1 region unchanged. A
   frozen-only run of the ECO's configuration with the sign-off command's version 1.6d, during the release
