@@ -48,10 +48,16 @@ signoff_compact                 sign-off        +13.4     0         +13.2     n/
 release 3.0, working checkout   sign-off        +13.4     0         +13.2     n/a       0        7,039.6    46,389
 release 3.0, clean checkout     sign-off        +13.4     0         +13.2     n/a       0        7,039.6    46,389
 release 2.1, clean checkout     sign-off        +22.0     0         +11.1     n/a       0        7,111.8    47,251
+gated_trials, RVT gate          clock tree      n/a       n/a       n/a       n/a       n/a      n/a        n/a
+gated_trials, SLVT gate         clock tree      +18.5     0         +10.1     n/a       n/a      n/a        n/a
+gated_layout, one-pass repair   final           +18.5     0         +10.1     0         0        n/a        n/a
+gated_layout                    final           +17.4     0         +10.1     0         0        7,012.9    45,948
+signoff_gated                   sign-off        +17.6     0         +11.0     n/a       0        7,012.9    45,948
+release 3.1, working checkout   sign-off        +17.6     0         +11.0     n/a       0        7,012.9    45,948
 ==============================  ==============  ========  ========  ========  ========  =======  =========  ========
 
-The slack of first_route and global_route_overflow is that after the repair that follows the tree, on
-placement estimates. That of final_layout and final_layout_frozen is from the flow's final report with
+The slack of first_route, global_route_overflow and the gated_trials and gated_layout rows is that after
+the repair that follows the tree, on placement estimates. That of final_layout and final_layout_frozen is from the flow's final report with
 extracted parasitics, each corner on its own. The sign-off rows give the sign-off command's own worst slack
 over both modes and all corners (signoff_first's hold miss was in shift mode at FF), with its DRC count.
 
