@@ -524,3 +524,7 @@ What was run
   compact-trial`` with its attempts and ``make compact-layout`` at commit 387d7dc. The flow's own estimate
   after the tree's repair gives +16.8 ps of setup and +10.9 ps of hold slack, global routing ends with no
   gcell edge over the reserve, and its whole sign-off is ``runs/signoff_compact.rst``.
+- Release 3.1 (``runs/gated_trials.rst``, ``runs/gated_layout.rst``) came from ``make gated-trial`` and
+  ``make gated-layout`` at commit 1ab30a2. The flow's own estimate after the tree's repair gives +17.4 ps of
+  setup and +10.1 ps of hold slack, global routing ends with no gcell edge over the reserve, and its whole
+  sign-off is ``runs/signoff_gated.rst``.

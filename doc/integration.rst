@@ -515,7 +515,9 @@ nothing at the boundary:
   can't tell release 3.1 from 3.0.
 - After scan shift, a core reset and a reload of the tap tables are required before functional use, since
   shift leaves the new valid bits and last-read addresses at the pattern's values.
-- Power in traffic is lower, which lowers the static drop a little (sign-off figures in the release notes).
+- Power in traffic is 39.76 mW against 61.43 mW, and the static drop at that power is 1.38% (estimates;
+  release notes, Release 3.1). A top that budgets the slice's supply from release 3.0's figures keeps
+  its margin.
 
 The views are made by the same rules and checks, with ``make gated-handoff``, into ``build/gated/handoff``:
 

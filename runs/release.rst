@@ -1,6 +1,38 @@
 Release runs
 ============
 
+Release 3.1
+-----------
+
+``make signoff`` in a fresh clone of commit a79cc49, with an empty build folder and an empty HOME, rebuilt
+releases 1.0 to 3.0 with their checks, views and sign-offs, then built release 3.1 from synthesis of the
+third patch's source with its checks and bad cases, offset paths and hand-off views, its sign-off, and the
+hold count of every release. CLEAN_RUN_RESULT
+
+``signoff run signoff/sawfish_tr_1200_gated.toml --release`` ran in the working checkout, with the locked
+limits beside it, on the layout of ``runs/gated_layout.rst`` and the configuration of commit 104b3c1. It
+took 17 minutes 55 seconds and ended::
+
+   PASS  lock         3 of 3 items passed
+   PASS  frozen       3 of 3 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        3 of 3 items passed
+   PASS  faults       1 of 1 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS sawfish_tr_1200_gated: 31 passed; not applicable: antenna, rebuilt, levels
+
+The fault check rebuilt the patched copy without the write's clear of the valid bit, and the extra bench
+failed on it (``gated bench: FAIL``, exit 2). At a release coverage and mutants count the design's own bench
+alone: 97.5% of lines and 96.4% of branches, the general draw caught 28 of 30 (one proved equivalent, one set
+aside) and the control draw 16 of 20 (one proved equivalent; survivors 13, 16 and 107 of the new logic,
+which only the extra bench catches, and 90, 92 and 94 as in the earlier releases).
+
+``.ci/run`` in a fresh clone of commit 104b3c1 with an empty HOME, alone on the machine, passed in 12 minutes
+42 seconds, with release 3.1's lane (its synthesis, flow through global placement, floorplan and pin checks,
+early sign-off, the extra bench with its bad patches and the reset check's valid bits) beside the six
+earlier lanes, four at a time.
+
 Release 3.0
 -----------
 
