@@ -275,3 +275,11 @@ Cells and utilization
 
 ``check-cells``: 45,948 standard cells, 7,012.9 um2, utilization 68.9% (limit 70%), SLVT 11.10% of cells
 (limit 28%; release 3.0 9.44%, the repair's setup pass swapped more cells to SLVT).
+
+Drop
+----
+
+The sign-off's static IR analysis, at the power of the traffic window (39.76 mW), gives 1.38% on VSS and
+1.24% on VDD (9.64 mV and 8.65 mV), at the north edge above the tap tables (``runs/signoff_gated.rst``).
+Release 3.0 had 2.72% at capture buffer Y at its whole-run power; the buffers' Liberty power that drove the
+drop there is gone, while the grid is unchanged.

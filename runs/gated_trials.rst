@@ -122,7 +122,8 @@ Offsets count from the registers' mean arrival (3.0: 292.8 ps, 3.1: 290.0 ps). R
 were fed one level up (its offsets), release 3.1's trial from the leaf's own net. The gate adds 1 to 11 ps
 against the copy it replaces, and the tap tables move 27 to 41 ps later in all, most of it the offset
 that was left out. The latest macro pin is at 318.4 ps and the spread over all clk_core sinks stays far
-inside 80 ps. The slew at every macro pin is 46 to 47 ps at SS, against the macro's 227 ps limit.
+inside 80 ps. The slew at every macro pin is 46 to 47 ps at SS, against 38.6 to 54.4 ps behind release 3.0's copies
+(BUFx6f and BUFx4f) and the macro's 227 ps limit.
 
 .. list-table:: After the post-tree repair (placement parasitics)
    :header-rows: 1
