@@ -45,6 +45,8 @@ Utilization          68.9% after routing                     70% (the derivative
 Static IR drop       1.38% on VSS, 1.24% on VDD (estimate)   3%
 Power in traffic     39.76 mW, 64.7% of 3.0's 61.43 mW       70% of 3.0's
 Power, whole run     27.50 mW against 3.0's 52.61 mW         no limit
+Power, training and  29.05 and 26.40 mW against 3.0's        no limit
+capture runs         53.57 and 51.74 mW
 Die area             16,517 um2                              16,800 um2
 Cells                45,948 placed (39,809 synthesized)      about 50,000
 Global route         no edge over the reserve, M6 30.9%      no overflow

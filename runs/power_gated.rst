@@ -433,6 +433,11 @@ alone. The split of the 21.67 mW saved:
 
 Without the model-only part, release 3.1 would draw 52.66 mW on the window, 85.7% of release 3.0's.
 
+Over whole runs the saving is larger, since the table load dominates them and the tables read only on
+their writes and the first read after each. The training and capture runs are the ones where the banks and
+buffers work, and they still draw about half of release 3.0's power, because the banks take 66 and 61 edges
+in training and the buffers 928 each in capture, out of 69,335 and 104,605 cycles.
+
 .. list-table:: Other runs of test=workload, training and capture at TT (mW)
    :header-rows: 1
 
@@ -443,11 +448,11 @@ Without the model-only part, release 3.1 would draw 52.66 mW on the window, 85.7
      - 52.61 (recorded sign-off)
      - 27.50
    * - +test=training, whole run
-     - TRAINING_30
-     - TRAINING_31
+     - 53.57
+     - 29.05
    * - +test=capture, whole run
-     - CAPTURE_30
-     - CAPTURE_31
+     - 51.74
+     - 26.40
 
 Reproducing
 -----------
