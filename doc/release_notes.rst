@@ -25,7 +25,9 @@ interface at 79e2693, the hold count from the databases at 82d0a9a (tool include
 reset check at 9b5a4fc, the flow, trial and configuration at 1ab30a2, the extra bench at 146a028, the power
 window, goal and fault at e6923c8, the checks and CI lane at ec870b5, the layout record at 4ae0a47 and the
 recorded sign-off in ``runs/signoff.csv`` at 104b3c1. ``--release`` on release 3.1 gave SIGNOFF PASS (31
-passed, with the fault).
+passed, with the fault). ``make signoff`` from a clean checkout of a79cc49 rebuilt releases 1.0 to 3.0 byte
+for byte and release 3.1 equal to the working build, and gave SIGNOFF PASS for six configurations and OPEN
+for the release 2.1 ECO on its M1 item alone in 173 minutes 9 seconds (``runs/release.rst``).
 
 ===================  ======================================  ======================
 Item                 Release 3.1 (``signoff_gated``)         Limit

@@ -7,7 +7,24 @@ Release 3.1
 ``make signoff`` in a fresh clone of commit a79cc49, with an empty build folder and an empty HOME, rebuilt
 releases 1.0 to 3.0 with their checks, views and sign-offs, then built release 3.1 from synthesis of the
 third patch's source with its checks and bad cases, offset paths and hand-off views, its sign-off, and the
-hold count of every release. CLEAN_RUN_RESULT
+hold count of every release. It took 173 minutes 9 seconds, exited 0 and gave::
+
+   SIGNOFF PASS sawfish_tr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sawfish_tr_capture_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sawfish_tr_1200: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sawfish_tr_1200_spare: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN sawfish_tr_1200_insert_eco (not signed off): 28 passed; open: frozen; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sawfish_tr_1200_compact: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sawfish_tr_1200_gated: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The final DEF and netlist of releases 1.0, 1.1, 2.0, the spare base, 2.1 and 3.0 equal those of the release
+3.0 clean run (602f7b9e.../198678ce..., 112866a7.../aa88ef4d..., 795ea19e.../b8fbff9c...,
+38f3745f.../17969d5f..., 486afc74.../3603ba16..., 578a004e.../7af5b31f...), and release 3.1's equal the
+working build's (e1932476.../c7400689...), with the same synthesized netlist (ad006344...). The seven
+equivalence proofs ended EQUIVALENT, every release's own checks passed and failed their bad cases, release
+3.1's included, and the hold count gave 4.25%, 4.29%, 2.92%, 2.88%, 2.88%, 2.75% and 2.98% for releases 1.0
+to 3.1. For its first 45 minutes four power-only runs of the sign-off (``make power-runs``, training and
+capture on releases 3.0 and 3.1) ran beside it; no other whole sign-off did.
 
 ``signoff run signoff/sawfish_tr_1200_gated.toml --release`` ran in the working checkout, with the locked
 limits beside it, on the layout of ``runs/gated_layout.rst`` and the configuration of commit 104b3c1. It

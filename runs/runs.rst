@@ -54,6 +54,7 @@ gated_layout, one-pass repair   final           +18.5     0         +10.1     0 
 gated_layout                    final           +17.4     0         +10.1     0         0        7,012.9    45,948
 signoff_gated                   sign-off        +17.6     0         +11.0     n/a       0        7,012.9    45,948
 release 3.1, working checkout   sign-off        +17.6     0         +11.0     n/a       0        7,012.9    45,948
+release 3.1, clean checkout     sign-off        +17.6     0         +11.0     n/a       0        7,012.9    45,948
 ==============================  ==============  ========  ========  ========  ========  =======  =========  ========
 
 The slack of first_route, global_route_overflow and the gated_trials and gated_layout rows is that after
