@@ -15,7 +15,10 @@ foreach vt {LVT RVT SLVT} {
         read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
     }
 }
-foreach macro {fakeram7_256x32 fakeram_256x64 fakeram7_128x64} {
+# SYNTH_MACROS names a release's own set, where its memories differ.
+set macros {fakeram7_256x32 fakeram_256x64 fakeram7_128x64}
+if {[info exists ::env(SYNTH_MACROS)]} { set macros $::env(SYNTH_MACROS) }
+foreach macro $macros {
     read_liberty $lib_dir/$macro.lib
 }
 
@@ -47,7 +50,7 @@ foreach file $rtl_files {
     set source [open $file]
     set text [read $source]
     close $source
-    foreach {match name} [regexp -all -inline {\m(?:sync_cell|reset_sync)\s+(?:#\s*\([^;]*?\)\s*)?(\w+)\s*\(} $text] {
+    foreach {match name} [regexp -all -inline {\m(?:sync_cell|sync_cell_clear|reset_sync)\s+(?:#\s*\([^;]*?\)\s*)?(\w+)\s*\(} $text] {
         lappend synchronizer_names $name
     }
 }

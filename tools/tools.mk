@@ -9,7 +9,8 @@ export PLATFORM_DIR
 
 # SYNTHESIS
 # $(call run_synthesis,OUT_DIR,SDC,RTL_FILES)
-run_synthesis = $(GATESYN) --run-record $(1)/run_record.json tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 \
+# SYNTH_MACROS, where set, names the memories whose views synthesis reads.
+run_synthesis = $(if $(SYNTH_MACROS),SYNTH_MACROS='$(SYNTH_MACROS)') $(GATESYN) --run-record $(1)/run_record.json tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 \
 	|| { grep -v SV-265 $(1)/synth.log | tail -n 20; exit 1; }
 
 # LAYOUT
@@ -47,7 +48,8 @@ run_reference = $(GATESYN) ref --top sawfish_tr \
 run_equivalence = cd $$(realpath $(1)) && { $(EQCHECK) --config job.yaml > job.log 2>&1 || { tail -n 20 job.log; exit 1; }; } && tail -n 1 job.log
 
 EQ_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) \
-	$(foreach macro,fakeram7_256x32 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+	$(foreach macro,$(EQ_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+EQ_MACROS ?= fakeram7_256x32 fakeram_256x64 fakeram7_128x64
 
 # $(call prepare_equivalence,NETLIST,STAGES,JOB_DIR): the netlist without its scan outputs, the stages of its
 # synthesis and the job file. EQ_RENAME names a sed script that gives registers of the netlist copy the names
