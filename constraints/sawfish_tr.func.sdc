@@ -30,8 +30,9 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The SRAM macros have a typical view only, so they carry 10% in place of 5%.
-set sram_masters [get_lib_cells {*/fakeram7_256x32 */fakeram_256x64 */fakeram7_128x64}]
+# The SRAM macros and register files have a typical view only, so they carry 10% in place of 5%. Each
+# release loads only its own memories.
+set sram_masters [get_lib_cells -quiet {*/fakeram7_256x32 */fakeram_256x64 */fakeram7_128x64 */fakeregfile_128x64}]
 set_timing_derate -early 0.90 -cell_delay $sram_masters
 set_timing_derate -late 1.10 -cell_delay $sram_masters
 
