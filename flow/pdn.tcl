@@ -26,8 +26,9 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
-# The SRAM supply pins are M4 bars across each macro; M5 straps over it join them to the core grid.
-define_pdn_grid -name sram -macro -cells {fakeram7_256x32 fakeram_256x64 fakeram7_128x64} -voltage_domains CORE \
+# The SRAM and register-file supply pins are M4 bars across each macro; M5 straps over it join them to the
+# core grid.
+define_pdn_grid -name sram -macro -cells $::env(SAWFISH_MACROS) -voltage_domains CORE \
     -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] corner_liberty.tcl]
+source [file join [file dirname [info script]] macros.tcl]
 set platform $::env(PLATFORM_DIR)
 set hold_share_limit 8.0
 set slvt_share_limit 28.0
@@ -12,7 +13,7 @@ proc fail {message} {
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
-foreach macro {fakeram7_256x32 fakeram_256x64 fakeram7_128x64} { read_lef $platform/lef/$macro.lef }
+foreach macro [sawfish_macros] { read_lef $platform/lef/$macro.lef }
 foreach file [corner_liberty $platform ss] { read_liberty $file }
 read_def $::env(CELLS_CHECK_DEF)
 if {[info exists ::env(CELLS_CASE)]} { source $::env(CELLS_CASE) }

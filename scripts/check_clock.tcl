@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] macros.tcl]
 set platform $::env(PLATFORM_DIR)
 set insertion_limit 350.0
 set skew_limit 80.0
@@ -19,11 +20,11 @@ foreach corner $corners process {SS TT FF} {
     foreach vt {LVT RVT SLVT} {
         foreach group $groups { read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $process] }
     }
-    foreach macro {fakeram7_256x32 fakeram_256x64 fakeram7_128x64} { read_liberty -corner $corner $platform/lib/NLDM/$macro.lib }
+    foreach macro [sawfish_macros] { read_liberty -corner $corner $platform/lib/NLDM/$macro.lib }
 }
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
-foreach macro {fakeram7_256x32 fakeram_256x64 fakeram7_128x64} { read_lef $platform/lef/$macro.lef }
+foreach macro [sawfish_macros] { read_lef $platform/lef/$macro.lef }
 read_def $::env(CLOCK_CHECK_DEF)
 if {[info exists ::env(CLOCK_CASE)]} { source $::env(CLOCK_CASE) }
 

@@ -1,5 +1,6 @@
 # Checks that the CI flow must pass after global placement: every endpoint constrained, no constraint that
 # matches nothing, every macro legal, every supply pin connected.
+source [file join [file dirname [info script]] macros.tcl]
 set results $::env(FLOW_RESULTS)
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "3_3_place_gp"}]
 foreach vt {LVT RVT SLVT} {
@@ -7,7 +8,7 @@ foreach vt {LVT RVT SLVT} {
         read_liberty [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
     }
 }
-foreach macro {fakeram7_256x32 fakeram_256x64 fakeram7_128x64} { read_liberty $::env(PLATFORM_DIR)/lib/NLDM/$macro.lib }
+foreach macro [sawfish_macros] { read_liberty $::env(PLATFORM_DIR)/lib/NLDM/$macro.lib }
 read_db $results/$stage.odb
 set failures 0
 proc fail {message} {

@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] macros.tcl]
 # The kit's cells of one corner in every Vt, then the SRAMs, whose only view is typical.
 proc corner_liberty {platform corner} {
     set process [string toupper $corner]
@@ -7,7 +8,7 @@ proc corner_liberty {platform corner} {
     foreach vt {LVT RVT SLVT} {
         foreach group $groups { lappend files $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $process] }
     }
-    foreach macro {fakeram7_256x32 fakeram_256x64 fakeram7_128x64} { lappend files $platform/lib/NLDM/$macro.lib }
+    foreach macro [sawfish_macros] { lappend files $platform/lib/NLDM/$macro.lib }
     foreach file $files {
         if {![file exists $file]} { error "no Liberty file $file" }
     }

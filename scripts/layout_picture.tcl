@@ -1,7 +1,8 @@
+source [file join [file dirname [info script]] macros.tcl]
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
-foreach macro {fakeram7_256x32 fakeram_256x64 fakeram7_128x64} { read_lef $platform/lef/$macro.lef }
+foreach macro [sawfish_macros] { read_lef $platform/lef/$macro.lef }
 read_def $::env(PICTURE_DEF)
 
 # VIEW

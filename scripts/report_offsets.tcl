@@ -2,12 +2,13 @@
 # extracted parasitics: for each offset clock pin the worst setup and hold into its instance and out of it.
 # OFFSETS_DEF, OFFSETS_SPEF, OFFSETS_SDC (the mode's files in order), OFFSETS_CORNER (ss or ff),
 # OFFSETS_MODE and OFFSETS_PINS name the inputs.
+source [file join [file dirname [info script]] macros.tcl]
 source [file join [file dirname [info script]] corner_liberty.tcl]
 set platform $::env(PLATFORM_DIR)
 foreach file [corner_liberty $platform $::env(OFFSETS_CORNER)] { read_liberty $file }
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
-foreach macro {fakeram7_256x32 fakeram_256x64 fakeram7_128x64} { read_lef $platform/lef/$macro.lef }
+foreach macro [sawfish_macros] { read_lef $platform/lef/$macro.lef }
 read_def $::env(OFFSETS_DEF)
 set ::clock_tree_built 1
 foreach sdc $::env(OFFSETS_SDC) { read_sdc $sdc }

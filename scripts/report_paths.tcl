@@ -1,6 +1,7 @@
 # Worst paths of a layout at one corner, on a DEF with its extracted parasitics and the functional
 # constraints: at SS the worst setup path of each port group and the ten worst setup endpoints, at FF the
 # ten worst hold endpoints. PATHS_DEF, PATHS_SPEF, PATHS_SDC and PATHS_CORNER (SS or FF) name the inputs.
+source [file join [file dirname [info script]] macros.tcl]
 set platform $::env(PLATFORM_DIR)
 set corner $::env(PATHS_CORNER)
 foreach vt {LVT RVT SLVT} {
@@ -9,10 +10,10 @@ foreach vt {LVT RVT SLVT} {
         read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
     }
 }
-foreach macro {fakeram7_256x32 fakeram_256x64 fakeram7_128x64} { read_liberty $platform/lib/NLDM/$macro.lib }
+foreach macro [sawfish_macros] { read_liberty $platform/lib/NLDM/$macro.lib }
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
-foreach macro {fakeram7_256x32 fakeram_256x64 fakeram7_128x64} { read_lef $platform/lef/$macro.lef }
+foreach macro [sawfish_macros] { read_lef $platform/lef/$macro.lef }
 read_def $::env(PATHS_DEF)
 set ::clock_tree_built 1
 read_sdc $::env(PATHS_SDC)
