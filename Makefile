@@ -407,3 +407,4 @@ include scripts/hold_count.mk
 include gated/gated.mk
 include tests/gated/gated_bench.mk
 include tests/power/power.mk
+include two_clock/two_clock.mk

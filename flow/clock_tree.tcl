@@ -110,38 +110,63 @@ set_dont_touch [get_nets [concat {clk_core clk_apb scan_clk} $port_buffer_nets]]
 
 # SRAM CLOCK PINS OFF THE TREE
 # The tree builder would give the macros a tree of their own with its own latency. Their clock pins are taken
-# off here and hung on the register tree once it is built.
+# off here and hung on the register tree once it is built. A register file has two clock pins, each on the
+# tree of its own clock.
+set macro_clock_roots [dict create clk [$root_mux getName] wclk [$root_mux getName] rclk [$apb_mux getName]]
+
+# The cell that a clock net comes from, past buffers and inverters
+proc clock_source {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set inst [clock_driver [$net getName]]
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master] && ![string match INV* $master]} break
+        set net [[$inst findITerm A] getNet]
+    }
+    return $inst
+}
+
 set ::sram_clock_pins {}
 set ::sram_clock_gates {}
 set gated_macros [expr {[info exists ::env(MACRO_CLOCK_GATES)] && $::env(MACRO_CLOCK_GATES)}]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set iterm [$inst findITerm clk]
-    lappend ::sram_clock_pins [list [$inst getName] [[$iterm getNet] getName]]
-    if {!$gated_macros} {
-        $iterm disconnect
-        continue
-    }
+    set clock_pins 0
+    foreach pin_name [dict keys $macro_clock_roots] {
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL"} continue
+        incr clock_pins
+        set root [dict get $macro_clock_roots $pin_name]
+        lappend ::sram_clock_pins [list [$inst getName] $pin_name [[$iterm getNet] getName] $root]
+        if {!$gated_macros} {
+            $iterm disconnect
+            continue
+        }
 
-    # With gated macro clocks the gate comes off the tree instead, so that its output net, which must
-    # reach this one macro pin alone, is never a net that the builder buffers.
-    set gate_net [$iterm getNet]
-    set gate ""
-    set loads 0
-    foreach net_iterm [$gate_net getITerms] {
-        if {[$net_iterm isOutputSignal]} { set gate [$net_iterm getInst]; continue }
-        incr loads
+        # With gated macro clocks the gate comes off the tree instead, so that its output net, which must
+        # reach this one macro pin alone, is never a net that the builder buffers.
+        set gate_net [$iterm getNet]
+        set gate ""
+        set loads 0
+        foreach net_iterm [$gate_net getITerms] {
+            if {[$net_iterm isOutputSignal]} { set gate [$net_iterm getInst]; continue }
+            incr loads
+        }
+        if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]] || $loads != 1 || [llength [$gate_net getBTerms]] > 0} {
+            utl::error FLW 926 "[$inst getName]/$pin_name is not driven by a clock gate that drives this pin alone"
+        }
+        set source [clock_source [[$gate findITerm CLK] getNet]]
+        if {[$source getName] ne $root} {
+            utl::error FLW 928 "[$inst getName]/$pin_name is gated by [$gate getName] on the clock from [$source getName], not from $root"
+        }
+        lappend ::sram_clock_gates [list [$inst getName]/$pin_name [$gate getName]]
+        if {[info exists ::env(MACRO_CLOCK_GATE_CELL)]} {
+            $gate swapMaster [[ord::get_db] findMaster $::env(MACRO_CLOCK_GATE_CELL)]
+        }
+        [$gate findITerm CLK] disconnect
+        $gate_net setSigType CLOCK
+        set_dont_touch [get_nets [$gate_net getName]]
     }
-    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]] || $loads != 1 || [llength [$gate_net getBTerms]] > 0} {
-        utl::error FLW 926 "[$inst getName]/clk is not driven by a clock gate that drives this pin alone"
-    }
-    lappend ::sram_clock_gates [list [$inst getName] [$gate getName]]
-    if {[info exists ::env(MACRO_CLOCK_GATE_CELL)]} {
-        $gate swapMaster [[ord::get_db] findMaster $::env(MACRO_CLOCK_GATE_CELL)]
-    }
-    [$gate findITerm CLK] disconnect
-    $gate_net setSigType CLOCK
-    set_dont_touch [get_nets [$gate_net getName]]
+    if {!$clock_pins} { utl::error FLW 929 "[$inst getName] has no clock pin" }
 }
 if {$gated_macros} {
     utl::info FLW 927 "[llength $::sram_clock_gates] SRAM clock gates taken off the tree"

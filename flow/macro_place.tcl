@@ -63,9 +63,21 @@ set bank_x [expr {$side - $east_band - 2 * $bank_width}]
 place_at u_reference_bank_x.u_ram $bank_x [expr {$side - $bank_height}] R0
 place_beside u_reference_bank_y.u_ram u_reference_bank_x.u_ram east MY
 lassign [macro_size u_capture_buffer_x.u_ram] buffer_width buffer_height
-set buffer_x [expr {$side - $east_band - 2 * $buffer_width}]
-place_at u_capture_buffer_x.u_ram $buffer_x 0 R0
-place_beside u_capture_buffer_y.u_ram u_capture_buffer_x.u_ram east MY
+if {[info exists ::env(CAPTURE_SLOT_WIDTH)]} {
+    # Two-port register files in the slot of the two SRAMs, one at each end of it, with their pins facing
+    # the channel between them. The capture control sits north of that channel and its write address is
+    # shared by both files, so write data and addresses reach both pin edges from the channel, and only the
+    # read multiplexer's word crosses to the APB slave in the west. The read data pins are at the top, so
+    # that word leaves the channel above the west file, where every horizontal layer is free, and does not
+    # cross it on M6, its only horizontal layer.
+    set slot_x [expr {$side - $east_band - $::env(CAPTURE_SLOT_WIDTH)}]
+    place_at u_capture_buffer_x.u_ram $slot_x 0 R180
+    place_at u_capture_buffer_y.u_ram [expr {$side - $east_band - $buffer_width}] 0 MX
+} else {
+    set buffer_x [expr {$side - $east_band - 2 * $buffer_width}]
+    place_at u_capture_buffer_x.u_ram $buffer_x 0 R0
+    place_beside u_capture_buffer_y.u_ram u_capture_buffer_x.u_ram east MY
+}
 
 # HOLD BUFFER BANDS
 # Every fakeram input needs about 50 ps of hold, so a band along each pin edge is kept half empty for the
@@ -79,7 +91,7 @@ foreach inst [$block getInsts] {
     set x1 [expr {double([$box xMax]) / $dbu}]
     set y0 [expr {double([$box yMin]) / $dbu}]
     set y1 [expr {double([$box yMax]) / $dbu}]
-    if {[$inst getOrient] eq "MY"} {
+    if {[$inst getOrient] in {MY R180}} {
         create_blockage -region [list [expr {$x1 + $halo}] $y0 [expr {$x1 + $halo + $band}] $y1] -max_density 50
     } else {
         create_blockage -region [list [expr {$x0 - $halo - $band}] $y0 [expr {$x0 - $halo}] $y1] -max_density 50

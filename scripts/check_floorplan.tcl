@@ -83,6 +83,32 @@ set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMa
 # A gap under one row is taken as flush; any other channel must be at least 10 um.
 proc channel_ok {gap} { expr {$gap < 0.27 || $gap >= 10.0} }
 
+# REGISTER FILES
+# A capture register file has its read data pins above its write pins, and keeps a hold-buffer band along
+# its pin edge while the bands stand.
+proc pin_y {macro pin} {
+    set box [[$macro findITerm $pin] getBBox]
+    um [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc check_register_file {macro pins_east} {
+    global block halo
+    set name [$macro getName]
+    if {[pin_y $macro {rdata_out[0]}] < [pin_y $macro {wdata_in[0]}]} { fail "$name has its read data pins below its write pins" }
+    set bands [lmap blockage [$block getBlockages] { expr {[$blockage getMaxDensity] > 0 ? $blockage : [continue]} }]
+    if {![llength $bands]} return
+    lassign [box_um $macro] x0 y0 x1 y1
+    set pin_edge [expr {$pins_east ? $x1 : $x0}]
+    set banded 0
+    foreach blockage $bands {
+        set box [$blockage getBBox]
+        set bx0 [um [$box xMin]]
+        set bx1 [um [$box xMax]]
+        set near [expr {$pins_east ? $bx0 - $pin_edge : $pin_edge - $bx1}]
+        if {$near >= $halo - 0.06 && $near <= $halo + 0.06 && [um [$box yMin]] <= $y0 + 0.06 && [um [$box yMax]] >= $y1 - 0.06} { set banded 1 }
+    }
+    if {!$banded} { fail "$name has no hold-buffer band along its pin edge" }
+}
+set pin_sides {}
 foreach macro $macros {
     set name [$macro getName]
     lassign [box_um $macro] x0 y0 x1 y1
@@ -122,6 +148,7 @@ foreach macro $macros {
         incr pins
     }
     set pins_east [expr {$pin_x / $pins > ($x0 + $x1) / 2}]
+    dict set pin_sides $name $pins_east
     switch -glob $name {
         u_tap_table_* {
             if {!$pins_east} { fail "$name has its pins facing west" }
@@ -132,9 +159,29 @@ foreach macro $macros {
         u_capture_buffer_* {
             if {$y0 - $cy0 >= 0.27} { fail "$name is not on the south edge" }
             if {$x0 < ($cx0 + $cx1) / 2} { fail "$name is not in the south-east" }
+            if {[string match fakeregfile* [[$macro getMaster] getName]]} { check_register_file $macro $pins_east }
         }
     }
 }
+
+set register_files [lmap macro $macros { expr {[string match fakeregfile* [[$macro getMaster] getName]] ? $macro : [continue]} }]
+if {[llength $register_files] == 2} {
+    # Both files face the channel between them, which must take both halos and both input hold bands
+    # (2 x 2 + 2 x 4 um).
+    set register_files [lsort -command {apply {{a b} { expr {[lindex [box_um $a] 0] < [lindex [box_um $b] 0] ? -1 : 1} }}} $register_files]
+    lassign $register_files west east
+    if {![dict get $pin_sides [$west getName]]} { fail "[$west getName] has its pins facing west" }
+    if {[dict get $pin_sides [$east getName]]} { fail "[$east getName] has its pins facing east" }
+    set register_file_channel [expr {[lindex [box_um $east] 0] - [lindex [box_um $west] 2]}]
+    puts [format "register file channel %.2f um (at least 12 um)" $register_file_channel]
+    if {$register_file_channel < 12.0} {
+        fail [format "%s and %s leave a %.2f um channel between their pin edges, under 12 um" \
+            [$west getName] [$east getName] $register_file_channel]
+    }
+} elseif {[llength $register_files]} {
+    fail "[llength $register_files] register files, not 2"
+}
+
 # Tap tables in two columns, XI/XQ west of YI/YQ
 foreach {upper lower} {u_tap_table_xi u_tap_table_xq u_tap_table_yi u_tap_table_yq} {
     lassign [box_um [$block findInst $upper.u_ram]] ux0 uy0

@@ -10,9 +10,9 @@ import numpy
 
 SIGNAL_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 HORIZONTAL = {"M2", "M4", "M6"}
-# Layers that the fakeram macros obstruct
+# Layers that the SRAM macros and register files obstruct
 MACRO_OBSTRUCTED = {"M2", "M3", "M4"}
-MACRO_PREFIX = "fakeram"
+MACRO_PREFIX = "fake"
 
 
 def read_def(path):

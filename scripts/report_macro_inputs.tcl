@@ -67,35 +67,87 @@ proc added_cells {iterm} {
     return $count
 }
 
+# A register file's read inputs (ren_in, raddr_in) are checked at rclk and the rest at wclk.
+proc clock_pins_of {inst} {
+    lmap pin {clk wclk rclk} { expr {[$inst findITerm $pin] ne "NULL" ? $pin : [continue]} }
+}
+proc checked_at {pin clock_pin} {
+    switch $clock_pin {
+        rclk { string match r* $pin }
+        wclk { expr {![string match r* $pin]} }
+        default { return 1 }
+    }
+}
+
 puts [format "%-26s %12s %12s %12s %12s %8s" macro "hold FF in" "setup SS in" "hold FF out" "setup SS out" "added"]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set name [$inst getName]
-    set inputs {}
-    set added 0
-    foreach iterm [$inst getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        if {![$iterm isInputSignal] || $pin eq "clk" || [$iterm getNet] eq "NULL"} continue
-        lappend inputs [get_pins $name/$pin]
-        if {[dict size $before]} { incr added [added_cells $iterm] }
+    set clock_pins [clock_pins_of $inst]
+    foreach clock_pin_name $clock_pins {
+        set inputs {}
+        set added 0
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {![$iterm isInputSignal] || $pin in $clock_pins || [$iterm getNet] eq "NULL" || ![checked_at $pin $clock_pin_name]} continue
+            lappend inputs [get_pins $name/$pin]
+            if {[dict size $before]} { incr added [added_cells $iterm] }
+        }
+        set clock_pin [get_pins $name/$clock_pin_name]
+        set label [expr {$clock_pin_name eq "clk" ? $name : "$name/$clock_pin_name"}]
+        puts [format "%-26s %12s %12s %12s %12s %8s" $label \
+            [worst -path_delay min -scene ff -to $inputs] [worst -path_delay max -scene ss -to $inputs] \
+            [worst -path_delay min -scene ff -from $clock_pin] [worst -path_delay max -scene ss -from $clock_pin] \
+            [expr {[dict size $before] ? $added : "-"}]]
     }
-    set clock_pin [get_pins $name/clk]
-    puts [format "%-26s %12s %12s %12s %12s %8s" $name \
-        [worst -path_delay min -scene ff -to $inputs] [worst -path_delay max -scene ss -to $inputs] \
-        [worst -path_delay min -scene ff -from $clock_pin] [worst -path_delay max -scene ss -from $clock_pin] \
-        [expr {[dict size $before] ? $added : "-"}]]
 }
 
 # GATING CHECKS
-# The enable of each macro's clock gate, where there is one
+# The enable of each macro clock pin's gate, where there is one
 puts [format "%-36s %-20s %12s %12s" gate cell "setup SS" "hold FF"]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set driver [[[$inst findITerm clk] getNet] getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set gate [$driver getInst]
-    if {![string match ICG* [[$gate getMaster] getName]]} continue
-    set enable [get_pins [$gate getName]/ENA]
-    puts [format "%-36s %-20s %12s %12s" [$gate getName] [[$gate getMaster] getName] \
-        [worst -path_delay max -scene ss -to $enable] [worst -path_delay min -scene ff -to $enable]]
+    foreach clock_pin_name [clock_pins_of $inst] {
+        set driver [[[$inst findITerm $clock_pin_name] getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set gate [$driver getInst]
+        if {![string match ICG* [[$gate getMaster] getName]]} continue
+        set enable [get_pins [$gate getName]/ENA]
+        puts [format "%-36s %-20s %12s %12s" [$gate getName] [[$gate getMaster] getName] \
+            [worst -path_delay max -scene ss -to $enable] [worst -path_delay min -scene ff -to $enable]]
+    }
+}
+
+# HOLD BETWEEN THE TREES
+# Worst hold at FF from the registers of each root mux's tree to those of the other, which in shift mode
+# (MACRO_INPUTS_SDC with the shift constraints) share scan_clk
+proc tree_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        if {[string match u_*_clock_mux.clock_out [$net getName]]} { return [$net getName] }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set source [$driver getInst]
+        set input [$source findITerm [expr {[string match ICG* [[$source getMaster] getName]] ? "CLK" : "A"}]]
+        if {$input eq "NULL"} { return "" }
+        set net [$input getNet]
+    }
+    return ""
+}
+set trees {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm CLK] eq "NULL" || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+    set tree [tree_of $inst]
+    if {$tree ne ""} { dict lappend trees $tree [$inst getName] }
+}
+if {[dict size $trees] == 2} {
+    puts [format "%-52s %8s %12s" "from tree -> to tree" registers "hold FF"]
+    foreach from [dict keys $trees] {
+        foreach to [dict keys $trees] {
+            if {$from eq $to} continue
+            set launch [lmap name [dict get $trees $from] { get_pins $name/CLK }]
+            set capture [lmap name [dict get $trees $to] { get_cells $name }]
+            puts [format "%-52s %8d %12s" "$from -> $to" [llength $launch] [worst -path_delay min -scene ff -from $launch -to $capture]]
+        }
+    }
 }
