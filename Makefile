@@ -32,10 +32,10 @@ PLACED_NETLIST := $(FLOW_RESULTS)/3_3_place_gp.v
 
 # The function checks of release 1.0's source, of the patched source (which releases 1.1 and 2.0 share)
 # and of the doubly patched source of release 2.1 (which the derivative shares), and the flows of release
-# 1.0, the grade, the derivative and release 3.1 run side by side.
+# 1.0, the grade, the derivative, release 3.1 and release 3.2 run side by side.
 ci:
-	$(MAKE) --no-print-directory eco-source insert-source gated-source $(CELL_MODEL_DIR)/.done
-	$(MAKE) --no-print-directory -j4 --output-sync=target function eco-function insert-function ci-release grade-ci compact-ci gated-ci
+	$(MAKE) --no-print-directory eco-source insert-source gated-source two-clock-source $(CELL_MODEL_DIR)/.done
+	$(MAKE) --no-print-directory -j4 --output-sync=target function eco-function insert-function ci-release grade-ci compact-ci gated-ci two-clock-ci
 	@echo "ci passed"
 
 # Each lane runs its own steps in order.
@@ -88,7 +88,8 @@ test-floorplan-check:
 # GDS, its checks, offset paths and views, and its sign-off; then the grade's spare cells and the release 2.1
 # metal-only ECO on them, each with its checks and sign-off; then the compact derivative from the release 2.1
 # netlist to GDS, its checks, offset paths and views, and its sign-off; then release 3.1 from synthesis of the
-# third patch's source to GDS, its checks, offset paths and views, and its sign-off. Outside CI.
+# third patch's source to GDS, its checks, offset paths and views, and its sign-off; then release 3.2 from
+# synthesis of the fourth patch's source likewise. Outside CI.
 ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_capture_eco.toml
 signoff:
 	$(MAKE) --no-print-directory layout
@@ -114,6 +115,10 @@ signoff:
 	$(MAKE) --no-print-directory gated-layout
 	$(MAKE) --no-print-directory gated-checks gated-test-checks gated-offsets gated-handoff
 	signoff run $(GATED_SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory two-clock-layout
+	$(MAKE) --no-print-directory two-clock-checks two-clock-test-checks two-clock-offsets two-clock-handoff
+	$(MAKE) --no-print-directory two-clock-bench test-two-clock-bench two-clock-gated-bench two-clock-frozen-start
+	signoff run $(TWO_CLOCK_SIGNOFF_CONFIG)
 	$(MAKE) --no-print-directory hold-count-releases
 
 # SYNTHESIS
@@ -408,3 +413,4 @@ include gated/gated.mk
 include tests/gated/gated_bench.mk
 include tests/power/power.mk
 include two_clock/two_clock.mk
+include tests/two_clock/two_clock_bench.mk

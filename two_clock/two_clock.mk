@@ -175,9 +175,9 @@ two-clock-offsets:
 
 # CONTINUOUS INTEGRATION
 # Release 3.2's flow through global placement with its spares and stitch, the floorplan check, the early
-# sign-off on the placed DEF, the pin check with its bad cases, and the reset check's valid bits with their
-# bad case. TWO_CLOCK_CI_BENCH names the bench targets that the lane runs after them.
-TWO_CLOCK_CI_BENCH ?=
+# sign-off on the placed DEF, the pin check with its bad cases, the crossing tests with their bad patches,
+# release 3.1's extra bench on this release, and the reset check's valid bits with their bad case.
+TWO_CLOCK_CI_BENCH ?= two-clock-bench test-two-clock-bench two-clock-gated-bench
 .PHONY: two-clock-ci
 two-clock-ci: two-clock-synth $(TWO_CLOCK_REGISTER_FILE_LEF) $(CELL_MODEL_DIR)/.done
 	$(TWO_CLOCK_LAYOUT_ENV) $(TWO_CLOCK_MAKE) -j1 ci-flow
@@ -209,3 +209,20 @@ two-clock-congestion:
 
 two-clock-crossing:
 	$(TWO_CLOCK_MACRO_ENV) $(MAKE) --no-print-directory compact-crossing COMPACT_RESULTS=$(TWO_CLOCK_RESULTS) COMPACT_CHECKS_BUILD=$(TWO_CLOCK_CHECKS_BUILD)
+
+# FROZEN SLOT
+# The sign-off holds release 3.2 to release 3.1's outline, pins and pin order. Its frozen check reads the
+# start DEF with this release's views, which hold no 128x64 SRAM, so it is given release 3.1's routed DEF
+# with the two capture buffers' master renamed to the register file and without its wiring: the die, rows,
+# tracks, pins and placed cells are those of release 3.1.
+TWO_CLOCK_FROZEN_START := $(TWO_CLOCK_BUILD)/frozen/gated_slot.def
+.PHONY: two-clock-frozen-start
+two-clock-frozen-start: $(TWO_CLOCK_FROZEN_START)
+
+$(TWO_CLOCK_FROZEN_START): $(GATED_RESULTS)/6_final.def
+	mkdir -p $(@D)
+	awk '/^(SPECIALNETS|NETS) / { skip = 1 } !skip { print } /^END (SPECIALNETS|NETS)$$/ { skip = 0 }' $< \
+	  | sed 's/^\( *- u_capture_buffer_[xy]\.u_ram \)fakeram7_128x64 /\1fakeregfile_128x64 /' > $@
+	test "$$(grep -c ' fakeregfile_128x64 ' $@)" = 2
+	sed -n '/^DIEAREA/p; /^ROW /p; /^PINS /,/^END PINS/p' $< > $@.kept
+	sed -n '/^DIEAREA/p; /^ROW /p; /^PINS /,/^END PINS/p' $@ | cmp - $@.kept

@@ -25,7 +25,9 @@ power_plusargs = +$$(echo $(1) | sed 's/,/ +/g') \
 
 POWER_MONITORS_insert := $(POWER_LOAD_MONITOR)
 POWER_MONITORS_gated := $(POWER_LOAD_MONITOR) $(POWER_EDGE_COUNTER)
-POWER_VERILATOR_NEEDS := $(if $(filter 1,$(POWER_VERILATOR)),$(POWER_BUILD)/verilator/insert/bench $(POWER_BUILD)/verilator/gated/bench)
+POWER_MONITORS_two_clock := $(POWER_LOAD_MONITOR)
+POWER_WINDOW_RELEASES := insert gated two_clock
+POWER_VERILATOR_NEEDS := $(if $(filter 1,$(POWER_VERILATOR)),$(foreach release,$(POWER_WINDOW_RELEASES),$(POWER_BUILD)/verilator/$(release)/bench))
 
 .PHONY: power-window test-power-window table-edges
 
@@ -41,11 +43,11 @@ $(POWER_BUILD)/verilator/%/bench: build/%/source/.applied $(POWER_LOAD_MONITOR) 
 	  || { tail -n 20 $(@D)/build.log; exit 1; }
 
 # SEEDS AND RELEASES
-# Every run must pass the window check, and the default seed must give the same load end on both releases.
-power-window: $(INSERT_SOURCE)/.applied $(GATED_SOURCE)/.applied $(POWER_VERILATOR_NEEDS)
+# Every run must pass the window check, and the default seed must give the same load end on every release.
+power-window: $(INSERT_SOURCE)/.applied $(GATED_SOURCE)/.applied $(TWO_CLOCK_SOURCE)/.applied $(POWER_VERILATOR_NEEDS)
 	mkdir -p $(POWER_BUILD)/window
 	test -n "$(POWER_FROM_NS)" || { echo "no from_ns in $(POWER_CONFIG)"; exit 1; }
-	for release in insert gated; do \
+	for release in $(POWER_WINDOW_RELEASES); do \
 	  for seed in $(POWER_SEEDS); do \
 	    log=$(POWER_BUILD)/window/$$release.seed$$seed.log; \
 	    $(call run_simulation,sawfish_tr_tb,$(call power_files,build/$$release/source,$(POWER_LOAD_MONITOR)),$(call power_options,build/$$release/source) $(call power_plusargs,test=workload) +seed=$$seed,$$log); \
@@ -54,9 +56,9 @@ power-window: $(INSERT_SOURCE)/.applied $(GATED_SOURCE)/.applied $(POWER_VERILAT
 	  done; \
 	  grep -h '^TABLE LOAD\|^TRAFFIC\|^RUN END' $(POWER_BUILD)/window/$$release.seed1.log > $(POWER_BUILD)/window/$$release.seed1.times; \
 	done
-	cmp $(POWER_BUILD)/window/insert.seed1.times $(POWER_BUILD)/window/gated.seed1.times
+	for release in $(POWER_WINDOW_RELEASES); do cmp $(POWER_BUILD)/window/insert.seed1.times $(POWER_BUILD)/window/$$release.seed1.times || exit 1; done
 	if [ "$(POWER_VERILATOR)" = 1 ]; then \
-	  for release in insert gated; do \
+	  for release in $(POWER_WINDOW_RELEASES); do \
 	    log=$(POWER_BUILD)/verilator/$$release/workload.log; \
 	    $(POWER_BUILD)/verilator/$$release/bench +verilator+seed+1 $(call power_plusargs,test=workload) > $$log 2>&1 \
 	      || { tail -n 5 $$log; exit 1; }; \
@@ -64,7 +66,9 @@ power-window: $(INSERT_SOURCE)/.applied $(GATED_SOURCE)/.applied $(POWER_VERILAT
 	    echo "$$release as the sign-off runs it: $$(grep -h '^TABLE LOAD\|^TRAFFIC\|^RUN END' $$log | tr '\n' ' ')"; \
 	    grep -h '^TABLE LOAD\|^TRAFFIC\|^RUN END' $$log > $(POWER_BUILD)/verilator/$$release/workload.times; \
 	  done; \
-	  cmp $(POWER_BUILD)/verilator/insert/workload.times $(POWER_BUILD)/verilator/gated/workload.times; \
+	  for release in $(POWER_WINDOW_RELEASES); do \
+	    cmp $(POWER_BUILD)/verilator/insert/workload.times $(POWER_BUILD)/verilator/$$release/workload.times || exit 1; \
+	  done; \
 	fi
 
 # A window that opens inside the load must fail.
@@ -104,6 +108,7 @@ table-edges: $(GATED_SOURCE)/.applied $(if $(filter 1,$(POWER_VERILATOR)),$(POWE
 # the training and capture runs, where the banks and buffers work. Each configuration is the release's own
 # with its [power] table replaced, written into the build folder.
 POWER_RUNS := gated:whole:test=workload gated:training:test=training gated:capture:test=capture \
+	two_clock:whole:test=workload two_clock:training:test=training two_clock:capture:test=capture \
 	compact:training:test=training compact:capture:test=capture
 power_config_of = signoff/$(DESIGN)_1200_$(1).toml
 .PHONY: power-runs
