@@ -410,7 +410,7 @@ include eco/insert.mk
 include compact/compact.mk
 include scripts/hold_count.mk
 include gated/gated.mk
+include two_clock/two_clock.mk
 include tests/gated/gated_bench.mk
 include tests/power/power.mk
-include two_clock/two_clock.mk
 include tests/two_clock/two_clock_bench.mk
