@@ -83,6 +83,20 @@ sawfish_tr_1200_spare,setup_slack_ns,0.022029
 sawfish_tr_1200_spare,synth_cells,46122
 sawfish_tr_1200_spare,timed_endpoints,29485
 sawfish_tr_1200_spare,wire_length_um,330696
+sawfish_tr_1200_two_clock,bench_symbols_per_cycle,2
+sawfish_tr_1200_two_clock,cell_area_um2,7165.52
+sawfish_tr_1200_two_clock,core_area_um2,15425.6
+sawfish_tr_1200_two_clock,die_area_um2,16517.4
+sawfish_tr_1200_two_clock,excepted_endpoints,1024
+sawfish_tr_1200_two_clock,exceptions,16
+sawfish_tr_1200_two_clock,hold_slack_ns,0.011709
+sawfish_tr_1200_two_clock,max_delays_ns,12.708
+sawfish_tr_1200_two_clock,period_ns,0.833
+sawfish_tr_1200_two_clock,power_mw,39.2359
+sawfish_tr_1200_two_clock,setup_slack_ns,0.017998
+sawfish_tr_1200_two_clock,synth_cells,40593
+sawfish_tr_1200_two_clock,timed_endpoints,29731
+sawfish_tr_1200_two_clock,wire_length_um,323092
 sawfish_tr_capture_eco,bench_symbols_per_cycle,2
 sawfish_tr_capture_eco,cell_area_um2,6987.87
 sawfish_tr_capture_eco,core_area_um2,18812.9
