@@ -434,3 +434,47 @@ command's help, with no run.
      - minor
      - The specification defines the endpoint as the edge at which the table output equals a fresh read of the address that the loop formed.
      - the loop-latency check (``make gated-checks``, 7 cycles) and the extra bench's per-cycle assertion
+
+Release 3.2 review
+------------------
+
+The release 3.2 section of the plan (two-clock capture buffers on register files) was read against the
+requirements, with the register file's pins, size and Liberty and the bridge's RTL, with no run. The macro
+area, the read path's and gate enables' timing on 5 ns, the hold at the macro pins, the power window, the IR
+figure and the utilization held. No floorplan misfit could be shown from the plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - A hold-off counter after an arm write would change no outcome, so a release fault planted on it could never be caught. The core raises the acknowledge at the edge that takes the arm, and the write completes only after the acknowledge's synchronizer and the registered ``apb_pready``, so the quiet level, crossing through a synchronizer of the same depth, is already seen at the next transfer's setup-phase edge.
+     - serious
+     - No counter. The specification derives the margin from the synchronizer depths and the bridge's registered response (Two-clock capture buffers, Crossing). The release fault drops the arm's clear of ``capture_quiet`` instead, which changes an outcome, and the bench asserts in every run, independent of the address, that no capture write falls within one clk_core period of an accepted read's ``rclk`` edge.
+     - the crossing tests' reads in each clk_apb cycle from 0 to 8 after each kind of arm (test=buffer_after_arm) and the port assertion in every run of them (``make two-clock-bench``), the fault ``drop_quiet_arm_clear`` in the release run (``runs/signoff_two_clock.rst``)
+   * - T2
+     - With a fully registered response the planned pipeline gives two wait states, 2,048 cycles for the read-out.
+     - moderate
+     - The read strobe and address are registered at the setup-phase edge, the register file reads and ``apb_pready`` rises at the next, and ``apb_prdata`` comes from the macro output through the read multiplexer, whose select is a register: one wait state, 1,536 cycles.
+     - the read-out, 1,536 clk_apb cycles against release 3.1's 4,095 (``make two-clock-readout``, ``runs/two_clock_readout.rst``), and ``apb_prdata`` at +1,729 ps of its 2.5 ns budget at SS (``runs/two_clock_layout.rst``)
+   * - T3
+     - A quiet level formed as an OR of unit states can show quiet for about two clk_core edges when an aligned capture starts, and behind the capture clock gate it would stop with that clock.
+     - moderate
+     - One set/clear register, ``capture_quiet``, on the free clk_core tree, low from the edge that takes an arm (either register) until the last buffer write, with an arm from training still on its way holding it low, or core reset.
+     - 24 aligned captures at all eight clk_core phases under a read loop (test=aligned_phases), and the bad patches with the register behind the capture gate and with an OR of states (``make test-two-clock-bench``). The OR that T3 describes shows no gap in this RTL, since capture takes a training arm exactly two edges after the correlator and the correlator stays busy meanwhile, so the OR patch also takes the correlator's busy state and is caught only where a busy capture ignores a training arm
+   * - T4
+     - In scan shift both ports take every scan_clk edge with shift data on their strobes and addresses, so the model's collision check would fire in the shift simulation.
+     - minor
+     - The shift simulation turns the collision check off by a plusarg, since the contents are undefined after shift, and fails on any other model message.
+     - the scan shift check on the release 3.2 netlist with the plusarg, no model message, and its bad case without it, which stops on 33 collision messages (``make two-clock-checks``, ``make two-clock-test-checks``)
+   * - T5
+     - The synchronizer resets to "not quiet", so a buffer read right after an APB reset alone would fail with no capture anywhere.
+     - minor
+     - Such a read waits until the synchronizer has taken two edges since the reset, and is then answered by the level.
+     - the reads in the first cycles after an APB reset alone, with and without a capture (test=buffer_resets). The synchronizer's reset value itself is never used, since the wait covers the two edges in which it could be, so the bad patch that resets it to quiet passes every run and is listed as unreached
+

@@ -501,6 +501,41 @@ them (``HOLD_REPAIR_APART``), so that the hold pass's own cells can be read from
 pass still inserts a few hold buffers of its own (48 in the release run), so the hold-buffer count takes
 the whole stage, as in the other releases.
 
+Two-clock release
+-----------------
+
+Release 3.2 is release 3.1 with each capture buffer on a two-port register file (fakeregfile_128x64),
+written on clk_core and read on clk_apb, laid out again from synthesis. ``make two-clock-layout``
+synthesizes the RTL with all four patches (40,601 cells, ten macro clock gates) with the register file's
+view in place of the 128x64 SRAM's, and runs the flow with ``two_clock/config.mk``, which includes release
+3.1's settings and adds only the floorplan of the capture slot and the router's view of the register file.
+The database is in ``build/two_clock/flow``.
+
+Floorplan. The register files stand at the two ends of release 3.1's capture slot on the south edge
+(``CAPTURE_SLOT_WIDTH`` = 33.44 um), facing each other across a channel of 16.70 um, with their read pins
+at the top (the west file R180, the east file MX). The capture control sits north of the slot and drives
+the write data and both addresses into the channel, and the read multiplexer's word leaves the channel
+above the west file towards the APB slave, where every horizontal layer is free. Each file has a 2 um halo
+and a 4 um hold-buffer band at half density along its pin edge, inside the channel. Four arrangements were
+judged at global route before this one (``runs/two_clock_layout.rst``). Facing the APB slave sent 100 of
+the west file's 128 write-data wires and the shared addresses across it on M6, the only horizontal layer
+over a macro, and the read pins at the bottom sent the read word across it at the slave's height.
+
+Router view. The kit's abstract of the register file obstructs M4 only from 0.1 um inside its pin edge,
+and the router then dropped vias onto the pins and between them (694 violations at the two pin edges). The
+flow reads a copy made at run time with M4 obstructed over the whole file, as on the kit's SRAM abstracts
+(``REGISTER_FILE_LEF``). The sign-off and the hand-off views read the kit's abstract, and the copy only
+takes routing room away.
+
+Gates. Every macro clock pin (``clk``, ``wclk``, ``rclk``) has its own gate, and the clock step treats each
+as release 3.1 treats its eight. It traces each gate's clock input to its root mux before the tree and
+stops unless that is the pin's own clock (FLW-0928), and after the tree it connects the gate beside the
+nearest leaf buffer of that clock's ungated tree: clk_core for the tables, banks and write gates, clk_apb
+for the two read gates. It stops unless every macro clock pin ends with its own gate on the right tree
+driving it alone (FLW-0935). The clk_apb tree's flops stay within a few picoseconds of each other, and its
+skew is the read gates' stage. In shift mode the clk_apb mean stands 9.3 ps after clk_core's (9.5 ps in
+3.1), so the delay chain stays at seven buffers.
+
 What was run
 ------------
 

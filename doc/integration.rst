@@ -501,6 +501,78 @@ clk_apb, mean                       274.6      195.3      150.9
 The six ``sta`` sessions of the hand-off check pass on the derivative's views, with worst setup and hold of
 10.8 and 26.9 ps (func, SS), 198.8 and 21.9 ps (func, TT) and 236.9 and 13.1 ps (func, FF).
 
+Release 3.2
+-----------
+
+Release 3.2 is release 3.1 with each capture buffer on a two-port register file (fakeregfile_128x64),
+written on clk_core by capture and read on clk_apb by the APB slave (specification, Two-clock capture
+buffers). It is laid out again from synthesis at 0.833 ns on release 3.1's slot. At the boundary:
+
+- The outline, every pin's position and the pin order are those of release 3.1 (the sign-off's frozen check
+  against release 3.1's routed layout, and ``make two-clock-handoff`` against release 2.0's pin order).
+- The ports are unchanged. The ID is 0x53540003, so firmware can tell release 3.2. A capture-buffer read
+  takes three clk_apb cycles and fails at once with ``apb_pslverr`` while a capture is armed or running,
+  where release 3.1 waited (interface, Release 3.2). Firmware reads the buffers after CAPTURE_CONTROL shows
+  done.
+- After scan shift, a core reset and a reload of the tap tables are still required, and the capture
+  buffers' contents are undefined.
+- The hub carries a crossing through each register file, from its write port on clk_core to its read port
+  on clk_apb. The sign-off's crossing check does not look inside a macro, so that crossing rests on the
+  design's quiet level and its synchronizer and on the bench (specification, Two-clock capture buffers,
+  Crossing). A top that runs its own crossing analysis should list it the same way.
+- The register files are fakeregfile_128x64 from the kit: abstract ``lef/fakeregfile_128x64.lef`` and
+  typical-only Liberty ``lib/NLDM/fakeregfile_128x64.lib`` of the platform. The kit has no layout for them,
+  so the GDS holds an empty cell of that name for each, as for the SRAMs. The router reads a copy of the
+  abstract with M4 obstructed over the whole macro (flow notes, Two-clock release), and the views below
+  were written with the kit's own abstract and Liberty.
+
+The views are made by the same rules and checks, with ``make two-clock-handoff``, into
+``build/two_clock/handoff``:
+
+=================  ===========================================================================================
+View               Change against release 3.1
+=================  ===========================================================================================
+GDS                A new layout on the same slot, with ten macro clock gates at the macro pins, the two
+                   register files facing each other at the ends of the capture slot, 75 spare groups and
+                   47,634 standard cells.
+abstract (LEF)     The same outline, pins and ports.
+pin order          The same.
+netlist            From release 3.2's layout. Ports are unchanged; the register files are
+                   ``u_capture_buffer_x.u_ram`` and ``u_capture_buffer_y.u_ram``, with their gates
+                   ``u_capture_buffer_*.u_write_clock_gate.u_cell`` (clk_core) and
+                   ``u_capture_buffer_*.u_read_clock_gate.u_cell`` (clk_apb), ICGx5, SLVT.
+SPEF               Extracted from release 3.2's layout.
+constraints        Those of the grade. The reference pins are ``u_capture_control.held_y[3]$_DFFE_PP_/CLK``
+                   for clk_core and scan_clk (269.6 and 272.7 ps at SS, means 269.5 and 272.7) and
+                   ``u_apb_bridge.register_read_data[30]$_SDFF_PP0_/CLK`` for clk_apb (278.6 ps, mean
+                   278.8).
+timing models      Written from release 3.2's layout, one corner a session, with the register file's
+                   Liberty. Same ports, clocks and arcs; ``apb_prdata`` now has a path from clk_apb
+                   through the register files' read port.
+=================  ===========================================================================================
+
+The scan chains hold 1,010 or 1,011 flops on each of the seven clk_core chains and 101 on the clk_apb chain,
+which now holds the read pipeline.
+
+Insertion delay from the pin, from ``make two-clock-checks`` on the final layout, to every register and
+macro clock pin through the gates:
+
+==================================  =========  =========  =========
+Insertion delay from the pin        SS (ps)    TT (ps)    FF (ps)
+==================================  =========  =========  =========
+clk_core, earliest sink             263.8      197.9      161.8
+clk_core, mean                      269.5      203.2      168.0
+clk_core, latest sink               294.3      221.6      182.5
+clk_core skew                       30.5       23.6       20.7
+clk_apb, mean                       278.8      198.7      154.0
+clk_apb, latest sink                305.6      218.4      169.6
+clk_apb skew                        30.0       22.6       18.7
+==================================  =========  =========  =========
+
+The latest clk_apb sink is the west register file's read clock pin behind its gate. The six ``sta``
+sessions of the hand-off check pass on release 3.2's views, with worst setup and hold of 11.3 and 28.8 ps
+(func, SS), 197.4 and 21.9 ps (func, TT) and 235.3 and 11.6 ps (func, FF).
+
 Release 3.1
 -----------
 

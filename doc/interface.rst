@@ -133,7 +133,9 @@ Ports
 APB transfers
 -------------
 
-The slave follows APB3. A transfer starts with ``apb_psel`` high and ``apb_penable`` low, and completes in the first access cycle with ``apb_pready`` high. Every transfer has wait states while it crosses to clk_core and back, typically 6 to 10 clk_apb cycles, and longer where a memory access waits. ``apb_pslverr`` is high in the completing cycle of a transfer that fails.
+The slave follows APB3. A transfer starts with ``apb_psel`` high and ``apb_penable`` low, and completes in the first access cycle with ``apb_pready`` high. Every transfer has wait states while it crosses to clk_core and back, typically 6 to 10 clk_apb cycles, and longer where a memory access waits. ``apb_pslverr`` is high in the completing cycle of a transfer that fails. From release 3.2 a capture-buffer read does not cross: it takes three clk_apb cycles (one wait state), or two when it fails.
+
+A transfer that crosses is carried by a four-phase handshake, and a new one starts only once the core side has dropped the acknowledge of the one before. A transfer set up in the cycle after the previous one completes therefore takes one clk_apb cycle more than one set up after an idle gap. With clk_core at 833 ps and clk_apb at 5 ns, a register read or write in the bench takes 5 clk_apb edges from the setup-phase edge to the completing edge after an idle gap, and 6 when set up right after another transfer.
 
 A transfer fails, and has no effect, when:
 
@@ -159,8 +161,8 @@ Addresses are byte addresses. Every register resets with ``core_rst_n`` and keep
    * - 0x000
      - ID
      - RO
-     - 0x53540002
-     - block identifier and version. [31:16] 0x5354, [15:0] the functional release: 0x0001 for releases 1.0 to 2.0, 0x0002 for release 2.1
+     - 0x53540003
+     - block identifier and version. [31:16] 0x5354, [15:0] the functional release: 0x0001 for releases 1.0 to 2.0, 0x0002 for releases 2.1 to 3.1, 0x0003 for release 3.2
    * - 0x004
      - CONTROL
      - RW
@@ -271,8 +273,14 @@ Requests that meet
        clocks and tap-table reads).
    * - APB access to a reference bank while the correlator reads it
      - The correlator reads first. The APB access waits for a cycle in which the correlator does not read that bank.
-   * - APB read of a capture buffer while capture is armed
+   * - APB read of a capture buffer while capture is armed (to release 3.1)
      - Capture writes first. The read waits for a cycle without a capture write to that buffer, so it can wait until capture is done. The data read is the word as it stands at that cycle.
+   * - APB read of a capture buffer while a capture is armed or running (from release 3.2)
+     - The read completes at once with ``apb_pslverr`` and data 0. Firmware reads the buffers after CAPTURE_CONTROL shows done. A capture armed from training or through CAPTURE_CONTROL that gets no valid symbols keeps the buffers unreadable until it has run or a core reset ends it.
+   * - APB read of a capture buffer right after the arming write completes (from release 3.2)
+     - Already refused: the capture's quiet level reaches the APB side before the arming write completes (specification, Two-clock capture buffers, Crossing).
+   * - APB read of a capture buffer in the first two clk_apb edges after an APB reset (from release 3.2)
+     - The read waits until the quiet level's synchronizer has taken two edges, and is then answered by that level: data when no capture is armed or running, ``apb_pslverr`` otherwise.
    * - APB access while core_rst_n is asserted
      - ``apb_pslverr`` without effect, except a write already in flight, which may land.
    * - APB access while apb_presetn is asserted
@@ -304,3 +312,22 @@ Requests that meet
        at the next edge.
    * - SLIP_COUNT write in the cycle of an insert (from release 2.1)
      - The counter is cleared and that insert is not counted, and IRQ_STATUS.insert is still set.
+
+Release 3.2
+-----------
+
+Release 3.2 changes three things at the ports, and firmware can tell it by ID 0x53540003:
+
+- A capture-buffer read is answered on the clk_apb side in three cycles, so a full read-out of both
+  buffers takes 1,536 clk_apb cycles, against 6 to 10 cycles a word through the handshake before.
+- A capture-buffer read while a capture is armed or running, as the clk_apb side knows it, completes at
+  once with ``apb_pslverr`` and data 0, where release 3.1 waited for a cycle without a capture write. The
+  wait is not kept, since an aligned capture armed from training may wait indefinitely for its training
+  block and the bus would hang.
+- A read in the first two clk_apb edges after an APB reset waits for the quiet level's synchronizer, so a
+  read right after an APB reset alone returns data when no capture is armed.
+
+A buffer read during core reset, or before the core-reset flag releases, still fails, as every access of
+core-side state does. The buffers keep their words through either reset, and after scan shift their
+contents are undefined. The timing and the outcome in every state are given in the specification (Two-clock
+capture buffers, release 3.2).

@@ -450,6 +450,104 @@ valid bit.
 table output equals a fresh read of the address that the loop formed, whether or not the table takes
 that edge.
 
+Two-clock capture buffers (release 3.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.2 is the release 3.1 function with each capture buffer on a two-port register file
+(fakeregfile_128x64), written on clk_core by capture and read on clk_apb by the APB slave. The ID is
+0x53540003. The tap tables and reference banks, their gates, the datapath and the loop latency are those
+of release 3.1.
+
+*Write port.* Capture packs and writes words as before. Each buffer's write strobe is a register on the
+free clk_core tree, and it opens the buffer's write gate (an integrated clock gate with its test enable on
+``scan_en``) for the next edge, at which the register file stores the whole word (``wmask_in`` is tied to
+all ones). The write address and data are registered on the capture clock at the same edge as the strobe.
+
+*Read port.* A read of a CAPTURE address no longer crosses the handshake. The APB slave answers it on
+clk_apb with one wait state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk_apb edge
+     - action
+   * - S, the setup-phase edge
+     - If the read may be answered with data (below), the word, half and polarization are registered
+       with the read strobe of that buffer.
+   * - S+1
+     - The read strobe opens the buffer's read gate, so ``rclk`` takes this edge and the register file
+       drives the word. ``apb_pready`` rises, and ``apb_prdata`` comes from the register file's output
+       through the read multiplexer, whose select was registered at S.
+   * - S+2
+     - The transfer completes.
+
+A buffer read therefore takes three clk_apb cycles, and a full read-out of both buffers (512 transfers)
+takes 1,536. The read-out is measured in the bench.
+
+*Quiet level.* ``capture_quiet`` is a single register on the free clk_core tree, high while no capture
+can write a buffer. Core reset sets it. It clears at the edge at which capture takes a CAPTURE_CONTROL arm,
+and at the edge A at which the correlator takes a training arm with TRAIN_CONTROL.capture at 1. It sets
+again at the edge at which the register files take the last word of a capture, unless an arm from training
+is then on its way to capture (between edges A and A+2). A training arm whose part capture ignores because
+capture is busy leaves the level to the running capture, which sets it at its own last word. The register
+is not behind the capture clock gate, whose clock stops on the edge after busy clears and would miss the
+correlator's edge A, and it is not formed from the units' states.
+
+*Crossing.* The quiet level crosses to clk_apb through a two-stage synchronizer whose second stage an APB
+reset clears to "not quiet". The APB side answers a buffer read as follows:
+
+- While the core-reset flag is high, the read completes at once with ``apb_pslverr`` and data 0, as every
+  access of core-side state does.
+- In the first two clk_apb edges after an APB reset, the read waits until the synchronizer has taken two
+  edges, and is then answered by the level.
+- While the synchronized level shows "not quiet", the read completes at once (two clk_apb cycles) with
+  ``apb_pslverr`` and data 0.
+- Otherwise it is answered with data as above.
+
+No hold-off is needed after an arm. An arm is an APB write. The register holding the arm pulse loads at
+clk_core edge K+2 of the access, and at K+3 the core side raises the acknowledge while capture, or the
+correlator, takes the arm and the quiet level falls. Both levels cross through two-stage synchronizers of
+the same depth, so the quiet level is seen on clk_apb no later than one edge after the acknowledge (the
+one edge allows for the resolution of either first stage). The APB side registers ``apb_pready`` at the
+edge after it sees the acknowledge, and the write completes at the edge after that. The next transfer's
+setup-phase edge comes later still, so it finds the level low with at least one edge to spare. In the other
+direction the first read after a capture has its ``rclk`` edge at least three clk_apb edges after the last
+write (two synchronizer stages and the read strobe), far more than the one clk_core period that the
+register file needs between a write and a read of the same word. The bench asserts this rule for every read
+and every write, independent of the address.
+
+*Outcome of a buffer read.*
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - outcome
+   * - no capture since core reset, or after a capture is done
+     - data, three clk_apb cycles
+   * - capture armed through CAPTURE_CONTROL, waiting for symbols or writing
+     - ``apb_pslverr``, data 0
+   * - training armed with capture, from the correlator's arm until capture's last word
+     - ``apb_pslverr``, data 0
+   * - training armed with capture, with no valid symbols coming
+     - ``apb_pslverr`` until the capture has run or a core reset ends it; the same holds for a
+       CAPTURE_CONTROL arm without symbols
+   * - training arm with capture that capture ignores as busy
+     - as for the running capture
+   * - during core reset, and until the core-reset flag releases
+     - ``apb_pslverr``, data 0
+   * - after core reset
+     - data; the buffers keep their words, and a capture stopped by the reset leaves the words it wrote
+   * - APB reset alone
+     - the read waits for the synchronizer's two edges, then as for the level; the capture and the
+       buffers are not affected
+   * - after scan shift
+     - data, undefined until a capture has run; a core reset is required before functional use
+
+*After shift.* In shift mode both ports of each register file take every scan_clk edge with shift data on
+their strobes and addresses, so the buffers' contents are undefined afterwards. The register-file model's
+collision check is turned off in the shift simulation for that reason, and any other model message fails it.
+
 Memories
 --------
 
