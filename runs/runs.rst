@@ -55,7 +55,18 @@ gated_layout                    final           +17.4     0         +10.1     0 
 signoff_gated                   sign-off        +17.6     0         +11.0     n/a       0        7,012.9    45,948
 release 3.1, working checkout   sign-off        +17.6     0         +11.0     n/a       0        7,012.9    45,948
 release 3.1, clean checkout     sign-off        +17.6     0         +11.0     n/a       0        7,012.9    45,948
+two_clock_trials                clock tree      n/a       n/a       n/a       n/a       n/a      n/a        n/a
+two_clock_layout, attempt 1     final           n/a       n/a       n/a       0         694      n/a        n/a
+two_clock_layout, attempts 2-3  global route    n/a       n/a       n/a       1 to 4    n/a      n/a        n/a
+two_clock_layout, attempt 5     global route    n/a       n/a       n/a       4         n/a      n/a        n/a
+two_clock_layout                final           +11.2     0         +10.8     0         0        7,165.5    47,634
+signoff_two_clock               sign-off        +18.0     0         +11.7     n/a       0        7,165.5    47,634
 ==============================  ==============  ========  ========  ========  ========  =======  =========  ========
+
+The two_clock rows are release 3.2 on the RTL with all four patches (``runs/two_clock_trials.rst``,
+``runs/two_clock_layout.rst``, ``runs/signoff_two_clock.rst``). The attempts are the floorplan arrangements
+judged at global route, and attempt 1's DRC is the router's count at the pin edges. two_clock_layout's slack
+is the flow's final report with extracted parasitics, each corner on its own.
 
 The slack of first_route, global_route_overflow and the gated_trials and gated_layout rows is that after
 the repair that follows the tree, on placement estimates. That of final_layout and final_layout_frozen is from the flow's final report with
