@@ -111,7 +111,7 @@ plusargs = ["+test=write_held", "+test=read_other", "+test=reset_hold", "+test=s
 [[fault]]
 name = "drop_quiet_arm_clear"
 build = "sh tests/faults/drop_quiet_arm_clear.sh"
-command = "make two-clock-bench TWO_CLOCK_BENCH_SOURCE=build/two_clock_fault/source"
+command = "make two-clock-bench"
 says = "two-clock bench: FAIL"
 release = true
 

@@ -1,8 +1,7 @@
 #!/bin/sh
-# Copies the release 3.2 source and drops the arm's clear of capture_quiet in the copy, so the real source is
-# never left broken.
+# Rebuilds the release 3.2 copy from its patches, then drops the arm's clear of capture_quiet in it. The
+# sign-off plants it in a copy of the project, whose own release 3.2 source it breaks.
 set -e
+rm -f build/two_clock/source/.applied
 make --no-print-directory two-clock-source
-rm -rf build/two_clock_fault/source && mkdir -p build/two_clock_fault/source
-cp -r build/two_clock/source/rtl build/two_clock/source/model build/two_clock/source/tb build/two_clock_fault/source/
-patch -s -d build/two_clock_fault/source -p1 --no-backup-if-mismatch < tests/cases/two_clock_arm_clear_dropped.patch
+patch -s -d build/two_clock/source -p1 --no-backup-if-mismatch < tests/cases/two_clock_arm_clear_dropped.patch
