@@ -114,15 +114,17 @@ two-clock-checks: two-clock-source
 	$(MAKE) --no-print-directory two-clock-macro-inputs two-clock-macro-clocks
 	$(MAKE) --no-print-directory hold-count HOLD_COUNT_RESULTS=$(TWO_CLOCK_RESULTS)
 
-# Each check must still reject its bad case on release 3.2: the derivative's cases, an east register file
-# facing east and one 11 um from the west one, a scan shift with the collision check left on (the model's
-# message must stop it), core reset that no longer clears the tap-table valid bits, and the hold count's cases.
+# Each check must still reject its bad case on release 3.2: the derivative's cases, with the wrong chain
+# lengths taken from this release's own stitch log with chain 0 made 999 long, an east register file facing
+# east and one 11 um from the west one, a scan shift with the collision check left on (the model's message
+# must stop it), core reset that no longer clears the tap-table valid bits, and the hold count's cases.
 two-clock-test-checks: two-clock-source $(CELL_MODEL_DIR)/.done
 	mkdir -p $(TWO_CLOCK_CHECKS_BUILD)
 	sed -f tests/cases/scan_chain_cut.sed $(TWO_CLOCK_RESULTS)/6_final.v > $(TWO_CLOCK_CHECKS_BUILD)/scan_cut.v
 	! $(TWO_CLOCK_MAKE) $(TWO_CLOCK_SCAN) SCAN_NETLIST=$(TWO_CLOCK_CHECKS_BUILD)/scan_cut.v CHECKS_BUILD=$(TWO_CLOCK_CHECKS_BUILD)/bad_scan scan-shift > /dev/null 2>&1
 	grep -q 'SCAN SHIFT CHECK FAIL' $(TWO_CLOCK_CHECKS_BUILD)/bad_scan/scan_shift.log
-	! $(TWO_CLOCK_MAKE) $(TWO_CLOCK_SCAN) SCAN_STITCH_LOG=$(GRADE_LOGS)/3_3_place_gp.log CHECKS_BUILD=$(TWO_CLOCK_CHECKS_BUILD)/bad_lengths scan-shift > /dev/null 2>&1
+	sed 's/\(scan chain 0: \)[0-9]*/\1999/' $(TWO_CLOCK_LOGS)/3_3_place_gp.log > $(TWO_CLOCK_CHECKS_BUILD)/bad_lengths_stitch.log
+	! $(TWO_CLOCK_MAKE) $(TWO_CLOCK_SCAN) SCAN_STITCH_LOG=$(abspath $(TWO_CLOCK_CHECKS_BUILD))/bad_lengths_stitch.log CHECKS_BUILD=$(TWO_CLOCK_CHECKS_BUILD)/bad_lengths scan-shift > /dev/null 2>&1
 	grep -q 'SCAN SHIFT CHECK FAIL' $(TWO_CLOCK_CHECKS_BUILD)/bad_lengths/scan_shift.log
 	! $(TWO_CLOCK_MAKE) $(TWO_CLOCK_SCAN) GATE_SIMULATION_OPTIONS='$(GATE_SIMULATION_OPTIONS)' CHECKS_BUILD=$(TWO_CLOCK_CHECKS_BUILD)/bad_collisions scan-shift > /dev/null 2>&1
 	grep -Eq '$(TWO_CLOCK_MACRO_MODEL_MESSAGE) .*: (read|write) of word' $(TWO_CLOCK_CHECKS_BUILD)/bad_collisions/scan_shift.log
