@@ -1,6 +1,93 @@
 Sawfish-TR release notes
 ========================
 
+Release 3.2
+-----------
+
+Release 3.2 is release 3.1 with each capture buffer on a two-port register file (fakeregfile_128x64),
+written on clk_core by capture and read on clk_apb by the APB slave itself (specification, Two-clock capture
+buffers), laid out again from synthesis at 0.833 ns on release 3.1's outline, pins and pin order. The ID is
+0x53540003. A buffer read takes three clk_apb cycles and fails at once with ``apb_pslverr`` while a capture
+is armed or running (interface, Release 3.2). The tap tables, the reference banks and their gates, the
+datapath and the loop latency of 7 cycles are release 3.1's. ``make`` still rebuilds releases 1.0 to 3.1
+byte for byte.
+
+The change is a fourth patch, ``eco/two_clock_capture.patch``, that make applies after the other three:
+``capture_buffer`` with the register file, a write gate on clk_core and a read gate on clk_apb; capture's
+registered write strobes and the ``capture_quiet`` register on the free clk_core tree; the APB slave's
+buffer-read pipeline with the quiet level's synchronizer (``sync_cell_clear``); the core-side read port
+removed. The same patch carries the bench and model changes. The register-file model is
+``macros/fakeregfile_128x64.sv``. The flow's settings are ``two_clock/config.mk`` and its rules
+``two_clock/two_clock.mk`` (flow notes, Two-clock release): the files stand at the ends of the capture
+slot facing each other, every macro clock pin has its own gate on its own clock's tree, and the router reads
+a copy of the register file's abstract with M4 obstructed over the macro.
+
+Commits: the lock at 348c513, the tool settings at 4a9093c, the register-file model and derate at 1d7a2a9,
+the scripts' memory list at adb1164, the flow and floorplan check at d27412d, the fourth patch with the
+bench at 45f2c16, the configuration and CI lane at 622aab6, and the recorded sign-off in
+``runs/signoff.csv`` at 2b4e1c9 (``runs/signoff_two_clock.rst``). ``--release`` on release 3.2
+gave SIGNOFF PASS (31 passed, with the fault) at commit bf0ccee. Fresh
+clones of a584a79 rebuilt the layouts of releases 1.0 to 3.1 byte for byte and built release 3.2 with its
+checks, bad cases, views and sign-off (``runs/release.rst``). The whole ``make signoff`` with all eight
+sign-offs was not repeated from a clean checkout for this release.
+
+===================  ======================================  ======================
+Item                 Release 3.2 (``signoff_two_clock``)     Limit
+===================  ======================================  ======================
+Capture read-out     1,536 clk_apb cycles, 3 a transfer      1,536 (one wait state)
+                     (3.1: 4,095, ``two-clock-readout``)
+Setup at SS          +18.0 ps (func), +6.82 ns (shift)       0 at 833 ps
+Hold at SS and FF    +28.5 ps at SS, +11.7 ps at FF          0
+``apb_prdata``       +1,729 ps of the 2.5 ns output budget   0
+                     at SS (flow report)
+APB-to-core          +63.8 ps on core_read_data[4]           0, one clk_core period
+crossing at SS       (``make two-clock-crossing``)
+Gating checks        226 ps setup at SS, 85.5 ps hold at     0
+                     FF, worst of the ten gates
+clk_core insertion   294.3 ps latest, 269.5 ps mean          350 ps
+clk_core skew        30.5 ps at SS                           80 ps
+clk_apb insertion    305.6 ps latest, 278.8 ps mean, skew    no limit
+                     30.0 ps at SS
+Shift-mode hold      +34.0 ps (clk_apb to clk_core), +26.6   0
+between the trees    ps (clk_core to clk_apb) at FF
+Offsets              none; tap tables 9.4 to 25.0 ps late    each under 100 ps
+Hold buffers         3.05% of standard-cell area             under 8%
+SLVT cells           9.50% of cells                          at most 28%
+Utilization          68.9% after routing                     70% (the derivative's)
+Static IR drop       1.34% on VSS, 1.22% on VDD (estimate)   3%
+Power in traffic     39.24 mW (3.1: 39.76 mW)                43.0 mW
+Die area             16,517 um2                              16,800 um2
+Cells                47,634 placed (40,601 synthesized)      about 50,000
+Global route         no edge over the reserve, M6 32.6%      no overflow
+===================  ======================================  ======================
+
+Hold at FF into the register files is 33.2 and 32.3 ps on the write ports and 37.2 and 35.2 ps on the read
+ports (``make two-clock-macro-inputs``). The hold-buffer share is the count from the databases (2,789
+buffers, 218.2 um2), which takes the whole post-tree repair stage, its setup pass included. Power on release 3.1's traffic window is 39.24 mW
+against 39.76 mW, and 27.32, 28.87 and 26.33 mW on the whole workload, training and capture runs
+(``runs/power_two_clock.rst``).
+
+The bench changes, all inside the fourth patch and written from the specification's change:
+
+- Removed or changed: the ID check (0x53540003); the model's fault on a read of a capture word not yet
+  written (a read refused during a capture is now legal, and a read answered with data for such a word
+  still fails, since no model copy agrees); the rule that a buffer read lands at an edge without a capture
+  write; the "unexpected ``apb_pslverr``" check, which no longer applies to buffer reads; and the two reads
+  that the capture test makes during a capture, which must now be refused at once with data 0.
+- Added: every buffer read in every run is judged against the model copies (refused in two clk_apb cycles
+  with data 0 while a capture is armed or running, answered in three with the model's word when quiet), a
+  chained transfer, and five crossing tests (a read in each clk_apb cycle from 0 to 8 after each kind of
+  arm, 24 aligned captures at all eight clk_core phases under a read loop, each reset alone during a
+  capture, a training arm whose block never comes, and the full read-out), whose runs carry a port
+  assertion at the register files: no capture write within one clk_core period of an accepted read.
+- Fixed for this release's bench only: aligned_capture's training block is placed after the arm's clk_apb
+  edge, and every reset edge is moved clear of the clock edges. aligned_capture failed at seeds 1, 4, 11 and
+  12 and reset_core at seeds 1 and 9 in the simulator before; both pass seeds 1 to 12 in the simulator and
+  in Verilator after.
+- Four bad patches are caught (the arm's clear of ``capture_quiet`` dropped, the register behind the capture
+  gate, an OR of unit states, a read answered during core reset), and the release fault drops the arm's
+  clear.
+
 Release 3.1
 -----------
 
@@ -443,6 +530,43 @@ Open items and known weaknesses
 
 These stand for every release unless an item names one.
 
+- Release 3.2: the whole ``make signoff`` from a clean checkout, with all eight sign-offs, was not run for
+  this release. Fresh clones rebuilt every layout byte for byte and ran release 3.2's checks and sign-off;
+  the sign-offs of releases 1.0 to 3.1 were last run in release 3.1's clean run (``runs/release.rst``).
+- Release 3.2: the bad patch that resets the quiet level's synchronizer to "quiet" passes every run and is
+  listed as unreached (``make test-two-clock-bench`` fails if it is ever caught). An APB reset clears the
+  second stage and the APB slave's count of edges since the reset together, and the slave decides on no
+  buffer read until that count reaches two, by which edge the second stage holds the first stage's level.
+  The reset value is therefore protected by that wait alone, and a later change that dropped the wait would
+  not be caught by this case.
+- Release 3.2: the quiet level formed as an OR of unit states that the design review feared (row T3) shows
+  no gap in this RTL, since capture takes a training arm exactly two clk_core edges after the correlator and
+  its own arm delay covers them. An OR of capture's states alone passed all five crossing tests, so the bad
+  patch also takes the correlator's busy state, and it is caught only where a busy capture ignores a training
+  arm and training outlasts it.
+- Release 3.2: the port assertion at the register files runs only in the crossing tests' runs, since the
+  bench's own twelve runs may not reach inside the design. Those runs judge every buffer read at the ports
+  against the model copies instead.
+- Release 3.2: the crossing from each register file's write port to its read port is not judged by the
+  sign-off's crossing check, which does not look inside a macro. It rests on the quiet level and its
+  synchronizer, and on the crossing tests.
+- Release 3.2: the router reads a copy of the register file's abstract with M4 obstructed over the whole
+  macro, while the sign-off and the hand-off views read the kit's. With the kit's abstract the first
+  arrangement left 694 router violations at the pin edges and the kept one four global-route edges over.
+- Release 3.2: the read clock pins stand about 27 ps after the clk_apb registers' mean at SS, behind their
+  gates, and give clk_apb its 30 ps of skew. clk_apb has no intentional offset and no offset table, and the
+  read path has 1.7 ns to spare.
+- Release 3.2: mutant 94 of its draw (capture loads the write address at every capture-clock edge rather
+  than with a write) survives; the register files sample the address only at the edge after a write
+  strobe, where both give the same value, so it is equivalent at every pin the design drives. Mutant 92 is
+  release 3.1's unreachable word-end flag.
+- Release 3.2: the design review put the scan-shift collisions at about four per 1,000 cycles; the shift
+  simulation without the plusarg stopped on 33 messages in about 3,000 cycles.
+- Release 3.2: the bench in Verilator, as the sign-off builds it, takes 25 to 38 minutes to compile, so
+  the race fixes were run at seeds 1 to 12 in Verilator on direct builds of the final source (84 runs).
+- The release 2.1 ECO's frozen M1 item was run again with the sign-off at version 1.6d on the release 3.2
+  working build (``--only frozen``): it fails as before on the 40 new VIA12 cuts, so the item stays open and
+  the GDS layer comparison stands in.
 - Release 3.1: at a release, where the design's own bench alone counts, mutants 13, 16 and 107 in the read
   filter and the macro gates survive, since the locked bench rewrites only words already stored and can't
   see a stale tap word. The extra bench catches all three, and the release fault (the write's clear of the
@@ -453,7 +577,8 @@ These stand for every release unless an item names one.
   bit is used. An instrumented copy showed the mutated branch running only there with the results
   unchanged. Mutant 94 (the acknowledge falling one clk_core cycle late) is caught only by the extra
   bench's handshake test, with clk_core at three times clk_apb, which holds a transfer set up right after
-  another to one clk_apb cycle more than one from idle. The interface document does not state that rule.
+  another to one clk_apb cycle more than one from idle. The interface document states that rule from
+  release 3.2 (APB transfers).
 - Release 3.1: the hold count from the databases is exact for the stages that repair hold alone (the spare
   links, the hold pass of release 3.1), and an upper bound where one stage repairs setup too: 24 setup
   buffers in release 1.0's global-route stage, 46 in the release 1.1 ECO, 173 in release 3.0's post-tree
