@@ -563,3 +563,8 @@ What was run
   ``make gated-layout`` at commit 1ab30a2. The flow's own estimate after the tree's repair gives +17.4 ps of
   setup and +10.1 ps of hold slack, global routing ends with no gcell edge over the reserve, and its whole
   sign-off is ``runs/signoff_gated.rst``.
+- Release 3.2 (``runs/two_clock_trials.rst``, ``runs/two_clock_layout.rst``) came from ``make
+  two-clock-trial`` and ``make two-clock-layout`` on the flow of commit d27412d, and a fresh clone of commit
+  a584a79 rebuilt it byte for byte. The flow's final report with extracted parasitics gives +11.2 ps of setup
+  at SS and +10.8 ps of hold at FF, global routing ends with no gcell edge over the reserve, the router
+  with no violation, and its whole sign-off is ``runs/signoff_two_clock.rst``.
