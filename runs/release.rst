@@ -1,6 +1,53 @@
 Release runs
 ============
 
+Release 3.2
+-----------
+
+The whole ``make signoff`` from a clean checkout, with all eight sign-offs, was not run for release 3.2.
+Its sign-offs take most of its three hours, and the session's time did not allow it. Two fresh-clone runs
+stand in for the rebuild, each with an empty build folder and an empty HOME, and the working checkout's
+recorded and release sign-offs for the sign-offs of release 3.2; the sign-offs of releases 1.0 to 3.1 were
+last run in release 3.1's clean run below.
+
+- A clone of commit a584a79 rebuilt the layouts of releases 1.0 to 3.0 in 9 minutes 23 seconds (``make
+  layout``, ``eco-synth``, ``eco-layout``, ``grade-layout``, ``spare-layout``, ``insert-synth``,
+  ``insert-layout``, ``compact-layout``), with no check or sign-off. Every final DEF and netlist equals its
+  release's record: 602f7b9e.../198678ce... (1.0), 112866a7.../aa88ef4d... (1.1), 795ea19e.../b8fbff9c...
+  (2.0), 38f3745f.../17969d5f... (2.1 base), 486afc74.../3603ba16... (2.1) and 578a004e.../7af5b31f...
+  (3.0). Commit a584a79 holds every change that release 3.2 made to the shared flow, scripts, constraints
+  and synthesis settings.
+- A clone of commit a584a79 ran the tail of ``make signoff`` for releases 3.1 and 3.2: ``make
+  gated-layout`` (release 3.1 from synthesis, e1932476.../c7400689..., its release's), ``grade-layout`` (for
+  the pin order that the hand-off compares), ``two-clock-layout`` (e500039f1a4fc4b7768cd60bf1c3644b and
+  7413dab83afa94d6a1bf871ad2f77d73, equal to the working build's), ``two-clock-checks``,
+  ``two-clock-test-checks``, ``two-clock-offsets``, ``two-clock-handoff``, the crossing tests with their
+  bad patches, release 3.1's extra bench on release 3.2, the frozen start and ``signoff run
+  signoff/sawfish_tr_1200_two_clock.toml``. It took 43 minutes, exited 0, and ended with SIGNOFF PASS, 29
+  passed (lock not applicable outside the working checkout), with the record check passing against the
+  committed row and the same figures. The equivalence proof ended EQUIVALENT, and every
+  own check passed and failed its bad case.
+
+A first run of the second clone stopped in ``two-clock-test-checks``: its case of wrong chain lengths read
+the grade's stitch log, which a clone of release 3.2 alone had not built, so the case now takes the
+release's own log with one length changed (commit a584a79).
+
+``signoff run signoff/sawfish_tr_1200_two_clock.toml --release`` ran in the working checkout, with the
+locked limits beside it, on the layout of ``runs/two_clock_layout.rst`` and the configuration of commit
+bf0ccee. It took 18 minutes 49 seconds and ended in SIGNOFF PASS, 31 passed, with the fault caught
+(``runs/signoff_two_clock.rst``). At a release coverage and mutants count the design's own bench alone:
+97.5% of lines and 96.4% of branches, the general draw caught 28 of 30 (one proved equivalent) and the
+control draw 15 of 20 (one proved equivalent). The survivors are release 3.1's read filter and gate test
+enable (12, 16 and 109 of this draw), which the extra benches catch, the insert counter's saturation (90)
+and the correlator's unreachable word-end flag (92), the bridge's acknowledge (95), which the handshake
+test of release 3.1's extra bench holds to the transfer-timing rule, and the write-address load (94),
+which is equivalent at the register files' pins. None is in the release's new logic but 94.
+
+``.ci/run`` in a fresh clone of commit d95f1f9 with an empty HOME, alone on the machine, passed in 13 minutes
+42 seconds, with release 3.2's lane (its synthesis, flow through global placement, floorplan and pin checks,
+early sign-off, the crossing tests with their bad patches, release 3.1's extra bench on release 3.2 and the
+reset check's valid bits) beside the seven earlier lanes, four at a time.
+
 Release 3.1
 -----------
 
