@@ -89,7 +89,8 @@ test-floorplan-check:
 # metal-only ECO on them, each with its checks and sign-off; then the compact derivative from the release 2.1
 # netlist to GDS, its checks, offset paths and views, and its sign-off; then release 3.1 from synthesis of the
 # third patch's source to GDS, its checks, offset paths and views, and its sign-off; then release 3.2 from
-# synthesis of the fourth patch's source likewise. Outside CI.
+# synthesis of the fourth patch's source likewise; then the 1,333 MHz grade (release 4.0) from synthesis of
+# the fifth patch's source likewise. Outside CI.
 ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_capture_eco.toml
 signoff:
 	$(MAKE) --no-print-directory layout
@@ -119,6 +120,10 @@ signoff:
 	$(MAKE) --no-print-directory two-clock-checks two-clock-test-checks two-clock-offsets two-clock-handoff
 	$(MAKE) --no-print-directory two-clock-bench test-two-clock-bench two-clock-gated-bench two-clock-frozen-start
 	signoff run $(TWO_CLOCK_SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory grade-1333-layout
+	$(MAKE) --no-print-directory grade-1333-checks grade-1333-test-checks grade-1333-offsets grade-1333-handoff
+	$(MAKE) --no-print-directory grade-1333-bench test-grade-1333-bench
+	signoff run $(GRADE_1333_SIGNOFF_CONFIG)
 	$(MAKE) --no-print-directory hold-count-releases
 
 # SYNTHESIS
@@ -411,6 +416,7 @@ include compact/compact.mk
 include scripts/hold_count.mk
 include gated/gated.mk
 include two_clock/two_clock.mk
+include grade_1333/grade_1333.mk
 include tests/gated/gated_bench.mk
 include tests/power/power.mk
 include tests/two_clock/two_clock_bench.mk

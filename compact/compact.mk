@@ -32,6 +32,8 @@ COMPACT_TRIAL_SETTINGS ?=
 COMPACT_TRIAL_RESULTS = $(COMPACT_TRIAL_BUILD)/results/asap7/$(DESIGN)/base
 COMPACT_TRIAL_ROUTE = $(COMPACT_TRIAL_BUILD)/grt
 MACRO_LEFS = $(foreach macro,fakeram7_256x32 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+# The congestion map reads every master's class, and takes each block master as a macro.
+CELL_LEFS = $(sort $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_*.lef))
 .PHONY: compact-trial compact-trial-route
 compact-trial: compact-synth
 	$(COMPACT_MAKE) BUILD=$(COMPACT_TRIAL_BUILD) COMPACT_SPARES=0 $(COMPACT_TRIAL_SETTINGS) place
@@ -45,7 +47,7 @@ compact-trial-route:
 	TRIAL_ODB=$(abspath $(COMPACT_TRIAL_ROUTE))/trial_grt.odb TRIAL_SDC=$(abspath $(COMPACT_TRIAL_RESULTS))/3_place.sdc TRIAL_PARASITICS=global_routing \
 	  $(call run_layout_script,scripts/report_trial.tcl,$(COMPACT_TRIAL_ROUTE)/report_trial.log) || { tail -n 20 $(COMPACT_TRIAL_ROUTE)/report_trial.log; exit 1; }
 	python3 scripts/congestion_map.py --def $(COMPACT_TRIAL_ROUTE)/trial_grt.def --guides $(COMPACT_TRIAL_ROUTE)/trial.guide \
-	  --log $(COMPACT_TRIAL_ROUTE)/route_trial.log --report $(COMPACT_TRIAL_ROUTE)/congestion.rpt $(addprefix --lef ,$(MACRO_LEFS)) --image $(COMPACT_TRIAL_ROUTE)/congestion.ppm \
+	  --log $(COMPACT_TRIAL_ROUTE)/route_trial.log --report $(COMPACT_TRIAL_ROUTE)/congestion.rpt $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) --image $(COMPACT_TRIAL_ROUTE)/congestion.ppm \
 	  > $(COMPACT_TRIAL_ROUTE)/congestion_map.txt
 	cat $(COMPACT_TRIAL_ROUTE)/congestion_map.txt
 
@@ -152,7 +154,7 @@ compact-crossing:
 	for corner in ss ff; do \
 	  log=$(COMPACT_CHECKS_BUILD)/crossing_$${corner}.log; \
 	  ENDPOINTS_DEF=$(abspath $(COMPACT_RESULTS))/6_final.def ENDPOINTS_SPEF=$(abspath $(COMPACT_RESULTS))/6_final.spef ENDPOINTS_CORNER=$$corner \
-	    ENDPOINTS_SDC="$(abspath constraints/$(DESIGN)_1200.sdc constraints/$(DESIGN).func.sdc)" ENDPOINTS_PINS='$(COMPACT_CROSSING_PINS)' \
+	    ENDPOINTS_SDC="$(abspath $(PERIOD_SDC) constraints/$(DESIGN).func.sdc)" ENDPOINTS_PINS='$(COMPACT_CROSSING_PINS)' \
 	    $(call run_layout_script,scripts/report_endpoints.tcl,$$log) || { tail -n 5 $$log; exit 1; }; \
 	  grep '^endpoint ' $$log | sort -k4 -g | head -n 3; \
 	done

@@ -156,7 +156,7 @@ insert-endpoints:
 	  test $$stage = eco && { results=$(INSERT_RESULTS); pins="$$pins $$(awk '{print $$1 "/D"}' $(INSERT_RESULTS)/eco_registers.txt)"; }; \
 	  log=$(INSERT_CHECKS_BUILD)/endpoints_$${stage}_$${corner}.log; \
 	  ENDPOINTS_DEF=$(abspath $$results)/6_final.def ENDPOINTS_SPEF=$(abspath $$results)/6_final.spef ENDPOINTS_CORNER=$$corner \
-	    ENDPOINTS_SDC="$(abspath constraints/$(DESIGN)_1200.sdc constraints/$(DESIGN).func.sdc)" ENDPOINTS_PINS="$$pins" \
+	    ENDPOINTS_SDC="$(abspath $(PERIOD_SDC) constraints/$(DESIGN).func.sdc)" ENDPOINTS_PINS="$$pins" \
 	    $(call run_layout_script,scripts/report_endpoints.tcl,$$log) || { tail -n 5 $$log; exit 1; }; \
 	  sed -n "s/^endpoint /$$stage /p" $$log >> $(INSERT_ENDPOINTS_TABLE); \
 	done; done

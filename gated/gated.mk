@@ -39,7 +39,7 @@ gated-layout: gated-synth
 GATED_TRIAL_BUILD ?= build/gated_trial
 GATED_TRIAL_RESULTS = $(GATED_TRIAL_BUILD)/results/asap7/$(DESIGN)/base
 GATED_TRIAL_SETTINGS ?= TAP_TABLE_CLOCK_LEVELS=0
-MACRO_CLOCK_ENV = MACRO_CLOCK_SDC='$(abspath constraints/$(DESIGN)_1200.sdc constraints/$(DESIGN).func.sdc)' \
+MACRO_CLOCK_ENV = MACRO_CLOCK_SDC='$(abspath $(PERIOD_SDC) constraints/$(DESIGN).func.sdc)' \
 	MACRO_CLOCK_PARASITICS=$(abspath flow/parasitics.tcl)
 .PHONY: gated-trial gated-macro-clocks
 gated-trial: gated-synth
@@ -68,7 +68,7 @@ gated-macro-inputs:
 	MACRO_INPUTS_ODB=$(abspath $(MACRO_INPUTS_RESULTS))/4_1_tree.odb MACRO_INPUTS_WRITE_LIST=$(abspath $(MACRO_INPUTS_OUT))/tree_instances.txt \
 	  $(call run_layout_script,scripts/report_macro_inputs.tcl,$(MACRO_INPUTS_OUT)/tree_instances.log) || { tail -n 5 $(MACRO_INPUTS_OUT)/tree_instances.log; exit 1; }
 	MACRO_INPUTS_ODB=$(abspath $(MACRO_INPUTS_RESULTS))/4_1_cts.odb MACRO_INPUTS_BEFORE=$(abspath $(MACRO_INPUTS_OUT))/tree_instances.txt \
-	  MACRO_INPUTS_SDC='$(abspath constraints/$(DESIGN)_1200.sdc constraints/$(DESIGN).func.sdc)' \
+	  MACRO_INPUTS_SDC='$(abspath $(PERIOD_SDC) constraints/$(DESIGN).func.sdc)' \
 	  $(call run_layout_script,scripts/report_macro_inputs.tcl,$(MACRO_INPUTS_OUT)/macro_inputs.log) || { tail -n 5 $(MACRO_INPUTS_OUT)/macro_inputs.log; exit 1; }
 	sed -n '/^macro /,$$p' $(MACRO_INPUTS_OUT)/macro_inputs.log
 
@@ -166,7 +166,7 @@ gated-picture:
 gated-macro-inputs-final:
 	mkdir -p $(MACRO_INPUTS_OUT)
 	MACRO_INPUTS_ODB=$(abspath $(MACRO_INPUTS_RESULTS))/6_final.odb MACRO_INPUTS_SPEF=$(abspath $(MACRO_INPUTS_RESULTS))/6_final.spef \
-	  MACRO_INPUTS_SDC='$(abspath constraints/$(DESIGN)_1200.sdc constraints/$(DESIGN).func.sdc)' \
+	  MACRO_INPUTS_SDC='$(abspath $(PERIOD_SDC) constraints/$(DESIGN).func.sdc)' \
 	  $(call run_layout_script,scripts/report_macro_inputs.tcl,$(MACRO_INPUTS_OUT)/macro_inputs_final.log) || { tail -n 5 $(MACRO_INPUTS_OUT)/macro_inputs_final.log; exit 1; }
 	sed -n '/^macro /,$$p' $(MACRO_INPUTS_OUT)/macro_inputs_final.log
 
@@ -180,7 +180,7 @@ CONGESTION_OUT ?= $(GATED_BUILD)/congestion
 gated-congestion:
 	mkdir -p $(CONGESTION_OUT)
 	python3 scripts/congestion_map.py --def $(CONGESTION_RESULTS)/5_1_grt.def --guides $(CONGESTION_RESULTS)/route.guide \
-	  --log $(CONGESTION_LOGS)/5_1_grt.log --report $(CONGESTION_OUT)/congestion.rpt $(addprefix --lef ,$(MACRO_LEFS)) \
+	  --log $(CONGESTION_LOGS)/5_1_grt.log --report $(CONGESTION_OUT)/congestion.rpt $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) \
 	  --image $(CONGESTION_OUT)/congestion.ppm > $(CONGESTION_OUT)/congestion_map.txt
 	cat $(CONGESTION_OUT)/congestion_map.txt
 

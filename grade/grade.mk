@@ -4,6 +4,8 @@
 GRADE_BUILD := build/grade_1200
 GRADE_NETLIST := $(GRADE_BUILD)/synth/$(DESIGN).v
 GRADE_SDC := constraints/$(DESIGN)_1200.flow.sdc
+# The clock period that the grade's timing scripts read ahead of the functional constraints
+PERIOD_SDC ?= constraints/$(DESIGN)_1200.sdc
 GRADE_CONFIG := grade/config.mk
 GRADE_SIGNOFF_CONFIG := signoff/$(DESIGN)_1200.toml
 GRADE_RESULTS := $(GRADE_BUILD)/results/asap7/$(DESIGN)/base
@@ -104,7 +106,7 @@ grade-offsets:
 	mkdir -p $(OFFSETS_BUILD)
 	printf '%-24s %-6s %-6s %12s %12s %12s %12s\n' "offset pin" mode corner "setup in" "setup out" "hold in" "hold out" > $(GRADE_OFFSETS)
 	for mode in func shift; do for corner in ss ff; do \
-	  sdc="$(abspath constraints/$(DESIGN)_1200.sdc constraints/$(DESIGN).func.sdc)"; \
+	  sdc="$(abspath $(PERIOD_SDC) constraints/$(DESIGN).func.sdc)"; \
 	  test $$mode = shift && sdc=$(abspath constraints/$(DESIGN).shift.sdc); \
 	  log=$(OFFSETS_BUILD)/offsets_$${mode}_$${corner}.log; \
 	  OFFSETS_DEF=$(abspath $(OFFSETS_RESULTS))/6_final.def OFFSETS_SPEF=$(abspath $(OFFSETS_RESULTS))/6_final.spef \

@@ -108,6 +108,27 @@ proc check_register_file {macro pins_east} {
     }
     if {!$banded} { fail "$name has no hold-buffer band along its pin edge" }
 }
+
+# With REGISTER_FILE_OBSTRUCTION set, M4 and V4 obstructions each cover the whole of every register file.
+proc check_register_file_obstruction {macro} {
+    global block settings
+    if {![dict exists $settings REGISTER_FILE_OBSTRUCTION] || [dict get $settings REGISTER_FILE_OBSTRUCTION] != 1} return
+    lassign [box_um $macro] x0 y0 x1 y1
+    foreach layer {M4 V4} {
+        set covered 0.0
+        foreach obstruction [$block getObstructions] {
+            set box [$obstruction getBBox]
+            if {[[$box getTechLayer] getName] ne $layer} continue
+            set width [expr {min($x1, [um [$box xMax]]) - max($x0, [um [$box xMin]])}]
+            set height [expr {min($y1, [um [$box yMax]]) - max($y0, [um [$box yMin]])}]
+            if {$width > 0 && $height > 0} { set covered [expr {$covered + $width * $height}] }
+        }
+        if {$covered < 0.999 * ($x1 - $x0) * ($y1 - $y0)} {
+            fail [format "%s has no %s obstruction over it (%.1f%% covered)" [$macro getName] $layer [expr {100 * $covered / (($x1 - $x0) * ($y1 - $y0))}]]
+        }
+    }
+}
+
 set pin_sides {}
 foreach macro $macros {
     set name [$macro getName]
@@ -159,7 +180,10 @@ foreach macro $macros {
         u_capture_buffer_* {
             if {$y0 - $cy0 >= 0.27} { fail "$name is not on the south edge" }
             if {$x0 < ($cx0 + $cx1) / 2} { fail "$name is not in the south-east" }
-            if {[string match fakeregfile* [[$macro getMaster] getName]]} { check_register_file $macro $pins_east }
+            if {[string match fakeregfile* [[$macro getMaster] getName]]} {
+                check_register_file $macro $pins_east
+                check_register_file_obstruction $macro
+            }
         }
     }
 }

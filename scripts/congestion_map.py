@@ -12,7 +12,6 @@ SIGNAL_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 HORIZONTAL = {"M2", "M4", "M6"}
 # Layers that the SRAM macros and register files obstruct
 MACRO_OBSTRUCTED = {"M2", "M3", "M4"}
-MACRO_PREFIX = "fake"
 
 
 def read_def(path):
@@ -34,12 +33,12 @@ def read_def(path):
     for layer, count in lines.items():
         extent = die[3] - die[1] if layer in HORIZONTAL else die[2] - die[0]
         pitch[layer] = extent / count
-    macros = []
+    placed = []
     components = text[text.index("COMPONENTS"):text.index("END COMPONENTS")]
     for name, master, x, y, orient in re.findall(
-            r"-\s+(\S+)\s+(" + MACRO_PREFIX + r"\S*)\s.*?(?:PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", components, re.S):
-        macros.append((master, int(x), int(y), orient))
-    return units, die, grid, pitch, macros
+            r"-\s+(\S+)\s+(\S+)\s[^;]*?(?:PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", components, re.S):
+        placed.append((master, int(x), int(y), orient))
+    return units, die, grid, pitch, placed
 
 
 def gcell_edges(entries, low, high):
@@ -52,20 +51,25 @@ def gcell_edges(entries, low, high):
     return sorted(p for p in points if low <= p <= high)
 
 
-def macro_sizes(lef_paths, units):
-    sizes = {}
+def masters(lef_paths, units):
+    """Class and size of every master in the LEFs"""
+    found = {}
     for path in lef_paths:
         text = open(path).read()
-        for name, width, height in re.findall(r"^MACRO (\S+)\s*\n.*?SIZE ([\d.]+) BY ([\d.]+)", text, re.S | re.M):
-            sizes[name] = (round(float(width) * units), round(float(height) * units))
-    return sizes
+        for name, body in re.findall(r"^MACRO (\S+)\s*\n(.*?)^END \1\b", text, re.S | re.M):
+            kind = re.search(r"^\s*CLASS (\w+)", body, re.M)
+            size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+)", body, re.M)
+            if not kind or not size:
+                sys.exit(f"congestion_map: no CLASS or SIZE for {name} in {path}")
+            found[name] = (kind.group(1), round(float(size.group(1)) * units), round(float(size.group(2)) * units))
+    return found
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--guides", required=True)
-    parser.add_argument("--lef", action="append", default=[], help="LEF of the macros")
+    parser.add_argument("--lef", action="append", default=[], help="LEF of the cells and macros; every block master is a macro")
     parser.add_argument("--reserve", type=float, default=0.25, help="share of each layer kept for the detailed router")
     parser.add_argument("--log", required=True, help="the global route's log, whose last resource table scales each layer")
     parser.add_argument("--report", help="the router's congestion report, whose overflowing gcells are drawn white")
@@ -74,7 +78,7 @@ def main():
     parser.add_argument("--hot", type=int, default=15, help="hottest gcells to list")
     args = parser.parse_args()
 
-    units, die, grid, pitch, macros = read_def(args.def_path)
+    units, die, grid, pitch, placed = read_def(args.def_path)
     missing = [layer for layer in SIGNAL_LAYERS if layer not in pitch]
     if missing or "X" not in grid or "Y" not in grid:
         sys.exit(f"congestion_map: the DEF lacks tracks of {missing} or a gcell grid")
@@ -89,11 +93,15 @@ def main():
         tracks = span / pitch[layer] * (1.0 - args.reserve)
         capacity[layer] = numpy.tile(tracks[:, None] if layer in HORIZONTAL else tracks[None, :], (1, 1))
         capacity[layer] = numpy.broadcast_to(capacity[layer], (rows, columns)).copy()
-    sizes = macro_sizes(args.lef, units)
+    library = masters(args.lef, units)
+    unknown = sorted({master for master, *_ in placed} - set(library))
+    if unknown:
+        sys.exit(f"congestion_map: no LEF for {', '.join(unknown[:5])}")
+    macros = [row for row in placed if library[row[0]][0] == "BLOCK"]
+    if not macros:
+        sys.exit("congestion_map: no block master in the DEF")
     for master, x, y, orient in macros:
-        if master not in sizes:
-            sys.exit(f"congestion_map: no LEF size for {master}")
-        width, height = sizes[master]
+        width, height = library[master][1:]
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         # Gcells wholly inside the macro, since its pins lie along its edge

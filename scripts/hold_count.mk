@@ -19,7 +19,7 @@ HOLD_COUNT_CASE ?=
 # is counted to show it.
 hold_flow_stages = tree_repair:$(1)/4_1_tree.odb:$(1)/4_1_cts.odb route_repair:$(1)/4_cts.odb:$(1)/5_1_grt.odb
 
-HOLD_RELEASES := 1.0 1.1 2.0 2.1-base 2.1 3.0 3.1 3.2
+HOLD_RELEASES := 1.0 1.1 2.0 2.1-base 2.1 3.0 3.1 3.2 4.0
 hold_results.1.0 = $(ECO_START_RESULTS)
 hold_stages.1.0 = $(call hold_flow_stages,$(ECO_START_RESULTS))
 hold_results.1.1 = $(ECO_FLOW_RESULTS)
@@ -38,6 +38,8 @@ hold_results.3.1 = $(GATED_RESULTS)
 hold_stages.3.1 = $(call hold_flow_stages,$(GATED_RESULTS))
 hold_results.3.2 = $(TWO_CLOCK_RESULTS)
 hold_stages.3.2 = $(call hold_flow_stages,$(TWO_CLOCK_RESULTS))
+hold_results.4.0 = $(GRADE_1333_RESULTS)
+hold_stages.4.0 = $(call hold_flow_stages,$(GRADE_1333_RESULTS))
 
 # A results folder of a release takes that release's stages, any other folder the flow's two.
 hold_release_of = $(firstword $(foreach release,$(HOLD_RELEASES),$(if $(filter $(abspath $(1)),$(abspath $(hold_results.$(release)))),$(release))))

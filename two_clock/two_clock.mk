@@ -77,7 +77,7 @@ two-clock-macro-inputs:
 	$(TWO_CLOCK_MACRO_ENV) $(MAKE) --no-print-directory gated-macro-inputs gated-macro-inputs-final \
 	  MACRO_INPUTS_RESULTS=$(TWO_CLOCK_RESULTS) MACRO_INPUTS_OUT=$(TWO_CLOCK_BUILD)/macro_inputs
 	$(TWO_CLOCK_MACRO_ENV) MACRO_INPUTS_ODB=$(abspath $(TWO_CLOCK_RESULTS))/6_final.odb MACRO_INPUTS_SPEF=$(abspath $(TWO_CLOCK_RESULTS))/6_final.spef \
-	  MACRO_INPUTS_SDC='$(abspath constraints/$(DESIGN)_1200.sdc constraints/$(DESIGN).shift.sdc)' \
+	  MACRO_INPUTS_SDC='$(abspath $(PERIOD_SDC) constraints/$(DESIGN).shift.sdc)' \
 	  $(call run_layout_script,scripts/report_macro_inputs.tcl,$(TWO_CLOCK_BUILD)/macro_inputs/macro_inputs_shift.log) \
 	  || { tail -n 5 $(TWO_CLOCK_BUILD)/macro_inputs/macro_inputs_shift.log; exit 1; }
 	sed -n '/^macro /,$$p' $(TWO_CLOCK_BUILD)/macro_inputs/macro_inputs_shift.log
