@@ -110,26 +110,4 @@ if {[info exists ::env(MACRO_GAP_DENSITY)]} {
         [expr {double([$east_box xMin]) / $dbu - $halo}] [expr {double([$top_box yMax]) / $dbu}]] -max_density $::env(MACRO_GAP_DENSITY)
 }
 
-# REGISTER FILE M4 OBSTRUCTION
-# The kit's register-file abstract leaves M4 open for 0.1 um inside each side edge, and the router then
-# reached the pins from above and crowded vias between them. With REGISTER_FILE_OBSTRUCTION set, M4 and the
-# V4 cuts onto it are obstructed in the database over every two-port register file (a block with a write
-# and a read clock), so its pins are reached on M4 from outside the macro, with the kit's abstract
-# unchanged. Without the V4 obstruction the router still dropped a few vias onto pins through the M4 one.
-if {[info exists ::env(REGISTER_FILE_OBSTRUCTION)] && $::env(REGISTER_FILE_OBSTRUCTION)} {
-    set tech [ord::get_db_tech]
-    set count 0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {![$master isBlock] || [$master findMTerm wclk] eq "NULL" || [$master findMTerm rclk] eq "NULL"} continue
-        set box [$inst getBBox]
-        foreach layer {M4 V4} {
-            odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-        }
-        incr count
-    }
-    if {!$count} { error "REGISTER_FILE_OBSTRUCTION is set, but no two-port register file was found" }
-    puts "register-file M4 obstructions: $count"
-}
-
 source $::env(FLOW_DIR)/regions.tcl
