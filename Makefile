@@ -32,10 +32,10 @@ PLACED_NETLIST := $(FLOW_RESULTS)/3_3_place_gp.v
 
 # The function checks of release 1.0's source, of the patched source (which releases 1.1 and 2.0 share)
 # and of the doubly patched source of release 2.1 (which the derivative shares), and the flows of release
-# 1.0, the grade, the derivative, release 3.1 and release 3.2 run side by side.
+# 1.0, the grade, the derivative, releases 3.1 and 3.2 and the 1,333 MHz grade run side by side.
 ci:
-	$(MAKE) --no-print-directory eco-source insert-source gated-source two-clock-source $(CELL_MODEL_DIR)/.done
-	$(MAKE) --no-print-directory -j4 --output-sync=target function eco-function insert-function ci-release grade-ci compact-ci gated-ci two-clock-ci
+	$(MAKE) --no-print-directory eco-source insert-source gated-source two-clock-source grade-1333-source $(CELL_MODEL_DIR)/.done
+	$(MAKE) --no-print-directory -j4 --output-sync=target function eco-function insert-function ci-release grade-ci compact-ci gated-ci two-clock-ci grade-1333-ci
 	@echo "ci passed"
 
 # Each lane runs its own steps in order.
@@ -420,3 +420,4 @@ include grade_1333/grade_1333.mk
 include tests/gated/gated_bench.mk
 include tests/power/power.mk
 include tests/two_clock/two_clock_bench.mk
+include tests/grade_1333/retiming_bench.mk

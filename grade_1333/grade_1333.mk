@@ -14,6 +14,8 @@ GRADE_1333_SDC_SETTINGS := constraints/$(DESIGN)_1333.sdc
 GRADE_1333_RESULTS := $(GRADE_1333_FLOW_BUILD)/results/asap7/$(DESIGN)/base
 GRADE_1333_LOGS := $(GRADE_1333_FLOW_BUILD)/logs/asap7/$(DESIGN)/base
 GRADE_1333_MACROS := $(TWO_CLOCK_MACROS)
+# clk_core's simulated period, from the design description
+GRADE_1333_SIM_PERIOD := $(shell sed -n '/"port": "clk_core"/{n;s/.*"period_ns": *\([0-9.]*\).*/\1/p}' grade_1333/sawfish_tr_1333.json)
 GRADE_1333_MAKE = $(GRADE_MAKE) BUILD=$(GRADE_1333_FLOW_BUILD) NETLIST=$(GRADE_1333_NETLIST) RTL_FILES="$(GRADE_1333_RTL_FILES)" \
 	FLOW_SDC=$(GRADE_1333_SDC) SDC_SETTINGS=$(GRADE_1333_SDC_SETTINGS) \
 	FLOW_CONFIG=$(GRADE_1333_CONFIG) SIGNOFF_CONFIG=$(GRADE_1333_SIGNOFF_CONFIG) \
@@ -94,7 +96,7 @@ GRADE_1333_SCAN = SCAN_NETLIST=$(GRADE_1333_RESULTS)/6_final.v CHECKS_BUILD=$(GR
 GRADE_1333_LOOP_LATENCY = LOOP_LATENCY_BUILD=$(GRADE_1333_CHECKS_BUILD)/loop_latency \
 	LOOP_LATENCY_FILES="$(MACRO_MODELS) $(GRADE_1333_RTL_FILES) $(GRADE_1333_SOURCE)/model/sawfish_tr_model_pkg.sv \
 	  $(GRADE_1333_SOURCE)/tb/sawfish_tr_tb_pkg.sv $(GRADE_1333_SOURCE)/tb/sawfish_tr_tb.sv tb/loop_latency_check.sv" \
-	LOOP_LATENCY_OPTIONS="-I$(GRADE_1333_SOURCE)/tb -I$(GRADE_1333_SOURCE)/model -v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v +period_ns=0.749"
+	LOOP_LATENCY_OPTIONS="-I$(GRADE_1333_SOURCE)/tb -I$(GRADE_1333_SOURCE)/model -v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v +period_ns=$(GRADE_1333_SIM_PERIOD)"
 GRADE_1333_RESET_X = CHECKS_BUILD=$(GRADE_1333_CHECKS_BUILD) RESET_X_OPTIONS=-DTAP_READ_FILTER
 GRADE_1333_LAYOUT_ENV = $(GRADE_1333_MACRO_ENV) FLOORPLAN_CONFIG=$(abspath $(GRADE_1333_CONFIG)) \
 	$(foreach name,PIN_TEST_START PIN_TEST_PITCH PIN_APB_START,$(name)=$(call compact_setting,$(name)))
@@ -189,3 +191,13 @@ grade-1333-picture:
 	$(GRADE_1333_MACRO_ENV) $(GRADE_1333_MAKE) picture PICTURE_OUT=$(GRADE_1333_CHECKS_BUILD)/layout_1333_600.png
 	convert $(GRADE_1333_CHECKS_BUILD)/layout_1333_600.png -resize 545x545 -colors 64 doc/layout_1333.png
 	ls -l doc/layout_1333.png
+
+# CONTINUOUS INTEGRATION
+# Release 4.0's flow through global placement with its spares and stitch, the floorplan check, the early
+# sign-off on the placed DEF, the pin check with its bad cases, and the retiming bench with its bad patches.
+.PHONY: grade-1333-ci
+grade-1333-ci: grade-1333-synth $(CELL_MODEL_DIR)/.done
+	$(GRADE_1333_LAYOUT_ENV) $(GRADE_1333_MAKE) -j1 ci-flow
+	$(GRADE_1333_MACRO_ENV) $(GRADE_1333_MAKE) -j1 CI_DIR=$(CI_DIR)/grade_1333 early
+	$(GRADE_1333_CHECK_MAKE) PINS_CHECK_DEF=$(GRADE_1333_RESULTS)/3_3_place_gp.def check-pins test-pins-check
+	$(MAKE) --no-print-directory grade-1333-bench test-grade-1333-bench

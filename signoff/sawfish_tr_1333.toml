@@ -107,8 +107,40 @@ files = ["build/grade_1333/source/model/sawfish_tr_model_pkg.sv", "build/grade_1
 inc = ["build/two_clock_bench/gated_bench"]
 plusargs = ["+test=write_held", "+test=read_other", "+test=reset_hold", "+test=steps", "+test=training_capture", "+test=handshake"]
 
+# The retiming's own hazards: gaps and slips at the edges where a retimed register loads, tap-table accesses
+# on those edges and in the read stage of a recoded coefficient, the loop's settings written in traffic at
+# every position of the loop, and ACCUMULATOR reads during a run, each access held to its own clk_core edge
+[[extra_bench]]
+top = "sawfish_tr_retiming_tb"
+files = ["build/grade_1333/source/model/sawfish_tr_model_pkg.sv", "build/grade_1333/source/tb/sawfish_tr_tb_pkg.sv", "tests/grade_1333/sawfish_tr_retiming_tb.sv"]
+inc = ["tests/grade_1333"]
+plusargs = ["+test=gaps_slips", "+test=table_steals", "+test=loop_writes", "+test=accumulator_reads"]
+
+# An extra bench does not count at a release, so the NCO's step register made one edge late is planted as a
+# fault that the retiming bench must fail: the accumulate then takes each new step one edge after release
+# 3.2 did.
+[[fault]]
+name = "slip_step_register"
+build = "sh tests/faults/slip_step_register.sh"
+command = "make grade-1333-bench"
+says = "retiming bench: FAIL"
+release = true
+
 # Release 3.2 keeps its slot: outline, pins and pin order stay those of its routed layout.
 [frozen]
 start = "build/two_clock/flow/results/asap7/sawfish_tr/base/6_final.def"
 keep = ["outline", "pins", "pin_order"]
 reason = "release 4.0 is release 3.2 retimed and laid out again at 750 ps on release 3.2's slot"
+
+# POWER
+# The window opens between the end of the tap-table load and the first channel word, re-derived at the
+# grade's simulated period (make power-window): the last table write lands by 41,008.7 ns and the first
+# word after it from 41,031.1 ns at seeds 1 to 6, so release 3.1's start still lies in the gap.
+[power]
+from_ns = 41020
+
+# Release 3.2's 39.24 mW on this window scaled by 1,333/1,200 is 43.6 mW, and the faster cells may take 5%
+# more.
+[[goal]]
+figure = "power_mw"
+max = 46.0
