@@ -478,3 +478,52 @@ figure and the utilization held. No floorplan misfit could be shown from the pla
      - Such a read waits until the synchronizer has taken two edges since the reset, and is then answered by the level.
      - the reads in the first cycles after an APB reset alone, with and without a capture (test=buffer_resets). The synchronizer's reset value itself is never used, since the wait covers the two edges in which it could be, so the bad patch that resets it to quiet passes every run and is listed as unreached
 
+
+The release 4.0 section of the plan (the 1,333 MHz grade of the compact derivative) was read against the
+requirements, with release 3.2's RTL, benches and sign-off record. Its rows U1 to U5 follow, with two cases
+that the baseline runs of the benches added (U6 and U7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - At 750.000 ps against the benches' fixed 5.000 ns clk_apb, clk_apb's edges fall at only three clk_core phases (5,000 = 6 x 750 + 500), so the crossing test that needs aligned arms at six of eight phases stops on every seed and the crossings are simulated at three phases.
+     - serious
+     - The design description gives clk_core a simulated period apart from the 0.750 ns of the constraints, the limits and the timing target. The plan's 0.749 ns did not serve (U6), so it is 0.746 ns, whose half period lies on the benches' grid and which shares only the factor 2 with 5 ns. Release 3.2's RTL was run under every locked bench at 0.749, 0.748 and 0.746 ns before any retiming.
+     - the baseline runs (``make grade-1333-baseline``, ``runs/grade_1333_baseline.rst``), the sign-off's bench and extra-bench items (``runs/signoff_1333.rst``)
+   * - U2
+     - Recoding the coefficient shortens only the coefficient side of the product stage, and handing the tap-sum stage carry-save products lengthens a stage that is already short.
+     - serious
+     - One multiply-add tree per output sample: the taps recoded into radix-4 digits ahead of the coefficient registers with the rounding constant and the rows' bias in a 9-bit correction, the product stage compressing sixteen rows and the correction to three carry-save rows, the final add in the tap-sum stage, saturation after it. 768 flops between the coefficient registers and ``interpolated`` against release 3.2's 1,232.
+     - the placed trials' register classes before and after (``runs/grade_1333_trials.rst``), the locked bench and the retiming bench's table_steals
+   * - U3
+     - The correlator's accumulate forms both window terms and a three-operand 16-bit add in one cycle on a same-flop loop, and carry-save accumulators would cost 2,048 flops and leave ACCUMULATOR reads during a run unresolved.
+     - serious
+     - Each rail's and phase's two-symbol sum and difference are registered one stage earlier, so the accumulate is a one-hot choice of a registered term, negated by carry-in, and a two-operand add. No carry-save accumulator.
+     - the trials' accumulator class (``runs/grade_1333_trials.rst``), the locked training and peak tests, and ACCUMULATOR reads during runs (test=accumulator_reads of the retiming bench)
+   * - U4
+     - The core leaves 170 um2 under 70% over release 3.2, and the plan's own estimate of the additions would pass 70%.
+     - moderate
+     - Every addition held to that budget in the synthesized and placed trial before any routed run. The interpolator's re-cut tree frees more than all the other moves cost.
+     - the trials' areas and the final cell check's utilization (``runs/grade_1333_trials.rst``, ``runs/grade_1333_layout.rst``)
+   * - U5
+     - The plan summed the scaled SRAM powers to 18.74 mW; they are 17.82 mW.
+     - minor
+     - Corrected; the limits hold the per-macro figures only.
+     - the IR record lists the powers that the sign-off used (``runs/grade_1333_layout.rst``)
+   * - U6
+     - The benches toggle clk_core every half period on a 1 ps grid, so 0.749 ns (half period 374.5 ps) is not made exactly. On release 3.2's RTL at 0.749 ns the crossing test aligned_phases met only four of eight phases and the locked tables test found no table access in a wrap cycle of rail 0, on every seed.
+     - serious
+     - The simulated period is 0.746 ns (above). At 0.746 and 0.748 ns both tests pass on every seed.
+     - the baseline runs at 0.749, 0.748 and 0.746 ns (``runs/grade_1333_baseline.rst``)
+   * - U7
+     - The locked test aligned_meet reads CAPTURE_CONTROL after an APB reset pulse of fixed length during an aligned capture and expects the capture still running. The capture's length is a number of clk_core cycles, so below about 0.81 ns it has ended by the read, and the test fails at any period near 0.750 ns on release 3.2's RTL as on the grade's.
+     - serious
+     - None in the design, since the function must stay release 3.2's cycle for cycle, and the locked bench is not changed. The test stays in the grade's runs and fails, and the item stays open.
+     - the baseline runs at 0.746 to 0.820 ns (``runs/grade_1333_baseline.rst``), the open item of the sign-off (``runs/signoff_1333.rst``)

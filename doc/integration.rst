@@ -501,6 +501,72 @@ clk_apb, mean                       274.6      195.3      150.9
 The six ``sta`` sessions of the hand-off check pass on the derivative's views, with worst setup and hold of
 10.8 and 26.9 ps (func, SS), 198.8 and 21.9 ps (func, TT) and 236.9 and 13.1 ps (func, FF).
 
+Release 4.0
+-----------
+
+Release 4.0 is the 1,333 MHz grade of release 3.2: the same function at the ports, cycle for cycle, with
+clk_core at 0.750 ns, retimed within its stages (specification, The 1,333 MHz grade). It is laid out again
+from synthesis at 0.750 ns on release 3.2's slot. At the boundary:
+
+- The outline, every pin's position and the pin order are those of release 3.2 (the sign-off's frozen check
+  against release 3.2's routed layout, and ``make grade-1333-handoff`` against release 3.2's pin order and
+  abstract, which the new abstract equals).
+- The ports, the register map and the ID (0x53540003) are unchanged, and each access acts at release 3.2's
+  clk_core edge (interface, Release 4.0). With clk_core faster, a transfer that crosses takes the same number
+  of clk_core edges and the same or fewer clk_apb cycles.
+- clk_core's period in the constraints is 0.750 ns, and every bound that follows from it (the scan-port and
+  reset budgets and the bound of 750 ps on the crossings) follows. clk_apb, scan_clk, the modes and the port
+  budgets in ps are release 3.2's.
+- A top that simulates the block with clk_apb at 5 ns should not run clk_core at exactly 0.750 ns, whose
+  edges meet clk_apb's at three phases only. The project's benches run it at 0.746 ns.
+- The register files are reached on M4 from outside the macro, as in release 3.2. The router now reads the
+  kit's own abstract, and the floorplan makes M4 and V4 obstructions over each register file in the
+  database after the power grid. The flow removes them when it writes the final database, so the views and
+  the sign-off read the kit's abstract alone.
+
+The views are made by the same rules and checks, with ``make grade-1333-handoff``, into
+``build/grade_1333/handoff``:
+
+=================  ===========================================================================================
+View               Change against release 3.2
+=================  ===========================================================================================
+GDS                A new layout on the same slot with the same macro places, orientations and gates, 82
+                   spare groups and 47,897 standard cells.
+abstract (LEF)     Equal to release 3.2's.
+pin order          The same.
+netlist            From release 4.0's layout. Ports are unchanged. The interpolators' ``coefficient``,
+                   ``product`` and ``tap_sum`` registers give way to the recoded digits, the carry-save rows
+                   and ``scaled``, and the detector's ``error`` to ``proportional_error`` and
+                   ``integral_error``.
+SPEF               Extracted from release 4.0's layout.
+constraints        At 0.750 ns. The reference pin of clk_core and scan_clk is
+                   ``u_register_file.core_read_data[12]$_DFFE_PP_/CLK``.
+timing models      Written from release 4.0's layout, one corner a session, in both modes. Same ports,
+                   clocks and arcs.
+=================  ===========================================================================================
+
+The scan chains hold 992 or 993 flops on each of the seven clk_core chains and 101 on the clk_apb chain.
+
+Insertion delay from the pin, from ``make grade-1333-checks`` on the final layout, to every register and
+macro clock pin through the gates:
+
+==================================  =========  =========  =========
+Insertion delay from the pin        SS (ps)    TT (ps)    FF (ps)
+==================================  =========  =========  =========
+clk_core, earliest sink             253.5      192.1      159.5
+clk_core, mean                      261.8      197.9      164.3
+clk_core, latest sink               281.1      213.4      177.4
+clk_core skew                       27.7       21.3       18.0
+clk_apb, mean                       272.4      194.4      150.9
+clk_apb, latest sink                299.2      214.0      166.5
+clk_apb skew                        30.9       24.0       20.4
+==================================  =========  =========  =========
+
+The latest clk_core sink is reference bank Y's clock pin behind its gate, and the latest clk_apb sink the
+east register file's read clock pin. No tap-table clock is taken early (no offsets). The six ``sta``
+sessions of the hand-off check pass on release 4.0's views, with worst setup and hold of 7.6 and 27.0 ps
+(func, SS), 162.4 and 17.7 ps (func, TT) and 198.8 and 9.7 ps (func, FF).
+
 Release 3.2
 -----------
 

@@ -331,3 +331,28 @@ A buffer read during core reset, or before the core-reset flag releases, still f
 core-side state does. The buffers keep their words through either reset, and after scan shift their
 contents are undefined. The timing and the outcome in every state are given in the specification (Two-clock
 capture buffers, release 3.2).
+
+Release 4.0
+-----------
+
+Release 4.0, the 1,333 MHz grade, has release 3.2's ports, register map, ID (0x53540003) and behaviour
+cycle for cycle, with clk_core at 750 ps. A transfer that crosses takes the same number of clk_core edges
+as in release 3.2, so with clk_core faster it takes the same or fewer clk_apb cycles. Every access of
+core-side state acts, or is sampled, at a fixed clk_core edge of the access, counted from the first
+clk_core edge after the access-phase clk_apb edge (the request edge):
+
+============================================================  ======================
+access                                                        edge after the request
+============================================================  ======================
+register write                                                4
+write through a pulse (CONTROL.clear, TRAIN_CONTROL arm)      5
+tap-table read or write                                       5
+register read                                                 4
+SLIP_COUNT and IRQ_STATUS read                                3
+ACCUMULATOR read                                              1
+============================================================  ======================
+
+These are release 3.2's edges, counted in the reference model's pipeline, which places some registers an
+edge away from the RTL. They were measured on release 3.2, and the grade's retiming bench holds every access
+of the grade to them, so a setting written in traffic (LOOP_GAIN, FREQ_OVERRIDE, CONTROL.loop_open or
+CONTROL.clear) reaches the same loop update as in release 3.2, and a read returns the same value.

@@ -548,6 +548,96 @@ and every write, independent of the address.
 their strobes and addresses, so the buffers' contents are undefined afterwards. The register-file model's
 collision check is turned off in the shift simulation for that reason, and any other model message fails it.
 
+The 1,333 MHz grade (release 4.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 4.0 is release 3.2 for hubs whose converter runs at 85.33 GS/s and carries 2.67 GBd subcarriers.
+At two symbols per polarization per cycle the slice then needs clk_core at 1,333 MHz (0.750 ns). The
+function at the ports is release 3.2's, cycle for cycle: the ID stays 0x53540003, the port latency 8 cycles,
+the loop latency 7 cycles, the APB handshake's edges and the buffer read in one wait state. The outline,
+pins and pin order are release 3.2's, so the grade drops into the same slot. Its targets are release 3.2's
+with these changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 3.2
+     - release 4.0
+   * - clk_core period (constraints, limits, timing target)
+     - 0.833 ns
+     - 0.750 ns
+   * - clk_core period in simulation
+     - 0.833 ns
+     - 0.746 ns
+   * - SRAM and register-file power for IR drop
+     - 1.6 mW per 256x32, 2.67 mW per 256x64, 2.14 mW per 128x64 register file
+     - 1.78 mW per 256x32, 2.97 mW per 256x64, 2.38 mW per 128x64 register file (17.82 mW in all)
+   * - power on the traffic window (goal, TT)
+     - at most 43.0 mW
+     - at most 46.0 mW
+
+The macro powers are release 3.2's scaled by 1,333/1,200 and rounded up, and like those they are estimates.
+The power goal is release 3.2's 39.24 mW scaled by frequency (43.6 mW) with 5% for the faster cells.
+
+*Simulated period.* The benches make clk_apb at exactly 5.000 ns. At 0.750 ns its edges would meet clk_core
+at only three phases (5,000 = 6 x 750 + 500), so the crossings would be simulated at three phases. The
+benches' time grid is 1 ps and they toggle clk_core every half period, so a period with an odd number of ps
+(0.749 ns, half period 374.5 ps) is not made exactly and its edges fall at few phases as well. The grade is
+therefore simulated at 0.746 ns: its half period of 373 ps lies on the grid, and 746 and 5,000 share only the
+factor 2, so clk_apb's edges visit 373 clk_core phases. 0.746 ns lies within 1% of the timing target.
+
+*Retimed registers.* Each register that moved takes the value that it would have formed from the values of
+its old inputs, so no port and no register that a check binds to by name changes its value at any edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - release 3.2
+     - release 4.0
+   * - interpolator, read stage
+     - ``coefficient``, the table word (32 flops a rail)
+     - the four taps as radix-4 digits (``plus_one``, ``minus_one``, ``plus_two``, ``minus_two``) and a 9-bit
+       ``correction`` that holds the rounding constant 16, the ones of the negative digits and the rows'
+       bias; held with the word when APB takes the table read (69 flops a rail)
+   * - interpolator, product stage
+     - ``product``, sixteen 15-bit products (240 flops a rail)
+     - ``partial_sum``, ``partial_carry`` and ``partial_third``: each output's four products, the correction
+       and the rounding constant compressed to three carry-save rows, only the bits that can change (144
+       flops a rail)
+   * - interpolator, tap-sum stage
+     - ``tap_sum``, four 17-bit sums (68 flops a rail)
+     - ``scaled``, the three rows added and shifted, (sum + 16) >>> 5 in 12 bits (48 flops a rail);
+       ``interpolated`` saturates it as before
+   * - timing detector, difference stage
+     - ``difference_a``, ``difference_b``, 9-bit differences
+     - each difference as five radix-4 digits (negate, once, twice; 14 flops)
+   * - timing detector, error stage
+     - ``error``, the 20-bit sum
+     - ``proportional_error`` and ``integral_error``: the sum shifted by KP and KI of the LOOP_GAIN value
+       that the loop filter's update will use (the register's next value at that edge)
+   * - loop filter
+     - shifts and two adds
+     - two adds and the saturations, from the shifted errors
+   * - NCO
+     - ``step_used``, a multiplexer of FREQ_OVERRIDE and the loop step
+     - ``step_used``, a register loaded at every edge with the choice that CONTROL.loop_open, FREQ_OVERRIDE
+       and the loop step will hold after the edge
+   * - correlator
+     - the window terms and a three-operand add in the accumulate
+     - each rail's and phase's two-symbol sum and difference registered one stage earlier; the accumulate is
+       a one-hot choice of one term, negated by carry-in, and a two-operand add
+   * - register file and correlator, APB reads
+     - ``core_read_data`` from a multiplexer on the held address
+     - the held address (12 flops) and the accumulator index (7 flops) taken into clk_core registers at the
+       edge that accepts the request; ``core_read_data`` and the correlator's ``accumulator_value`` loaded
+       from multiplexers of clk_core registers at the edge where release 3.2 loaded ``core_read_data``
+
+The interpolator's retimed stages hold 768 flops over the four rails, against 1,232 product and tap-sum flops
+in release 3.2. The stage valids, the detector's valids, the loop's settings and every macro pin are release
+3.2's, with the same names.
+
 Memories
 --------
 
