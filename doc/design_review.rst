@@ -480,8 +480,8 @@ figure and the utilization held. No floorplan misfit could be shown from the pla
 
 
 The release 4.0 section of the plan (the 1,333 MHz grade of the compact derivative) was read against the
-requirements, with release 3.2's RTL, benches and sign-off record. Its rows U1 to U5 follow, with two cases
-that the baseline runs of the benches added (U6 and U7).
+requirements, with release 3.2's RTL, benches and sign-off record. Its rows U1 to U5 follow, with three cases
+that the baseline runs of the benches added (U6 to U8).
 
 .. list-table::
    :header-rows: 1
@@ -527,3 +527,8 @@ that the baseline runs of the benches added (U6 and U7).
      - serious
      - None in the design, since the function must stay release 3.2's cycle for cycle, and the locked bench is not changed. The test stays in the grade's runs and fails, and the item stays open.
      - the baseline runs at 0.746 to 0.820 ns (``runs/grade_1333_baseline.rst``), the open item of the sign-off (``runs/signoff_1333.rst``)
+   * - U8
+     - The locked test aligned_capture places its training block 20 words after the arm starts. With clk_core near 750 ps the arm lands an edge later against the block, which can then start before the correlator's window, and the replay finds another component on some seeds: on release 3.2's RTL one seed of 12 in the simulator and four in Verilator at 0.746 ns, none at 0.833 ns.
+     - moderate
+     - None in the design or the locked bench. The sign-off's own run of the test passes; the seeds that fail are listed.
+     - the baseline runs (``runs/grade_1333_baseline.rst``)

@@ -61,12 +61,28 @@ two_clock_layout, attempts 2-3  global route    n/a       n/a       n/a       1 
 two_clock_layout, attempt 5     global route    n/a       n/a       n/a       4         n/a      n/a        n/a
 two_clock_layout                final           +11.2     0         +10.8     0         0        7,165.5    47,634
 signoff_two_clock               sign-off        +18.0     0         +11.7     n/a       0        7,165.5    47,634
+grade_1333_trials, 3.2 RTL      placement       -15.9     -53.7     n/a       n/a       n/a      6,897.6    44,753
+grade_1333_trials, 3.2 RTL      final           +12.0     0         +11.4     0         0        7,205.3    47,918
+grade_1333_trials, M4 only      detailed route  n/a       n/a       n/a       0         12       n/a        n/a
+grade_1333_trials, windows      detailed route  n/a       n/a       n/a       0         716      n/a        n/a
+grade_1333_trials, column       detailed route  n/a       n/a       n/a       1         899      n/a        n/a
+grade_1333_trials, M4 and V4    detailed route  n/a       n/a       n/a       1         0        n/a        n/a
+grade_1333_trials, two moves    global route    +7.9      0         n/a       0         0        6,941.1    45,218
+grade_1333_layout, placed       placement       -78.5     n/a       n/a       n/a       n/a      n/a        n/a
+grade_1333_layout               final           +7.6      0         +9.7      0         0        7,106.4    47,897
 ==============================  ==============  ========  ========  ========  ========  =======  =========  ========
 
 The two_clock rows are release 3.2 on the RTL with all four patches (``runs/two_clock_trials.rst``,
 ``runs/two_clock_layout.rst``, ``runs/signoff_two_clock.rst``). The attempts are the floorplan arrangements
 judged at global route, and attempt 1's DRC is the router's count at the pin edges. two_clock_layout's slack
 is the flow's final report with extracted parasitics, each corner on its own.
+
+The grade_1333 rows are release 4.0 at 750 ps (``runs/grade_1333_trials.rst``, ``runs/grade_1333_layout.rst``).
+The trials of release 3.2's RTL give the per-class report at placement (TNS there over the failing endpoints)
+and the flow's final report; the obstruction trials give the router's violations with each form of the
+register files' obstruction; "two moves" is the version without the detector's recoding and the
+correlator's registered terms, read at global route. grade_1333_layout's final slack is the flow's final
+report, its placed slack that of the per-class report (the correlator's one-hot choice).
 
 The slack of first_route, global_route_overflow and the gated_trials and gated_layout rows is that after
 the repair that follows the tree, on placement estimates. That of final_layout and final_layout_frozen is from the flow's final report with
