@@ -536,6 +536,28 @@ driving it alone (FLW-0935). The clk_apb tree's flops stay within a few picoseco
 skew is the read gates' stage. In shift mode the clk_apb mean stands 9.3 ps after clk_core's (9.5 ps in
 3.1), so the delay chain stays at seven buffers.
 
+1,333 MHz release
+-----------------
+
+Release 4.0 is release 3.2 retimed within its stages and laid out again from synthesis at 750 ps. ``make
+grade-1333-layout`` synthesizes the RTL with all five patches at 750 ps with the grade's settings and runs the
+flow with ``grade_1333/config.mk``, which includes release 3.2's settings and changes only the clock period
+(``constraints/sawfish_tr_1333.sdc``) and the router's view of the register files. The database is in
+``build/grade_1333/flow``. ``make grade-1333-trial`` synthesizes and places any source folder on the same
+floorplan (``GRADE_1333_TRIAL_SOURCE``) and reads the worst setup of every unit and every register class
+(``scripts/report_stages.tcl``); ``GRADE_1333_TRIAL_STAGE`` takes it further.
+
+Router view. The router reads the kit's abstract of the register file. After the power grid, a hook of the
+floorplan stage (``flow/register_file_obstruction.tcl``, ``POST_PDN_TCL``) makes an M4 and a V4 obstruction
+over every block with both a write and a read clock, so the pins are reached on M4 from outside the macro as
+with release 3.2's copy. M4 alone left 12 shorts at the pins, and openings round the pins left hundreds of
+spacing violations (``runs/grade_1333_trials.rst``). Made before the grid, the V4 obstruction kept the grid's
+vias off the files' supply pins. The floorplan check holds the obstructions over each file
+(``REGISTER_FILE_OBSTRUCTION``), and the flow removes them when it writes the final database.
+
+The rest is release 3.2's: outline, bands, pins, spare plan, grid, density, macro places and orientations,
+the ten gates and the clock step, with no tap-table offsets.
+
 What was run
 ------------
 

@@ -1,6 +1,88 @@
 Sawfish-TR release notes
 ========================
 
+Release 4.0
+-----------
+
+Release 4.0 is the 1,333 MHz grade of release 3.2 (specification, The 1,333 MHz grade): the same function at
+the ports, cycle for cycle, with clk_core at 0.750 ns, on release 3.2's outline, pins and pin order. The ID
+stays 0x53540003, the port latency 8 cycles and the loop latency 7 cycles, and every access of core-side
+state acts at release 3.2's clk_core edge (interface, Release 4.0). The benches run clk_core at 0.746 ns.
+``make`` still rebuilds releases 1.0 to 3.2 as before, since their flow settings and scripts are unchanged.
+
+The change is a fifth patch, ``eco/grade_1333_retiming.patch``, over the four, in rtl/ only. It retimes the
+RTL within its stages: the interpolators' taps recoded into radix-4 digits ahead of the coefficient
+registers and the products, tap sums and rounding cut again as one multiply-add tree per output sample; the
+detector's differences recoded; the gain shifts taken in the error stage from LOOP_GAIN's next value;
+``step_used`` a register of the next values of CONTROL.loop_open, FREQ_OVERRIDE and the loop step; the
+correlator's two-symbol sum and difference registered a stage earlier; and the APB-to-core read taken from
+clk_core registers loaded at the edge that accepts the request. The flow's settings are
+``grade_1333/config.mk`` and its rules ``grade_1333/grade_1333.mk``: release 3.2's at 0.750 ns, with the
+register files' M4 and V4 obstructions made in the floorplan database after the power grid
+(``flow/register_file_obstruction.tcl``) so that the router reads the kit's abstract. The retiming bench is
+``tests/grade_1333`` (``make grade-1333-bench``, four tests, each failing on a bad patch aimed at it), and
+the release fault makes the step register one edge late.
+
+Commits: the lock at 17e205b, the groundwork (constraints, configuration, trial rules, obstruction, its
+check) at d0a2d3f, the obstruction after the power grid at 9c57933, the fifth patch with the retiming bench,
+bad patches, fault and configuration at 0715ede, and the records and documents at 7fc24ff.
+
+===================  ======================================  ======================
+Item                 Release 4.0 (``signoff_1333``)          Limit
+===================  ======================================  ======================
+Setup at SS          +11.6 ps (func), +6.70 ns (shift)       0 at 750 ps
+Hold at SS and FF    +28.3 ps at SS, +10.3 ps at FF          0
+Port budgets         channelizer +126.8 ps, equalizer        0
+                     +101.8 ps, ``apb_prdata`` +1,853 ps
+                     at SS (layout extraction)
+APB-to-core          +36.4 ps (``table_select``);            0, one clk_core period
+crossing at SS       core_read_data +335.5 ps
+Gating checks        113.5 ps setup at SS, 78.1 ps hold at   0
+                     FF, worst of the ten gates
+clk_core insertion   281.1 ps latest, 261.8 ps mean          350 ps
+clk_core skew        27.7 ps at SS                           80 ps
+clk_apb insertion    299.2 ps latest, 272.4 ps mean, skew    no limit
+                     30.9 ps at SS
+Shift-mode hold      +30.1 ps (clk_apb to clk_core), +20.6   0
+between the trees    ps (clk_core to clk_apb) at FF
+Offsets              none; tap tables 13.1 to 17.3 ps late   each under 100 ps
+Hold buffers         3.16% of standard-cell area             under 8%
+SLVT cells           14.50% of cells                         at most 28%
+Utilization          68.6% after routing                     70% (the derivative's)
+Static IR drop       1.29% on VSS, 1.26% on VDD (estimate)   3%
+Power in traffic     42.00 mW (3.2: 39.24 mW, estimate)      46.0 mW
+Die area             16,517 um2                              16,800 um2
+Cells                47,897 placed                           about 50,000
+Global route         no edge over the reserve, M6 31.0%      no overflow
+===================  ======================================  ======================
+
+The hold-buffer share is the count from the databases (2,841 buffers, 224.6 um2). Hold at FF into the
+register files is 26.9 and 25.5 ps on the write ports and 35.9 and 31.1 ps on the read ports. No offset is
+set, so the offset table lists only the paths into and out of the tap-table clock pins (``make
+grade-1333-offsets``). No ECO stage was needed on the routed layout.
+
+Tests:
+
+- The locked benches judge the grade unchanged, at 0.746 ns: the bench and model with the four patches,
+  release 3.1's extra bench as release 3.2 patched it, release 3.2's crossing tests and read-out (1,536
+  clk_apb cycles). All pass but the locked run aligned_meet, which fails on release 3.2's RTL as on the
+  grade's at any clk_core period under about 0.81 ns (review row U7); it stays in and is open in
+  ``tb/pending``.
+- The retiming bench (new files) holds every access to its clk_core edge and reaches gaps and slips at the
+  edges where a retimed register loads, table accesses on those edges and in a recoded coefficient's read
+  stage, the loop's settings written at each of the seven positions of the loop, and ACCUMULATOR reads
+  during runs. Its four bad patches (the step register loaded on accumulate edges only, the gain shifts from
+  the current LOOP_GAIN, a recoded coefficient's correction loaded while APB takes the read, the
+  accumulator read one edge late) each fail the test aimed at them (``make test-grade-1333-bench``).
+
+Open items and weaknesses:
+
+- The grade is not signed off: its sign-off ends OPEN on the locked run aligned_meet alone.
+- The detector's recoding and the correlator's registered terms are in the patch because the plan calls for
+  them, though neither gave placed slack beyond the trials' spread; the correlator's one-hot choice is the
+  worst placed path (-78.5 ps), which the post-tree repair closes.
+- Release 4.0's whole ``make signoff`` from a clean checkout has not been run.
+
 Release 3.2
 -----------
 
@@ -29,7 +111,9 @@ bench at 45f2c16, the configuration and CI lane at 622aab6, and the recorded sig
 gave SIGNOFF PASS (31 passed, with the fault) at commit bf0ccee. Fresh
 clones of a584a79 rebuilt the layouts of releases 1.0 to 3.1 byte for byte and built release 3.2 with its
 checks, bad cases, views and sign-off (``runs/release.rst``). The whole ``make signoff`` with all eight
-sign-offs was not repeated from a clean checkout for this release.
+sign-offs was not repeated from a clean checkout when this release was closed; it ran from a clean checkout
+of dda90b1 at the start of release 4.0's work, rebuilt releases 1.0 to 3.2 byte for byte and gave seven PASS
+and the 2.1 ECO OPEN on its M1 item, in 216 minutes (``runs/release.rst``).
 
 ===================  ======================================  ======================
 Item                 Release 3.2 (``signoff_two_clock``)     Limit

@@ -4,9 +4,32 @@ Release runs
 Release 3.2
 -----------
 
-The whole ``make signoff`` from a clean checkout, with all eight sign-offs, was not run for release 3.2.
-Its sign-offs take most of its three hours, and the session's time did not allow it. Two fresh-clone runs
-stand in for the rebuild, each with an empty build folder and an empty HOME, and the working checkout's
+``make signoff`` in a fresh clone of commit dda90b1, with an empty build folder and an empty HOME, rebuilt
+releases 1.0 to 3.1 with their checks, views and sign-offs, then built release 3.2 from synthesis of the
+fourth patch's source with its checks and bad cases, offset paths, hand-off views, crossing tests with their
+bad patches, release 3.1's extra bench on release 3.2 and the frozen start, its sign-off, and the hold count
+of every release. It took 216 minutes 12 seconds, exited 0 and gave::
+
+   SIGNOFF PASS sawfish_tr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sawfish_tr_capture_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sawfish_tr_1200: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sawfish_tr_1200_spare: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN sawfish_tr_1200_insert_eco (not signed off): 28 passed; open: frozen; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sawfish_tr_1200_compact: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sawfish_tr_1200_gated: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sawfish_tr_1200_two_clock: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Every final DEF and netlist equals its release's record: 602f7b9e.../198678ce... (1.0), 112866a7.../aa88ef4d...
+(1.1), 795ea19e.../b8fbff9c... (2.0), 38f3745f.../17969d5f... (2.1 base), 486afc74.../3603ba16... (2.1),
+578a004e.../7af5b31f... (3.0), e1932476.../c7400689... (3.1) and e500039f.../7413dab8... (3.2). The eight
+equivalence proofs ended EQUIVALENT, every release's own checks passed and failed their bad cases, and the
+hold count gave 4.25%, 4.29%, 2.92%, 2.88%, 2.88%, 2.75%, 2.98% and 3.05% for releases 1.0 to 3.2. The 2.1
+ECO's open item is the M1 row of ``tb/pending`` (a fault of the frozen check, tried again in this run with
+the same result). The run was not alone on the machine: release 4.0's trials, layout, benches and partial
+sign-off runs shared it, so its wall time is longer than the machine needs (release 3.1's, alone but for
+four power-only runs, took 173 minutes).
+
+When release 3.2 was closed, before this run, two fresh-clone runs stood in for the rebuild, each with an empty build folder and an empty HOME, and the working checkout's
 recorded and release sign-offs for the sign-offs of release 3.2; the sign-offs of releases 1.0 to 3.1 were
 last run in release 3.1's clean run below.
 

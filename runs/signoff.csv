@@ -97,6 +97,20 @@ sawfish_tr_1200_two_clock,setup_slack_ns,0.017998
 sawfish_tr_1200_two_clock,synth_cells,40593
 sawfish_tr_1200_two_clock,timed_endpoints,29731
 sawfish_tr_1200_two_clock,wire_length_um,323092
+sawfish_tr_1333,bench_symbols_per_cycle,2
+sawfish_tr_1333,cell_area_um2,7106.41
+sawfish_tr_1333,core_area_um2,15425.6
+sawfish_tr_1333,die_area_um2,16517.4
+sawfish_tr_1333,excepted_endpoints,1170
+sawfish_tr_1333,exceptions,16
+sawfish_tr_1333,hold_slack_ns,0.010294
+sawfish_tr_1333,max_delays_ns,12.563
+sawfish_tr_1333,period_ns,0.75
+sawfish_tr_1333,power_mw,42.0004
+sawfish_tr_1333,setup_slack_ns,0.011625
+sawfish_tr_1333,synth_cells,40255
+sawfish_tr_1333,timed_endpoints,29199
+sawfish_tr_1333,wire_length_um,314875
 sawfish_tr_capture_eco,bench_symbols_per_cycle,2
 sawfish_tr_capture_eco,cell_area_um2,6987.87
 sawfish_tr_capture_eco,core_area_um2,18812.9
