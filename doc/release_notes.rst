@@ -77,7 +77,13 @@ Tests:
 
 Open items and weaknesses:
 
-- The grade is not signed off: its sign-off ends OPEN on the locked run aligned_meet alone.
+- The grade is not signed off. Its recorded sign-off ended FAIL on the gate-level runs of aligned_meet, whose
+  rows were added to ``tb/pending`` during that run, and OPEN on the bench, coverage and mutants, all on the
+  one locked run aligned_meet; every other check passed (``runs/signoff_1333.rst``). Coverage and mutants
+  measured without that run, as a release counts them, passed: 97.9% of lines, 96.9% of branches, 28 of 30
+  and 16 of 20 mutants caught, no survivor in the retimed logic.
+- aligned_capture, another locked run, fails at a few seeds near 750 ps on release 3.2's RTL as on the
+  grade's (review row U8); the sign-off's own run passes.
 - The detector's recoding and the correlator's registered terms are in the patch because the plan calls for
   them, though neither gave placed slack beyond the trials' spread; the correlator's one-hot choice is the
   worst placed path (-78.5 ps), which the post-tree repair closes.

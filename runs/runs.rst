@@ -70,6 +70,7 @@ grade_1333_trials, M4 and V4    detailed route  n/a       n/a       n/a       1 
 grade_1333_trials, two moves    global route    +7.9      0         n/a       0         0        6,941.1    45,218
 grade_1333_layout, placed       placement       -78.5     n/a       n/a       n/a       n/a      n/a        n/a
 grade_1333_layout               final           +7.6      0         +9.7      0         0        7,106.4    47,897
+signoff_1333                    sign-off        +11.6     0         +10.3     n/a       0        7,106.4    47,897
 ==============================  ==============  ========  ========  ========  ========  =======  =========  ========
 
 The two_clock rows are release 3.2 on the RTL with all four patches (``runs/two_clock_trials.rst``,
@@ -82,7 +83,8 @@ The trials of release 3.2's RTL give the per-class report at placement (TNS ther
 and the flow's final report; the obstruction trials give the router's violations with each form of the
 register files' obstruction; "two moves" is the version without the detector's recoding and the
 correlator's registered terms, read at global route. grade_1333_layout's final slack is the flow's final
-report, its placed slack that of the per-class report (the correlator's one-hot choice).
+report, its placed slack that of the per-class report (the correlator's one-hot choice). signoff_1333 is
+the recorded sign-off (``runs/signoff_1333.rst``), which ends FAIL and OPEN on the locked run aligned_meet.
 
 The slack of first_route, global_route_overflow and the gated_trials and gated_layout rows is that after
 the repair that follows the tree, on placement estimates. That of final_layout and final_layout_frozen is from the flow's final report with

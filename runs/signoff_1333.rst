@@ -1,0 +1,75 @@
+Sign-off of release 4.0
+=======================
+
+``signoff run signoff/sawfish_tr_1333.toml --record`` on the layout of ``runs/grade_1333_layout.rst``
+(``make grade-1333-layout``, in the working checkout with the locked limits beside it, the fifth patch and
+configuration of commit 0715ede) took 24 minutes 17 seconds, alone among whole sign-offs on the machine, and
+ended::
+
+   PASS  lock         3 of 3 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  frozen       3 of 3 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  macros       15 of 15 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  sdc          22 of 22 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  routing      6 of 6 items passed
+   OPEN  bench        16 of 17 items passed
+   PASS  rtl          7 of 7 items passed
+   OPEN  coverage     1 of 2 items passed
+   FAIL  gatesim      22 of 24 items passed
+   OPEN  mutants      0 of 1 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  goals        3 of 3 items passed
+   N/A   faults       1 faults are planted only at a release; no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: ... synth_cells=40255 die_area_um2=16517 cell_area_um2=7106.4 power_mw=42 period_ns=0.75 setup_slack_ns=0.011625 hold_slack_ns=0.010294 ...
+   SIGNOFF FAIL sawfish_tr_1333 (not signed off): 25 passed; failed: gatesim; open: bench, coverage, mutants; not applicable: antenna, rebuilt, levels, faults, record
+
+Every open and failed item is the one locked run aligned_meet (review row U7): the bench's run fails
+("CAPTURE_CONTROL 0000000a after an APB reset during an aligned capture"), the gate-level runs of the
+synthesized and final netlists fail the same way from every start state, and coverage and mutants can't be
+measured while a run of the bench fails. The bench, coverage and mutants rows of ``tb/pending`` were in place
+for this run; the two gate-level rows were added during it, so the recorded run ends FAIL where the release
+run below, with all of them, ends OPEN. The test stays in the grade's bench. Every other check passed, with
+the figures of ``runs/signoff.csv``: setup +11.6 ps and hold +10.3 ps over both modes and all corners at
+750 ps, power 42.00 mW on the traffic window (goal 46.0 mW), die 16,517 um2 (goal 16,800 um2) and 2.000
+symbols per cycle (goal 2).
+
+Coverage and mutants without that run
+-------------------------------------
+
+``signoff run signoff/sawfish_tr_1333_measure.toml --only coverage,mutants`` measured the grade's own bench
+without aligned_meet and without the extra benches, as a release counts it (a configuration for that
+measurement only, never a sign-off). It passed: 97.9% of lines and 96.9% of branches, the general draw
+caught 28 of 30 and the control draw 16 of 20. The survivors are the tap-table read filter's address (12)
+and a read gate's test enable (17) of the earlier releases, which release 3.1's extra bench catches, the
+insert counter's saturation (90), which the slip_saturation run reaches, the correlator's unreachable
+word-end flag (92), capture's write strobe held on in the buffer-address logic (95) and the bridge's
+acknowledge condition (97), which the handshake test of release 3.1's extra bench holds to the transfer
+rule. None lies in the retimed logic, so the retiming bench has no test added for a survivor.
+
+The configuration
+-----------------
+
+It includes its own locked limits (release 3.2's at 0.750 ns, with the scaled macro powers). Its design is the
+RTL with all five patches and the bench and model with the four patches, with the simulated clk_core period
+of 0.746 ns (``grade_1333/sawfish_tr_1333.json``), and four extra benches: the insert counter's saturation,
+release 3.2's crossing tests, release 3.1's extra bench as release 3.2 patched it, and the retiming bench.
+The frozen check holds the outline, the pins and the pin order to release 3.2's routed DEF, with no change.
+The goals hold the die to 16,800 um2, the throughput to 2 symbols per cycle and power on the traffic window to
+46.0 mW.
