@@ -421,3 +421,4 @@ include tests/gated/gated_bench.mk
 include tests/power/power.mk
 include tests/two_clock/two_clock_bench.mk
 include tests/grade_1333/retiming_bench.mk
+include tests/grade_1333/baseline.mk

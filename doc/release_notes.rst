@@ -25,7 +25,8 @@ the release fault makes the step register one edge late.
 
 Commits: the lock at 17e205b, the groundwork (constraints, configuration, trial rules, obstruction, its
 check) at d0a2d3f, the obstruction after the power grid at 9c57933, the fifth patch with the retiming bench,
-bad patches, fault and configuration at 0715ede, and the records and documents at 7fc24ff.
+bad patches, fault and configuration at 0715ede, the records and documents at 7fc24ff and 639b637, the
+recorded sign-off row at eb2b143 and its record at 8524f0a (``runs/signoff_1333.rst``).
 
 ===================  ======================================  ======================
 Item                 Release 4.0 (``signoff_1333``)          Limit
@@ -81,13 +82,17 @@ Open items and weaknesses:
   rows were added to ``tb/pending`` during that run, and OPEN on the bench, coverage and mutants, all on the
   one locked run aligned_meet; every other check passed (``runs/signoff_1333.rst``). Coverage and mutants
   measured without that run, as a release counts them, passed: 97.9% of lines, 96.9% of branches, 28 of 30
-  and 16 of 20 mutants caught, no survivor in the retimed logic.
+  and 16 of 20 mutants caught, no survivor in the retimed logic. The ``--release`` run failed on the same
+  four items, since a release takes no open item, and passed every other check, the fault (caught by the
+  retiming bench) and the record's 16 figures.
 - aligned_capture, another locked run, fails at a few seeds near 750 ps on release 3.2's RTL as on the
   grade's (review row U8); the sign-off's own run passes.
 - The detector's recoding and the correlator's registered terms are in the patch because the plan calls for
   them, though neither gave placed slack beyond the trials' spread; the correlator's one-hot choice is the
   worst placed path (-78.5 ps), which the post-tree repair closes.
-- Release 4.0's whole ``make signoff`` from a clean checkout has not been run.
+- Release 4.0's whole ``make signoff`` from a clean checkout has not been run; release 3.2's, run first,
+  took the session's first 216 minutes. ``.ci/run`` with release 4.0's lane passed alone from a fresh
+  clone in 11 minutes 19 seconds (``runs/release.rst``).
 
 Release 3.2
 -----------

@@ -1,6 +1,25 @@
 Release runs
 ============
 
+Release 4.0
+-----------
+
+``signoff run signoff/sawfish_tr_1333.toml --release`` ran in the working checkout, with the locked limits
+beside it, on the layout of ``runs/grade_1333_layout.rst`` and the recorded row of commit eb2b143. It took 15
+minutes 27 seconds and ended SIGNOFF FAIL, 27 passed, failed on bench, coverage, mutants and gatesim, each on
+the one locked run aligned_meet, with the fault caught and the record's 16 figures equal
+(``runs/signoff_1333.rst``).
+
+``.ci/run`` in a fresh clone of commit 8524f0a with an empty HOME, alone on the machine, passed in 11 minutes
+19 seconds, with release 4.0's lane (its synthesis, flow through global placement with the floorplan check,
+early sign-off, the pin check with its bad cases, and the retiming bench with its bad patches) beside the
+eight earlier lanes, four at a time. The lane alone, in a fresh clone of commit 0715ede, took 3 minutes 29
+seconds.
+
+The whole ``make signoff`` from a clean checkout with release 4.0 in it, nine sign-offs, was not run in this
+release's session: release 3.2's whole run took its first 216 minutes, and release 4.0's sign-offs had to
+follow it one at a time. It is the first run of the next session.
+
 Release 3.2
 -----------
 

@@ -50,6 +50,23 @@ the figures of ``runs/signoff.csv``: setup +11.6 ps and hold +10.3 ps over both 
 750 ps, power 42.00 mW on the traffic window (goal 46.0 mW), die 16,517 um2 (goal 16,800 um2) and 2.000
 symbols per cycle (goal 2).
 
+``signoff run signoff/sawfish_tr_1333.toml --release --out build/signoff_1333_release`` then ran on the same
+layout with the recorded row (commit eb2b143) in 15 minutes 27 seconds and ended::
+
+   FAIL  bench        16 of 17 items passed
+   ERROR coverage     1 of 2 items passed
+   ERROR mutants      0 of 1 items passed
+   FAIL  gatesim      22 of 24 items passed
+   PASS  faults       1 of 1 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF FAIL sawfish_tr_1333 (not signed off): 27 passed; failed: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels
+
+A release run takes no open item, so the four items of aligned_meet fail there. Every other check passed, with
+the recorded figures. The fault ``slip_step_register`` (``tests/faults/slip_step_register.sh``) rebuilt the
+project copy's release 4.0 source and made the NCO's step register one edge late: ``make grade-1333-bench``
+passed on the copy before the plant and failed after it (``retiming bench: FAIL in gaps_slips table_steals
+loop_writes accumulator_reads``).
+
 Coverage and mutants without that run
 -------------------------------------
 

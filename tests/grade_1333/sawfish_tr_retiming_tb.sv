@@ -262,7 +262,7 @@ module sawfish_tr_retiming_tb;
   endfunction
 
   // HISTORY
-  // The lead copy's state after each edge, for the tests' counts
+  // The first model copy's state after each edge, for the tests' counts
   typedef struct {
     bit valid;                   // word taken by the input register at this edge
     bit nco_valid;               // the NCO accumulated at this edge
