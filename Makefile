@@ -8,6 +8,15 @@ SDC_SETTINGS ?=
 include tools/tools.mk
 include tools/simulation.mk
 
+# RELEASE SOURCE COPIES
+# $(call apply_patch,FOLDER,PATCH) applies a release's patch to its source copy. A hunk that does not apply
+# fails the step, and so does a backup or reject file left in the copy, because a patch later taken from a
+# tree that holds one would carry it into the next release.
+apply_patch = patch -s -d $(1) -p1 --forward --no-backup-if-mismatch -r - < $(2) \
+	|| { echo "source copy: FAIL, $(2) does not apply cleanly to $(1)"; exit 1; }; \
+	left=$$(find $(1) -name '*.orig' -o -name '*.rej'); \
+	if [ -n "$$left" ]; then echo "source copy: FAIL, $(1) holds" $$left; exit 1; fi
+
 SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 FLOW_SDC := constraints/$(DESIGN).flow.sdc

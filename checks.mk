@@ -51,3 +51,20 @@ test-own-checks: $(CELL_MODEL_DIR)/.done
 	grep -q 'RESET X CHECK FAIL' $(CHECKS_BUILD)/bad_reset/reset_x.log
 	$(MAKE) --no-print-directory test-loop-latency-check
 	@echo "own checks fail on their bad cases"
+
+# SOURCE COPIES
+# The rule that makes a release's source copy must refuse a patch that leaves a backup file in the copy and
+# a patch with a hunk that does not apply.
+SOURCE_COPY_BUILD := build/source_copy
+SOURCE_COPY_CASES := source_copy_backup:holds source_copy_rejected:does.not.apply
+.PHONY: test-source-copy
+test-source-copy: two-clock-source
+	@for entry in $(SOURCE_COPY_CASES); do \
+	  case=$${entry%%:*}; message=$${entry#*:}; \
+	  copy=$(SOURCE_COPY_BUILD)/$$case; \
+	  rm -rf $$copy && mkdir -p $$copy && cp -r $(TWO_CLOCK_SOURCE)/rtl $$copy/ || exit 1; \
+	  if ( $(call apply_patch,$$copy,tests/cases/$$case.patch) ) > $$copy.log 2>&1; then \
+	    echo "$$case: the source copy was accepted"; exit 1; fi; \
+	  grep -E "source copy: FAIL, .*$$message" $$copy.log || { echo "$$case: no refusal"; cat $$copy.log; exit 1; }; \
+	done
+	@echo "the source-copy rule refuses each bad case"

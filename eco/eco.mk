@@ -17,7 +17,7 @@ eco-source: $(ECO_SOURCE)/.applied
 $(ECO_SOURCE)/.applied: $(ECO_PATCH) $(RTL_FILES) $(wildcard model/*.sv tb/*.sv tb/*.svh)
 	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
 	cp -r rtl model tb $(ECO_SOURCE)/
-	patch -s -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $(ECO_PATCH)
+	$(call apply_patch,$(ECO_SOURCE),$(ECO_PATCH))
 	touch $@
 
 eco-synth: $(ECO_SOURCE)/.applied

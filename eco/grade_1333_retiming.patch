@@ -589,431 +589,6 @@ diff -ruN a/rtl/register_file.sv b/rtl/register_file.sv
 +                                                : core_read_data;
 +
  endmodule
-diff -ruN a/rtl/register_file.sv.orig b/rtl/register_file.sv.orig
---- a/rtl/register_file.sv.orig
-+++ b/rtl/register_file.sv.orig
-@@ -0,0 +1,421 @@
-+// Control and status registers, and the core side of every APB access to the block.
-+module register_file (
-+  input  logic              clock,
-+  input  logic              reset,
-+
-+  // APB bridge, core side
-+  input  logic              core_request,
-+  input  logic              core_write,
-+  input  logic [13:0]       core_address,
-+  input  logic [31:0]       core_write_data,
-+  output logic              core_done,
-+  output logic [31:0]       core_read_data,
-+  output logic              core_error,
-+
-+  // Loop
-+  output logic              loop_open,
-+  output logic              loop_clear,
-+  output logic              loop_open_next,        // settings after the next edge
-+  output logic [3:0]        kp_shift_next,
-+  output logic [3:0]        ki_shift_next,
-+  output logic [15:0]       frequency_override_next,
-+  output logic [3:0][9:0]   skew,
-+  input  logic [22:0]       phase,
-+  input  logic [23:0]       integrator,
-+  input  logic              slip_insert,
-+  input  logic              slip_discard,
-+
-+  // Tap tables
-+  output logic [3:0]        table_select,
-+  output logic              table_write,
-+  output logic [7:0]        table_access_address,
-+  output logic [31:0]       table_write_data,
-+  input  logic [3:0][31:0]  table_read_data,
-+
-+  // Training correlator
-+  output logic              training_arm,
-+  output logic              training_capture,
-+  output logic [5:0]        training_leaf,
-+  output logic [7:0]        component_select,
-+  input  logic              training_busy,
-+  input  logic              training_done,
-+  input  logic              training_invalid,
-+  input  logic              training_done_pulse,
-+  input  logic [19:0]       peak_bin,
-+  input  logic [63:0]       peak_value,
-+  output logic [6:0]        accumulator_index,
-+  input  logic [15:0]       accumulator_value,
-+  output logic              reference_request,
-+  output logic              reference_write,
-+  output logic              reference_polarization,
-+  output logic [7:0]        reference_address,
-+  output logic [63:0]       reference_write_data,
-+  input  logic              reference_done,
-+  input  logic [63:0]       reference_read_data,
-+
-+  // Capture
-+  output logic              capture_arm,
-+  input  logic              capture_busy,
-+  input  logic              capture_done,
-+  input  logic              capture_invalid,
-+  input  logic              capture_done_pulse,
-+  input  logic              capture_from_training,
-+
-+  output logic              interrupt
-+);
-+
-+  localparam logic [31:0] IDENTIFIER = 32'h5354_0003;
-+
-+  // Register words, byte address divided by four
-+  localparam logic [5:0] ID = 6'h00;
-+  localparam logic [5:0] CONTROL = 6'h01;
-+  localparam logic [5:0] LOOP_GAIN = 6'h02;
-+  localparam logic [5:0] FREQ_OVERRIDE = 6'h03;
-+  localparam logic [5:0] SKEW_XI = 6'h04;
-+  localparam logic [5:0] SKEW_XQ = 6'h05;
-+  localparam logic [5:0] SKEW_YI = 6'h06;
-+  localparam logic [5:0] SKEW_YQ = 6'h07;
-+  localparam logic [5:0] PHASE = 6'h08;
-+  localparam logic [5:0] FREQUENCY = 6'h09;
-+  localparam logic [5:0] SLIP_COUNT = 6'h0A;
-+  localparam logic [5:0] IRQ_STATUS = 6'h0B;
-+  localparam logic [5:0] IRQ_ENABLE = 6'h0C;
-+  localparam logic [5:0] TRAIN_CONTROL = 6'h10;
-+  localparam logic [5:0] TRAIN_STATUS = 6'h11;
-+  localparam logic [5:0] TRAIN_PEAK_XI = 6'h12;
-+  localparam logic [5:0] TRAIN_PEAK_XQ = 6'h13;
-+  localparam logic [5:0] TRAIN_PEAK_YI = 6'h14;
-+  localparam logic [5:0] TRAIN_PEAK_YQ = 6'h15;
-+  localparam logic [5:0] CAPTURE_CONTROL = 6'h18;
-+
-+  typedef enum logic [3:0] {
-+    IDLE,
-+    REGISTER,
-+    ACCUMULATOR,
-+    TABLE_ADDRESS,      // the NCO loads the APB address
-+    TABLE_ACCESS,       // the table performs the access
-+    TABLE_DATA,         // read data on the table output
-+    REFERENCE_STAGE,
-+    REFERENCE_WAIT,
-+    ERROR
-+  } state_t;
-+
-+  state_t state;
-+
-+  // ADDRESS DECODE
-+  logic [5:0] word;
-+  logic       aligned;
-+  logic       in_registers;
-+  logic       in_accumulators;
-+  logic       in_tables;
-+  logic       in_references;
-+  logic       register_present;
-+  logic       register_writable;
-+
-+  assign word = core_address[7:2];
-+  assign aligned = core_address[1:0] == 2'b00;
-+  assign in_registers = core_address[13:8] == 6'b000000;
-+  assign in_accumulators = core_address[13:9] == 5'b00100;
-+  assign in_tables = core_address[13:12] == 2'b01;
-+  assign in_references = core_address[13:12] == 2'b10;
-+
-+  always_comb begin
-+    register_present = 1'b1;
-+    register_writable = 1'b0;
-+    case (word)
-+      CONTROL,
-+      LOOP_GAIN,
-+      FREQ_OVERRIDE,
-+      SKEW_XI,
-+      SKEW_XQ,
-+      SKEW_YI,
-+      SKEW_YQ,
-+      SLIP_COUNT,
-+      IRQ_STATUS,
-+      IRQ_ENABLE,
-+      TRAIN_CONTROL,
-+      CAPTURE_CONTROL: register_writable = 1'b1;
-+      ID,
-+      PHASE,
-+      FREQUENCY,
-+      TRAIN_STATUS,
-+      TRAIN_PEAK_XI,
-+      TRAIN_PEAK_XQ,
-+      TRAIN_PEAK_YI,
-+      TRAIN_PEAK_YQ: register_writable = 1'b0;
-+      default: register_present = 1'b0;
-+    endcase
-+  end
-+
-+  state_t request_state;
-+
-+  always_comb begin
-+    if (!aligned)
-+      request_state = ERROR;
-+    else if (in_registers && register_present && (register_writable || !core_write))
-+      request_state = REGISTER;
-+    else if (in_accumulators && !core_write)
-+      request_state = ACCUMULATOR;
-+    else if (in_tables)
-+      request_state = TABLE_ADDRESS;
-+    else if (in_references && core_write && !core_address[2])
-+      request_state = REFERENCE_STAGE;
-+    else if (in_references)
-+      request_state = REFERENCE_WAIT;
-+    else
-+      request_state = ERROR;
-+  end
-+
-+  // ACCESS SEQUENCE
-+  logic accept;
-+  logic complete;
-+
-+  assign accept = state == IDLE && core_request;
-+
-+  always_comb begin
-+    case (state)
-+      REGISTER,
-+      ACCUMULATOR,
-+      TABLE_DATA,
-+      REFERENCE_STAGE,
-+      ERROR: complete = 1'b1;
-+      REFERENCE_WAIT: complete = reference_done;
-+      default: complete = 1'b0;
-+    endcase
-+  end
-+
-+  always_ff @(posedge clock) begin
-+    if (reset) begin
-+      state <= IDLE;
-+    end else begin
-+      case (state)
-+        IDLE: if (core_request) state <= request_state;
-+        TABLE_ADDRESS: state <= TABLE_ACCESS;
-+        TABLE_ACCESS: state <= TABLE_DATA;
-+        default: if (complete) state <= IDLE;
-+      endcase
-+    end
-+  end
-+
-+  // Memory requests are pulses, with their payload held by the bridge until the access ends.
-+  always_ff @(posedge clock) begin
-+    if (reset) begin
-+      table_select <= '0;
-+      reference_request <= 1'b0;
-+    end else begin
-+      for (int r = 0; r < 4; r++) begin
-+        table_select[r] <= accept && request_state == TABLE_ADDRESS && core_address[11:10] == 2'(r);
-+      end
-+      reference_request <= accept && request_state == REFERENCE_WAIT;
-+    end
-+  end
-+
-+  assign table_write = core_write;
-+  assign table_access_address = core_address[9:2];
-+  assign table_write_data = core_write_data;
-+  assign accumulator_index = core_address[8:2];
-+  assign reference_write = core_write;
-+  assign reference_polarization = core_address[11];
-+  assign reference_address = core_address[10:3];
-+
-+  // A low-half write of a reference word is staged, and the high-half write stores both.
-+  logic [1:0][31:0] reference_staging;
-+
-+  always_ff @(posedge clock) begin
-+    if (state == REFERENCE_STAGE)
-+      reference_staging[core_address[11]] <= core_write_data;
-+  end
-+
-+  assign reference_write_data = {core_write_data, reference_staging[core_address[11]]};
-+
-+  // CONFIGURATION
-+  logic        register_write;
-+  logic [3:0]  kp_shift;
-+  logic [3:0]  ki_shift;
-+  logic [15:0] frequency_override;
-+
-+  assign register_write = state == REGISTER && core_write;
-+
-+  // The detector and the NCO load their own registers from these next values at the edge where the
-+  // settings change, so the values must follow the writes below exactly.
-+  always_comb begin
-+    loop_open_next = loop_open;
-+    kp_shift_next = kp_shift;
-+    ki_shift_next = ki_shift;
-+    frequency_override_next = frequency_override;
-+    if (reset) begin
-+      loop_open_next = 1'b0;
-+      kp_shift_next = 4'h2;
-+      ki_shift_next = 4'h4;
-+      frequency_override_next = '0;
-+    end else if (register_write) begin
-+      case (word)
-+        CONTROL: loop_open_next = core_write_data[0];
-+        LOOP_GAIN: begin
-+          kp_shift_next = core_write_data[3:0];
-+          ki_shift_next = core_write_data[11:8];
-+        end
-+        FREQ_OVERRIDE: frequency_override_next = core_write_data[15:0];
-+        default: ;
-+      endcase
-+    end
-+  end
-+
-+  always_ff @(posedge clock) begin
-+    if (reset) begin
-+      loop_open <= 1'b0;
-+      kp_shift <= 4'h2;
-+      ki_shift <= 4'h4;
-+      frequency_override <= '0;
-+      skew <= '0;
-+      training_leaf <= '0;
-+      training_capture <= 1'b0;
-+      component_select <= 8'hE4;
-+    end else if (register_write) begin
-+      case (word)
-+        CONTROL: loop_open <= core_write_data[0];
-+        LOOP_GAIN: begin
-+          kp_shift <= core_write_data[3:0];
-+          ki_shift <= core_write_data[11:8];
-+        end
-+        FREQ_OVERRIDE: frequency_override <= core_write_data[15:0];
-+        SKEW_XI,
-+        SKEW_XQ,
-+        SKEW_YI,
-+        SKEW_YQ: skew[word[1:0]] <= core_write_data[9:0];
-+        TRAIN_CONTROL: begin
-+          training_leaf <= core_write_data[5:0];
-+          component_select <= core_write_data[15:8];
-+          training_capture <= core_write_data[30];
-+        end
-+        default: ;
-+      endcase
-+    end
-+  end
-+
-+  always_ff @(posedge clock) begin
-+    if (reset) begin
-+      loop_clear <= 1'b0;
-+      training_arm <= 1'b0;
-+      capture_arm <= 1'b0;
-+    end else begin
-+      loop_clear <= register_write && word == CONTROL && core_write_data[1];
-+      training_arm <= register_write && word == TRAIN_CONTROL && core_write_data[31];
-+      capture_arm <= register_write && word == CAPTURE_CONTROL && core_write_data[0];
-+    end
-+  end
-+
-+  // SLIP COUNTERS
-+  // A clear in the cycle of a slip wins, so that slip is not counted.
-+  logic        slip_count_clear;
-+  logic [15:0] insert_count;
-+  logic [15:0] discard_count;
-+
-+  assign slip_count_clear = register_write && word == SLIP_COUNT;
-+
-+  always_ff @(posedge clock) begin
-+    if (reset || slip_count_clear) begin
-+      insert_count <= '0;
-+      discard_count <= '0;
-+    end else begin
-+      if (slip_insert && insert_count != 16'hFFFF)
-+        insert_count <= insert_count + 16'd1;
-+      if (slip_discard && discard_count != 16'hFFFF)
-+        discard_count <= discard_count + 16'd1;
-+    end
-+  end
-+
-+  // INTERRUPT
-+  // A bit set in the cycle of its clear stays set.
-+  logic [3:0] irq_status;
-+  logic [3:0] irq_enable;
-+  logic [3:0] irq_clear;
-+
-+  assign irq_clear = register_write && word == IRQ_STATUS ? core_write_data[3:0] : 4'b0000;
-+
-+  always_ff @(posedge clock) begin
-+    if (reset) begin
-+      irq_status <= '0;
-+      irq_enable <= 4'b0001;
-+      interrupt <= 1'b0;
-+    end else begin
-+      irq_status <= (irq_status & ~irq_clear) | {slip_insert, capture_done_pulse, training_done_pulse, slip_discard};
-+      if (register_write && word == IRQ_ENABLE)
-+        irq_enable <= core_write_data[3:0];
-+      interrupt <= |(irq_status & irq_enable);
-+    end
-+  end
-+
-+  // READ DATA
-+  logic [31:0] register_data;
-+  logic [1:0]  peak_rail;
-+
-+  assign peak_rail = word[1:0] - 2'd2;
-+
-+  always_comb begin
-+    register_data = '0;
-+    case (word)
-+      ID: register_data = IDENTIFIER;
-+      CONTROL: register_data[0] = loop_open;
-+      LOOP_GAIN: begin
-+        register_data[3:0] = kp_shift;
-+        register_data[11:8] = ki_shift;
-+      end
-+      FREQ_OVERRIDE: register_data[15:0] = frequency_override;
-+      SKEW_XI,
-+      SKEW_XQ,
-+      SKEW_YI,
-+      SKEW_YQ: register_data[9:0] = skew[word[1:0]];
-+      PHASE: register_data = {{9{phase[22]}}, phase};
-+      FREQUENCY: register_data = {{8{integrator[23]}}, integrator};
-+      SLIP_COUNT: register_data = {discard_count, insert_count};
-+      IRQ_STATUS: register_data[3:0] = irq_status;
-+      IRQ_ENABLE: register_data[3:0] = irq_enable;
-+      TRAIN_CONTROL: begin
-+        register_data[30] = training_capture;
-+        register_data[15:0] = {component_select, 2'b00, training_leaf};
-+      end
-+      TRAIN_STATUS: register_data[2:0] = {training_invalid, training_done, training_busy};
-+      TRAIN_PEAK_XI,
-+      TRAIN_PEAK_XQ,
-+      TRAIN_PEAK_YI,
-+      TRAIN_PEAK_YQ: begin
-+        register_data[31:16] = peak_value[16*peak_rail +: 16];
-+        register_data[4:0] = peak_bin[5*peak_rail +: 5];
-+      end
-+      CAPTURE_CONTROL: register_data[3:0] = {capture_from_training, capture_invalid, capture_done, capture_busy};
-+      default: ;
-+    endcase
-+  end
-+
-+  logic [31:0] read_value;
-+
-+  always_comb begin
-+    case (state)
-+      REGISTER: read_value = register_data;
-+      ACCUMULATOR: read_value = {{16{accumulator_value[15]}}, accumulator_value};
-+      TABLE_DATA: read_value = table_read_data[core_address[11:10]];
-+      REFERENCE_WAIT: read_value = core_address[2] ? reference_read_data[63:32] : reference_read_data[31:0];
-+      default: read_value = '0;
-+    endcase
-+  end
-+
-+  // RESPONSE
-+  // Read data and error have no reset, so a response already seen by the bridge survives a
-+  // core reset.
-+  always_ff @(posedge clock) begin
-+    if (reset)
-+      core_done <= 1'b0;
-+    else
-+      core_done <= complete;
-+  end
-+
-+  always_ff @(posedge clock) begin
-+    if (complete) begin
-+      core_error <= state == ERROR;
-+      if (!core_write)
-+        core_read_data <= read_value;
-+    end
-+  end
-+
-+endmodule
 diff -ruN a/rtl/sawfish_tr.sv b/rtl/sawfish_tr.sv
 --- a/rtl/sawfish_tr.sv
 +++ b/rtl/sawfish_tr.sv
@@ -1180,657 +755,6 @@ diff -ruN a/rtl/sawfish_tr.sv b/rtl/sawfish_tr.sv
      .accumulator_value         (accumulator_value),
      .reference_request         (reference_request),
      .reference_write           (reference_write),
-diff -ruN a/rtl/sawfish_tr.sv.orig b/rtl/sawfish_tr.sv.orig
---- a/rtl/sawfish_tr.sv.orig
-+++ b/rtl/sawfish_tr.sv.orig
-@@ -0,0 +1,647 @@
-+// Sawfish-TR timing recovery and skew acquisition for one subcarrier.
-+module sawfish_tr (
-+  input  logic        clk_core,
-+  input  logic        core_rst_n,
-+  input  logic [27:0] chn_xi,
-+  input  logic [27:0] chn_xq,
-+  input  logic [27:0] chn_yi,
-+  input  logic [27:0] chn_yq,
-+  input  logic        chn_valid,
-+  output logic [31:0] eq_xi,
-+  output logic [31:0] eq_xq,
-+  output logic [31:0] eq_yi,
-+  output logic [31:0] eq_yq,
-+  output logic [1:0]  eq_sym_valid,
-+  input  logic        clk_apb,
-+  input  logic        apb_presetn,
-+  input  logic        apb_psel,
-+  input  logic        apb_penable,
-+  input  logic        apb_pwrite,
-+  input  logic [13:0] apb_paddr,
-+  input  logic [31:0] apb_pwdata,
-+  output logic [31:0] apb_prdata,
-+  output logic        apb_pready,
-+  output logic        apb_pslverr,
-+  output logic        apb_irq,
-+  input  logic        scan_clk,
-+  input  logic        scan_mode,
-+  input  logic        scan_en,
-+  /* verilator lint_off UNUSEDSIGNAL */
-+  input  logic [7:0]  scan_in,             // chains are stitched after placement
-+  /* verilator lint_on UNUSEDSIGNAL */
-+  output logic [7:0]  scan_out
-+);
-+
-+  localparam int TAPS = 4;
-+
-+  assign scan_out = '0;
-+
-+  // CLOCKS
-+  logic core_clock;
-+  logic apb_clock;
-+
-+  clock_mux u_core_clock_mux (
-+    .functional_clock (clk_core),
-+    .test_clock       (scan_clk),
-+    .select           (scan_mode),
-+    .clock_out        (core_clock)
-+  );
-+
-+  clock_mux u_apb_clock_mux (
-+    .functional_clock (clk_apb),
-+    .test_clock       (scan_clk),
-+    .select           (scan_mode),
-+    .clock_out        (apb_clock)
-+  );
-+
-+  // RESETS
-+  logic core_reset_level;    // asserts asynchronously from core_rst_n
-+  logic core_reset_stage;
-+  logic core_reset;
-+  logic apb_reset_level;
-+  logic apb_reset_stage;
-+  logic apb_reset;
-+  logic core_reset_seen;
-+
-+  reset_sync u_core_reset (
-+    .clock      (core_clock),
-+    .reset_n_in (core_rst_n),
-+    .test_mode  (scan_mode),
-+    .reset_out  (core_reset_level)
-+  );
-+
-+  reset_sync u_apb_reset (
-+    .clock      (apb_clock),
-+    .reset_n_in (apb_presetn),
-+    .test_mode  (scan_mode),
-+    .reset_out  (apb_reset_level)
-+  );
-+
-+  always_ff @(posedge core_clock) begin
-+    core_reset_stage <= core_reset_level;
-+    core_reset <= core_reset_stage;
-+  end
-+
-+  always_ff @(posedge apb_clock) begin
-+    apb_reset_stage <= apb_reset_level;
-+    apb_reset <= apb_reset_stage;
-+  end
-+
-+  sync_cell u_core_reset_flag_sync (
-+    .clock    (apb_clock),
-+    .data_in  (core_reset_level),
-+    .data_out (core_reset_seen)
-+  );
-+
-+  // INPUT WINDOW
-+  logic                      input_valid;
-+  logic                      word_valid;
-+  logic                      word_insert;
-+  logic                      word_discard;
-+  logic [3:0][2:0]           offset;
-+  logic [3:0][TAPS+2:0][6:0] selected_samples;
-+
-+  input_window #(
-+    .TAPS (TAPS)
-+  ) u_input_window (
-+    .clock       (core_clock),
-+    .reset       (core_reset),
-+    .chn_xi      (chn_xi),
-+    .chn_xq      (chn_xq),
-+    .chn_yi      (chn_yi),
-+    .chn_yq      (chn_yq),
-+    .chn_valid   (chn_valid),
-+    .input_valid (input_valid),
-+    .shift       (word_valid),
-+    .offset      (offset),
-+    .samples     (selected_samples)
-+  );
-+
-+  // NCO
-+  logic                      loop_clear;
-+  /* verilator lint_off UNUSEDSIGNAL */
-+  logic                      loop_open;             // the NCO reads its next value
-+  /* verilator lint_on UNUSEDSIGNAL */
-+  logic                      loop_open_next;
-+  logic [15:0]               loop_step_next;
-+  logic [15:0]               frequency_override_next;
-+  logic [3:0][9:0]           skew;
-+  logic [3:0]                table_select;
-+  logic                      table_write;
-+  logic [7:0]                table_access_address;
-+  logic [31:0]               table_write_data;
-+  logic [22:0]               phase;
-+  logic                      slip_insert;
-+  logic                      slip_discard;
-+  logic [3:0][7:0]           table_address;
-+  logic [3:0]                table_write_enable;
-+  logic [3:0]                table_steal;
-+  logic [3:0]                coefficient_hold;
-+
-+  nco u_nco (
-+    .clock                   (core_clock),
-+    .reset                   (core_reset),
-+    .input_valid             (input_valid),
-+    .clear                   (loop_clear),
-+    .loop_open_next          (loop_open_next),
-+    .loop_step_next          (loop_step_next),
-+    .frequency_override_next (frequency_override_next),
-+    .skew                    (skew),
-+    .table_select            (table_select),
-+    .table_write             (table_write),
-+    .table_access_address    (table_access_address),
-+    .phase                   (phase),
-+    .slip_insert             (slip_insert),
-+    .slip_discard            (slip_discard),
-+    .word_valid              (word_valid),
-+    .word_insert             (word_insert),
-+    .word_discard            (word_discard),
-+    .table_address           (table_address),
-+    .table_write_enable      (table_write_enable),
-+    .table_steal             (table_steal),
-+    .offset                  (offset),
-+    .coefficient_hold        (coefficient_hold)
-+  );
-+
-+  // TAP TABLES
-+  // A table takes a clock edge only when its output is not already the word that its rail needs.
-+  logic [3:0][31:0] table_read_data;
-+  logic [3:0]       table_clock_enable;
-+
-+  tap_read_filter u_tap_read_filter (
-+    .clock         (core_clock),
-+    .reset         (core_reset),
-+    .table_address (table_address),
-+    .table_steal   (table_steal),
-+    .clock_enable  (table_clock_enable)
-+  );
-+
-+  tap_table u_tap_table_xi (
-+    .clock        (core_clock),
-+    .clock_enable (table_clock_enable[0]),
-+    .test_enable  (scan_en),
-+    .chip_enable  (1'b1),
-+    .write_enable (table_write_enable[0]),
-+    .address      (table_address[0]),
-+    .write_data   (table_write_data),
-+    .read_data    (table_read_data[0])
-+  );
-+
-+  tap_table u_tap_table_xq (
-+    .clock        (core_clock),
-+    .clock_enable (table_clock_enable[1]),
-+    .test_enable  (scan_en),
-+    .chip_enable  (1'b1),
-+    .write_enable (table_write_enable[1]),
-+    .address      (table_address[1]),
-+    .write_data   (table_write_data),
-+    .read_data    (table_read_data[1])
-+  );
-+
-+  tap_table u_tap_table_yi (
-+    .clock        (core_clock),
-+    .clock_enable (table_clock_enable[2]),
-+    .test_enable  (scan_en),
-+    .chip_enable  (1'b1),
-+    .write_enable (table_write_enable[2]),
-+    .address      (table_address[2]),
-+    .write_data   (table_write_data),
-+    .read_data    (table_read_data[2])
-+  );
-+
-+  tap_table u_tap_table_yq (
-+    .clock        (core_clock),
-+    .clock_enable (table_clock_enable[3]),
-+    .test_enable  (scan_en),
-+    .chip_enable  (1'b1),
-+    .write_enable (table_write_enable[3]),
-+    .address      (table_address[3]),
-+    .write_data   (table_write_data),
-+    .read_data    (table_read_data[3])
-+  );
-+
-+  // INTERPOLATORS
-+  logic [3:0][31:0] interpolated;
-+
-+  interpolator #(
-+    .TAPS (TAPS)
-+  ) u_interpolator_xi (
-+    .clock            (core_clock),
-+    .samples          (selected_samples[0]),
-+    .read_data        (table_read_data[0]),
-+    .coefficient_hold (coefficient_hold[0]),
-+    .interpolated     (interpolated[0])
-+  );
-+
-+  interpolator #(
-+    .TAPS (TAPS)
-+  ) u_interpolator_xq (
-+    .clock            (core_clock),
-+    .samples          (selected_samples[1]),
-+    .read_data        (table_read_data[1]),
-+    .coefficient_hold (coefficient_hold[1]),
-+    .interpolated     (interpolated[1])
-+  );
-+
-+  interpolator #(
-+    .TAPS (TAPS)
-+  ) u_interpolator_yi (
-+    .clock            (core_clock),
-+    .samples          (selected_samples[2]),
-+    .read_data        (table_read_data[2]),
-+    .coefficient_hold (coefficient_hold[2]),
-+    .interpolated     (interpolated[2])
-+  );
-+
-+  interpolator #(
-+    .TAPS (TAPS)
-+  ) u_interpolator_yq (
-+    .clock            (core_clock),
-+    .samples          (selected_samples[3]),
-+    .read_data        (table_read_data[3]),
-+    .coefficient_hold (coefficient_hold[3]),
-+    .interpolated     (interpolated[3])
-+  );
-+
-+  // WORD FLAGS
-+  // Valid, insert and discard of each word, from the table read (edge 3) to the sample
-+  // register (edge 7).
-+  logic [7:3] stage_valid;
-+  logic [7:3] stage_insert;
-+  logic [7:3] stage_discard;
-+
-+  always_ff @(posedge core_clock) begin
-+    if (core_reset) begin
-+      stage_valid <= '0;
-+      stage_insert <= '0;
-+      stage_discard <= '0;
-+    end else begin
-+      stage_valid <= {stage_valid[6:3], word_valid};
-+      stage_insert <= {stage_insert[6:3], word_insert};
-+      stage_discard <= {stage_discard[6:3], word_discard};
-+    end
-+  end
-+
-+  // OUTPUT REGISTER
-+  // Slot 0 of an insert repeats the previous symbol and is sent invalid, with zero samples.
-+  logic [1:0]       slot_valid;
-+  logic [3:0][31:0] output_sample;
-+  logic             output_discard;
-+
-+  assign slot_valid = {stage_valid[7], stage_valid[7] && !stage_insert[7]};
-+
-+  always_ff @(posedge core_clock) begin
-+    if (core_reset) begin
-+      output_sample <= '0;
-+      eq_sym_valid <= '0;
-+      output_discard <= 1'b0;
-+    end else begin
-+      for (int r = 0; r < 4; r++) begin
-+        output_sample[r][15:0] <= slot_valid[0] ? interpolated[r][15:0] : 16'h0000;
-+        output_sample[r][31:16] <= slot_valid[1] ? interpolated[r][31:16] : 16'h0000;
-+      end
-+      eq_sym_valid <= slot_valid;
-+      output_discard <= stage_discard[7];
-+    end
-+  end
-+
-+  assign eq_xi = output_sample[0];
-+  assign eq_xq = output_sample[1];
-+  assign eq_yi = output_sample[2];
-+  assign eq_yq = output_sample[3];
-+
-+  // TIMING DETECTOR AND LOOP FILTER
-+  logic [19:0] proportional_error;
-+  logic [19:0] integral_error;
-+  logic        timing_error_valid;
-+  logic [3:0]  kp_shift_next;
-+  logic [3:0]  ki_shift_next;
-+  logic [23:0] integrator;
-+
-+  timing_detector u_timing_detector (
-+    .clock              (core_clock),
-+    .reset              (core_reset),
-+    .word_valid         (stage_valid[7]),
-+    .samples            (interpolated),
-+    .kp_shift           (kp_shift_next),
-+    .ki_shift           (ki_shift_next),
-+    .proportional_error (proportional_error),
-+    .integral_error     (integral_error),
-+    .error_valid        (timing_error_valid)
-+  );
-+
-+  loop_filter u_loop_filter (
-+    .clock              (core_clock),
-+    .reset              (core_reset),
-+    .clear              (loop_clear),
-+    .error_valid        (timing_error_valid),
-+    .proportional_error (proportional_error),
-+    .integral_error     (integral_error),
-+    .integrator         (integrator),
-+    .step_next          (loop_step_next)
-+  );
-+
-+  // TRAINING CORRELATOR AND REFERENCE BANKS
-+  logic        correlator_clock;
-+  logic        correlator_clock_enable;
-+  logic        training_arm;
-+  logic        training_capture;
-+  logic [5:0]  training_leaf;
-+  logic [7:0]  component_select;
-+  logic        training_busy;
-+  logic        training_done;
-+  logic        training_invalid;
-+  logic        training_done_pulse;
-+  logic [19:0] peak_bin;
-+  logic [63:0] peak_value;
-+  logic [6:0]  accumulator_index;
-+  logic [15:0] accumulator_value;
-+  logic        reference_request;
-+  logic        reference_write;
-+  logic        reference_polarization;
-+  logic [7:0]  reference_address;
-+  logic [63:0] reference_write_data;
-+  logic        reference_done;
-+  logic [63:0] reference_read_data;
-+  logic        reference_x_enable;
-+  logic        reference_x_write;
-+  logic [7:0]  reference_x_address;
-+  logic [63:0] reference_x_write_data;
-+  logic [63:0] reference_x_read_data;
-+  logic        reference_y_enable;
-+  logic        reference_y_write;
-+  logic [7:0]  reference_y_address;
-+  logic [63:0] reference_y_write_data;
-+  logic [63:0] reference_y_read_data;
-+
-+  clock_gate u_correlator_clock_gate (
-+    .clock       (core_clock),
-+    .enable      (correlator_clock_enable),
-+    .test_enable (scan_en),
-+    .gated_clock (correlator_clock)
-+  );
-+
-+  training_correlator u_training_correlator (
-+    .clock                  (core_clock),
-+    .gated_clock            (correlator_clock),
-+    .reset                  (core_reset),
-+    .sample_xi              (eq_xi),
-+    .sample_xq              (eq_xq),
-+    .sample_yi              (eq_yi),
-+    .sample_yq              (eq_yq),
-+    .symbol_valid           (eq_sym_valid),
-+    .discard_flag           (output_discard),
-+    .arm                    (training_arm),
-+    .leaf                   (training_leaf),
-+    .component_select       (component_select),
-+    .busy                   (training_busy),
-+    .done                   (training_done),
-+    .invalid                (training_invalid),
-+    .done_pulse             (training_done_pulse),
-+    .peak_bin               (peak_bin),
-+    .peak_value             (peak_value),
-+    .accumulator_index      (accumulator_index),
-+    .accumulator_value      (accumulator_value),
-+    .clock_enable           (correlator_clock_enable),
-+    .reference_request      (reference_request),
-+    .reference_write        (reference_write),
-+    .reference_polarization (reference_polarization),
-+    .reference_address      (reference_address),
-+    .reference_write_data   (reference_write_data),
-+    .reference_done         (reference_done),
-+    .reference_read_data    (reference_read_data),
-+    .reference_x_enable     (reference_x_enable),
-+    .reference_x_write      (reference_x_write),
-+    .reference_x_address    (reference_x_address),
-+    .reference_x_write_data (reference_x_write_data),
-+    .reference_x_read_data  (reference_x_read_data),
-+    .reference_y_enable     (reference_y_enable),
-+    .reference_y_write      (reference_y_write),
-+    .reference_y_address    (reference_y_address),
-+    .reference_y_write_data (reference_y_write_data),
-+    .reference_y_read_data  (reference_y_read_data)
-+  );
-+
-+  reference_bank u_reference_bank_x (
-+    .clock        (core_clock),
-+    .clock_enable (reference_x_enable),
-+    .test_enable  (scan_en),
-+    .chip_enable  (reference_x_enable),
-+    .write_enable (reference_x_write),
-+    .address      (reference_x_address),
-+    .write_data   (reference_x_write_data),
-+    .read_data    (reference_x_read_data)
-+  );
-+
-+  reference_bank u_reference_bank_y (
-+    .clock        (core_clock),
-+    .clock_enable (reference_y_enable),
-+    .test_enable  (scan_en),
-+    .chip_enable  (reference_y_enable),
-+    .write_enable (reference_y_write),
-+    .address      (reference_y_address),
-+    .write_data   (reference_y_write_data),
-+    .read_data    (reference_y_read_data)
-+  );
-+
-+  // CAPTURE
-+  logic        capture_clock;
-+  logic        capture_clock_enable;
-+  logic        capture_arm;
-+  logic        capture_busy;
-+  logic        capture_done;
-+  logic        capture_invalid;
-+  logic        capture_done_pulse;
-+  logic        capture_from_training;
-+  logic        capture_quiet;
-+  logic        buffer_x_write;
-+  logic        buffer_y_write;
-+  logic [6:0]  buffer_address;
-+  logic [63:0] buffer_x_write_data;
-+  logic [63:0] buffer_y_write_data;
-+  logic        buffer_x_read;
-+  logic        buffer_y_read;
-+  logic [6:0]  buffer_read_address;
-+  logic [63:0] buffer_x_read_data;
-+  logic [63:0] buffer_y_read_data;
-+
-+  clock_gate u_capture_clock_gate (
-+    .clock       (core_clock),
-+    .enable      (capture_clock_enable),
-+    .test_enable (scan_en),
-+    .gated_clock (capture_clock)
-+  );
-+
-+  capture_control u_capture_control (
-+    .clock               (core_clock),
-+    .gated_clock         (capture_clock),
-+    .reset               (core_reset),
-+    .sample_xi           (eq_xi),
-+    .sample_xq           (eq_xq),
-+    .sample_yi           (eq_yi),
-+    .sample_yq           (eq_yq),
-+    .symbol_valid        (eq_sym_valid),
-+    .discard_flag        (output_discard),
-+    .arm                 (capture_arm),
-+    .training_arm        (training_arm),
-+    .training_capture    (training_capture),
-+    .training_busy       (training_busy),
-+    .busy                (capture_busy),
-+    .done                (capture_done),
-+    .invalid             (capture_invalid),
-+    .done_pulse          (capture_done_pulse),
-+    .from_training       (capture_from_training),
-+    .clock_enable        (capture_clock_enable),
-+    .capture_quiet       (capture_quiet),
-+    .buffer_x_write      (buffer_x_write),
-+    .buffer_y_write      (buffer_y_write),
-+    .buffer_address      (buffer_address),
-+    .buffer_x_write_data (buffer_x_write_data),
-+    .buffer_y_write_data (buffer_y_write_data)
-+  );
-+
-+  // Written on clk_core by capture, read on clk_apb by the APB slave
-+  capture_buffer u_capture_buffer_x (
-+    .write_clock   (core_clock),
-+    .write_enable  (buffer_x_write),
-+    .write_address (buffer_address),
-+    .write_data    (buffer_x_write_data),
-+    .read_clock    (apb_clock),
-+    .read_enable   (buffer_x_read),
-+    .read_address  (buffer_read_address),
-+    .read_data     (buffer_x_read_data),
-+    .test_enable   (scan_en)
-+  );
-+
-+  capture_buffer u_capture_buffer_y (
-+    .write_clock   (core_clock),
-+    .write_enable  (buffer_y_write),
-+    .write_address (buffer_address),
-+    .write_data    (buffer_y_write_data),
-+    .read_clock    (apb_clock),
-+    .read_enable   (buffer_y_read),
-+    .read_address  (buffer_read_address),
-+    .read_data     (buffer_y_read_data),
-+    .test_enable   (scan_en)
-+  );
-+
-+  // The quiet level crosses to clk_apb, where an APB reset shows it as not quiet.
-+  logic capture_quiet_seen;
-+
-+  sync_cell_clear u_capture_quiet_sync (
-+    .clock    (apb_clock),
-+    .clear    (apb_reset),
-+    .data_in  (capture_quiet),
-+    .data_out (capture_quiet_seen)
-+  );
-+
-+  // APB BRIDGE AND REGISTERS
-+  logic        core_request;
-+  logic        core_write;
-+  logic [13:0] core_address;
-+  logic [31:0] core_write_data;
-+  logic        core_done;
-+  logic [31:0] core_read_data;
-+  logic        core_error;
-+  logic        interrupt;
-+  logic        interrupt_seen;
-+
-+  apb_bridge u_apb_bridge (
-+    .clk_apb             (apb_clock),
-+    .apb_reset           (apb_reset),
-+    .apb_psel            (apb_psel),
-+    .apb_penable         (apb_penable),
-+    .apb_pwrite          (apb_pwrite),
-+    .apb_paddr           (apb_paddr),
-+    .apb_pwdata          (apb_pwdata),
-+    .apb_prdata          (apb_prdata),
-+    .apb_pready          (apb_pready),
-+    .apb_pslverr         (apb_pslverr),
-+    .core_reset_seen     (core_reset_seen),
-+    .clk_core            (core_clock),
-+    .core_reset          (core_reset),
-+    .core_request        (core_request),
-+    .core_write          (core_write),
-+    .core_address        (core_address),
-+    .core_write_data     (core_write_data),
-+    .core_done           (core_done),
-+    .core_read_data      (core_read_data),
-+    .core_error          (core_error),
-+    .capture_quiet_seen  (capture_quiet_seen),
-+    .buffer_x_read       (buffer_x_read),
-+    .buffer_y_read       (buffer_y_read),
-+    .buffer_read_address (buffer_read_address),
-+    .buffer_x_read_data  (buffer_x_read_data),
-+    .buffer_y_read_data  (buffer_y_read_data)
-+  );
-+
-+  register_file u_register_file (
-+    .clock                     (core_clock),
-+    .reset                     (core_reset),
-+    .core_request              (core_request),
-+    .core_write                (core_write),
-+    .core_address              (core_address),
-+    .core_write_data           (core_write_data),
-+    .core_done                 (core_done),
-+    .core_read_data            (core_read_data),
-+    .core_error                (core_error),
-+    .loop_open                 (loop_open),
-+    .loop_clear                (loop_clear),
-+    .loop_open_next            (loop_open_next),
-+    .kp_shift_next             (kp_shift_next),
-+    .ki_shift_next             (ki_shift_next),
-+    .frequency_override_next   (frequency_override_next),
-+    .skew                      (skew),
-+    .phase                     (phase),
-+    .integrator                (integrator),
-+    .slip_insert               (slip_insert),
-+    .slip_discard              (slip_discard),
-+    .table_select              (table_select),
-+    .table_write               (table_write),
-+    .table_access_address      (table_access_address),
-+    .table_write_data          (table_write_data),
-+    .table_read_data           (table_read_data),
-+    .training_arm              (training_arm),
-+    .training_capture          (training_capture),
-+    .training_leaf             (training_leaf),
-+    .component_select          (component_select),
-+    .training_busy             (training_busy),
-+    .training_done             (training_done),
-+    .training_invalid          (training_invalid),
-+    .training_done_pulse       (training_done_pulse),
-+    .peak_bin                  (peak_bin),
-+    .peak_value                (peak_value),
-+    .accumulator_index         (accumulator_index),
-+    .accumulator_value         (accumulator_value),
-+    .reference_request         (reference_request),
-+    .reference_write           (reference_write),
-+    .reference_polarization    (reference_polarization),
-+    .reference_address         (reference_address),
-+    .reference_write_data      (reference_write_data),
-+    .reference_done            (reference_done),
-+    .reference_read_data       (reference_read_data),
-+    .capture_arm               (capture_arm),
-+    .capture_busy              (capture_busy),
-+    .capture_done              (capture_done),
-+    .capture_invalid           (capture_invalid),
-+    .capture_done_pulse        (capture_done_pulse),
-+    .capture_from_training     (capture_from_training),
-+    .interrupt                 (interrupt)
-+  );
-+
-+  // INTERRUPT
-+  // The pending level crosses to clk_apb, and an APB reset holds the pin low.
-+  sync_cell u_irq_sync (
-+    .clock    (apb_clock),
-+    .data_in  (interrupt),
-+    .data_out (interrupt_seen)
-+  );
-+
-+  always_ff @(posedge apb_clock) begin
-+    if (apb_reset)
-+      apb_irq <= 1'b0;
-+    else
-+      apb_irq <= interrupt_seen;
-+  end
-+
-+endmodule
 diff -ruN a/rtl/timing_detector.sv b/rtl/timing_detector.sv
 --- a/rtl/timing_detector.sv
 +++ b/rtl/timing_detector.sv

@@ -21,7 +21,7 @@ insert-source: $(INSERT_SOURCE)/.applied
 $(INSERT_SOURCE)/.applied: $(ECO_SOURCE)/.applied $(INSERT_PATCH)
 	rm -rf $(INSERT_SOURCE) && mkdir -p $(INSERT_SOURCE)
 	cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/model $(ECO_SOURCE)/tb $(INSERT_SOURCE)/
-	patch -s -d $(INSERT_SOURCE) -p1 --no-backup-if-mismatch < $(INSERT_PATCH)
+	$(call apply_patch,$(INSERT_SOURCE),$(INSERT_PATCH))
 	touch $@
 
 insert-synth: insert-source

@@ -21,7 +21,7 @@ gated-source: $(GATED_SOURCE)/.applied
 $(GATED_SOURCE)/.applied: $(INSERT_SOURCE)/.applied $(GATED_PATCH)
 	rm -rf $(GATED_SOURCE) && mkdir -p $(GATED_SOURCE)
 	cp -r $(INSERT_SOURCE)/rtl $(INSERT_SOURCE)/model $(INSERT_SOURCE)/tb $(GATED_SOURCE)/
-	patch -s -d $(GATED_SOURCE) -p1 --no-backup-if-mismatch < $(GATED_PATCH)
+	$(call apply_patch,$(GATED_SOURCE),$(GATED_PATCH))
 	touch $@
 
 gated-synth: gated-source

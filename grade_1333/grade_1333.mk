@@ -29,7 +29,7 @@ grade-1333-source: $(GRADE_1333_SOURCE)/.applied
 $(GRADE_1333_SOURCE)/.applied: $(TWO_CLOCK_SOURCE)/.applied $(GRADE_1333_PATCH)
 	rm -rf $(GRADE_1333_SOURCE) && mkdir -p $(GRADE_1333_SOURCE)
 	cp -r $(TWO_CLOCK_SOURCE)/rtl $(TWO_CLOCK_SOURCE)/model $(TWO_CLOCK_SOURCE)/tb $(GRADE_1333_SOURCE)/
-	patch -s -d $(GRADE_1333_SOURCE) -p1 --no-backup-if-mismatch < $(GRADE_1333_PATCH)
+	$(call apply_patch,$(GRADE_1333_SOURCE),$(GRADE_1333_PATCH))
 	touch $@
 
 grade-1333-synth: grade-1333-source
@@ -135,6 +135,7 @@ grade-1333-test-checks: grade-1333-source $(CELL_MODEL_DIR)/.done
 	$(GRADE_1333_CHECK_MAKE) PINS_CHECK_DEF=$(GRADE_1333_RESULTS)/6_final.def test-checks test-floorplan-check
 	$(MAKE) --no-print-directory grade-1333-test-floorplan-check
 	$(MAKE) --no-print-directory test-hold-count HOLD_COUNT_RESULTS=$(GRADE_1333_RESULTS)
+	$(MAKE) --no-print-directory test-source-copy
 	@echo "the own checks fail on their bad cases on release 4.0"
 
 # The register files' floorplan cases of release 3.2, and a register file left without its obstructions
@@ -194,10 +195,11 @@ grade-1333-picture:
 
 # CONTINUOUS INTEGRATION
 # Release 4.0's flow through global placement with its spares and stitch, the floorplan check, the early
-# sign-off on the placed DEF, the pin check with its bad cases, and the retiming bench with its bad patches.
+# sign-off on the placed DEF, the pin check with its bad cases, the retiming bench with its bad patches and
+# the source-copy rule's bad cases.
 .PHONY: grade-1333-ci
 grade-1333-ci: grade-1333-synth $(CELL_MODEL_DIR)/.done
 	$(GRADE_1333_LAYOUT_ENV) $(GRADE_1333_MAKE) -j1 ci-flow
 	$(GRADE_1333_MACRO_ENV) $(GRADE_1333_MAKE) -j1 CI_DIR=$(CI_DIR)/grade_1333 early
 	$(GRADE_1333_CHECK_MAKE) PINS_CHECK_DEF=$(GRADE_1333_RESULTS)/3_3_place_gp.def check-pins test-pins-check
-	$(MAKE) --no-print-directory grade-1333-bench test-grade-1333-bench
+	$(MAKE) --no-print-directory grade-1333-bench test-grade-1333-bench test-source-copy

@@ -31,7 +31,7 @@ two-clock-source: $(TWO_CLOCK_SOURCE)/.applied
 $(TWO_CLOCK_SOURCE)/.applied: $(GATED_SOURCE)/.applied $(TWO_CLOCK_PATCH)
 	rm -rf $(TWO_CLOCK_SOURCE) && mkdir -p $(TWO_CLOCK_SOURCE)
 	cp -r $(GATED_SOURCE)/rtl $(GATED_SOURCE)/model $(GATED_SOURCE)/tb $(TWO_CLOCK_SOURCE)/
-	patch -s -d $(TWO_CLOCK_SOURCE) -p1 --no-backup-if-mismatch < $(TWO_CLOCK_PATCH)
+	$(call apply_patch,$(TWO_CLOCK_SOURCE),$(TWO_CLOCK_PATCH))
 	touch $@
 
 two-clock-synth: two-clock-source
