@@ -131,7 +131,7 @@ signoff:
 	signoff run $(TWO_CLOCK_SIGNOFF_CONFIG)
 	$(MAKE) --no-print-directory grade-1333-layout
 	$(MAKE) --no-print-directory grade-1333-checks grade-1333-test-checks grade-1333-offsets grade-1333-handoff
-	$(MAKE) --no-print-directory grade-1333-bench test-grade-1333-bench
+	$(MAKE) --no-print-directory grade-1333-bench test-grade-1333-bench grade-1333-aligned-bench test-grade-1333-aligned-bench
 	signoff run $(GRADE_1333_SIGNOFF_CONFIG)
 	$(MAKE) --no-print-directory hold-count-releases
 
@@ -430,4 +430,5 @@ include tests/gated/gated_bench.mk
 include tests/power/power.mk
 include tests/two_clock/two_clock_bench.mk
 include tests/grade_1333/retiming_bench.mk
+include tests/grade_1333/aligned_bench.mk
 include tests/grade_1333/baseline.mk

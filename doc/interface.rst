@@ -285,6 +285,11 @@ Requests that meet
      - ``apb_pslverr`` without effect, except a write already in flight, which may land.
    * - APB access while apb_presetn is asserted
      - Not accepted. ``apb_pready`` stays low from the third clk_apb edge after ``apb_presetn`` falls until the reset ends, and an access that starts meanwhile is answered after it.
+   * - ``apb_presetn`` during an aligned capture (from release 1.1)
+     - The capture runs on, and the words that it takes, its done, invalid and interrupt do not depend on the
+       reset. It takes 256 valid symbols, 128 clk_core cycles in traffic without gaps, so a CAPTURE_CONTROL read
+       after the reset finds it running (0x9) or ended (0xA) as the clock ratio decides, with from_training
+       set in both. The read returns the value at its own sampling edge (Release 4.0).
    * - training arm while training is busy
      - Ignored. The running measurement completes with the fields latched at its own arm. The write still stores the new fields, which read back and are used at the next accepted arm.
    * - capture arm while capture is busy
@@ -356,3 +361,32 @@ These are release 3.2's edges, counted in the reference model's pipeline, which 
 edge away from the RTL. They were measured on release 3.2, and the grade's retiming bench holds every access
 of the grade to them, so a setting written in traffic (LOOP_GAIN, FREQ_OVERRIDE, CONTROL.loop_open or
 CONTROL.clear) reaches the same loop update as in release 3.2, and a read returns the same value.
+
+Aligned arm against the channelizer's words
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The edges of an accepted TRAIN_CONTROL arm with capture at 1 follow from the table above, the port latency
+of 8 cycles and the correlator's rule that it counts from the slots driven at the second edge after it
+takes the arm. They hold in release 3.2 as in release 4.0.
+
+======================  ========================================================================
+edge after the request  event
+======================  ========================================================================
+-1                      the input register takes the first chn_* word that can be counted
+5 (A)                   the correlator takes the arm
+7 (A+2)                 capture takes its part, and the output register drives the word of edge -1
+                        (the first counted slots)
+======================  ========================================================================
+
+Edge -1 is the last clk_core edge at or before the access-phase clk_apb edge. The first counted word F
+is the first valid word taken at or after it. The number of words between a clk_apb edge and F therefore
+depends on the clock ratio and phase, and a block placed from a clk_apb edge moves by a word or more
+between 833 ps and 746 ps.
+
+A training block peaks at the lag of its first symbol among the counted symbols, and the correlator's 143
+symbols hold a 128-symbol block at lags 0 to 15. The output word of valid word k is read around window
+sample 8, which is sample 0 of valid word k-2, moved by the rail's read point p (phase plus skew, -4 to +4
+samples). A block whose first symbol is symbol e (0 or 1) of valid word F+d therefore peaks at lag
+2d + 4 + e - p/2, between 2d + 2 + e and 2d + 6 + e. Its first symbol must be placed in valid words F-1 to
+F+4 to fall inside the window at any read point, and a block that starts with symbol 0 of F+3 peaks at lag
+8 to 12.

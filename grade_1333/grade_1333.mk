@@ -2,6 +2,8 @@
 # The fifth patch (the retiming) applies to the copy that carries the four earlier patches. Its RTL is
 # synthesized at 750 ps with the grade's settings and laid out with release 3.2's (grade_1333/config.mk).
 GRADE_1333_PATCH := eco/grade_1333_retiming.patch
+# The aligned tests corrected for the clock ratio, over the locked bench
+GRADE_1333_BENCH_PATCH := tests/grade_1333/aligned_bench.patch
 GRADE_1333_BUILD := build/grade_1333
 GRADE_1333_SOURCE := $(GRADE_1333_BUILD)/source
 GRADE_1333_FLOW_BUILD := $(GRADE_1333_BUILD)/flow
@@ -26,10 +28,11 @@ $(GRADE_1333_NETLIST): $(GRADE_1333_SDC_SETTINGS)
 
 grade-1333-source: $(GRADE_1333_SOURCE)/.applied
 
-$(GRADE_1333_SOURCE)/.applied: $(TWO_CLOCK_SOURCE)/.applied $(GRADE_1333_PATCH)
+$(GRADE_1333_SOURCE)/.applied: $(TWO_CLOCK_SOURCE)/.applied $(GRADE_1333_PATCH) $(GRADE_1333_BENCH_PATCH)
 	rm -rf $(GRADE_1333_SOURCE) && mkdir -p $(GRADE_1333_SOURCE)
 	cp -r $(TWO_CLOCK_SOURCE)/rtl $(TWO_CLOCK_SOURCE)/model $(TWO_CLOCK_SOURCE)/tb $(GRADE_1333_SOURCE)/
 	$(call apply_patch,$(GRADE_1333_SOURCE),$(GRADE_1333_PATCH))
+	$(call apply_patch,$(GRADE_1333_SOURCE),$(GRADE_1333_BENCH_PATCH))
 	touch $@
 
 grade-1333-synth: grade-1333-source
@@ -195,11 +198,12 @@ grade-1333-picture:
 
 # CONTINUOUS INTEGRATION
 # Release 4.0's flow through global placement with its spares and stitch, the floorplan check, the early
-# sign-off on the placed DEF, the pin check with its bad cases, the retiming bench with its bad patches and
-# the source-copy rule's bad cases.
+# sign-off on the placed DEF, the pin check with its bad cases, the retiming bench with its bad patches, the
+# source-copy rule's bad cases, and the corrected aligned tests with their bad patches.
 .PHONY: grade-1333-ci
 grade-1333-ci: grade-1333-synth $(CELL_MODEL_DIR)/.done
 	$(GRADE_1333_LAYOUT_ENV) $(GRADE_1333_MAKE) -j1 ci-flow
 	$(GRADE_1333_MACRO_ENV) $(GRADE_1333_MAKE) -j1 CI_DIR=$(CI_DIR)/grade_1333 early
 	$(GRADE_1333_CHECK_MAKE) PINS_CHECK_DEF=$(GRADE_1333_RESULTS)/3_3_place_gp.def check-pins test-pins-check
 	$(MAKE) --no-print-directory grade-1333-bench test-grade-1333-bench test-source-copy
+	$(MAKE) --no-print-directory grade-1333-aligned-bench test-grade-1333-aligned-bench

@@ -76,6 +76,14 @@ GRADE_1333_BASELINE_OPTIONS_loop_latency = -I$(GRADE_1333_BASELINE_TB) -I$(GRADE
 GRADE_1333_BASELINE_TESTS_loop_latency = $(foreach run,$(LOOP_LATENCY_RUNS),$(patsubst test=%,%,$(firstword $(subst $(comma), ,$(run)))))
 GRADE_1333_BASELINE_SEEDS_loop_latency = $(GRADE_1333_BASELINE_SEEDS)
 
+# The grade's retiming bench, which reads its tests from tests/grade_1333
+GRADE_1333_BASELINE_TOP_retiming := sawfish_tr_retiming_tb
+GRADE_1333_BASELINE_FILES_retiming = $(MACRO_MODELS) $(GRADE_1333_BASELINE_RTL) $(GRADE_1333_BASELINE_MODEL) \
+	$(GRADE_1333_BASELINE_TB)/sawfish_tr_tb_pkg.sv $(GRADE_1333_BENCH_FILES)
+GRADE_1333_BASELINE_OPTIONS_retiming = -Itests/grade_1333 $(GRADE_1333_BASELINE_CELLS)
+GRADE_1333_BASELINE_TESTS_retiming = $(GRADE_1333_BENCH_TESTS)
+GRADE_1333_BASELINE_SEEDS_retiming = $(GRADE_1333_BASELINE_SEEDS)
+
 GRADE_1333_BASELINE_BINARY = $(or $(GRADE_1333_BASELINE_BINARY_$(1)),$(1))
 
 # VERDICTS
@@ -88,6 +96,7 @@ GRADE_1333_BASELINE_PASS_bench = $(GRADE_1333_BASELINE_LAST_PASS)
 GRADE_1333_BASELINE_PASS_saturation = $(GRADE_1333_BASELINE_LAST_PASS)
 GRADE_1333_BASELINE_PASS_crossing = $(GRADE_1333_BASELINE_LAST_PASS)
 GRADE_1333_BASELINE_PASS_gated = $(GRADE_1333_BASELINE_LAST_PASS)
+GRADE_1333_BASELINE_PASS_retiming = $(GRADE_1333_BASELINE_LAST_PASS)
 GRADE_1333_BASELINE_PASS_readout = grep -q '^FIGURE readout_cycles' $$log
 GRADE_1333_BASELINE_PASS_loop_latency = grep -qx 'BENCH PASS' $$log && grep -q 'LOOP LATENCY CHECK PASS' $$log
 
@@ -126,7 +135,7 @@ endef
 # finish sooner than one after another with three. The build takes -O1, as the sign-off's own does,
 # because that file was still compiling after 45 minutes at the default optimization.
 GRADE_1333_BASELINE_VERILATOR_JOBS ?= 3
-GRADE_1333_BASELINE_BUILT := bench crossing gated readout_$(GRADE_1333_BASELINE_PERIOD) loop_latency
+GRADE_1333_BASELINE_BUILT ?= bench crossing gated readout_$(GRADE_1333_BASELINE_PERIOD) loop_latency
 GRADE_1333_BASELINE_BINARIES = $(foreach bench,$(GRADE_1333_BASELINE_BUILT),$(GRADE_1333_BASELINE_VERILATOR)/$(bench)/bench)
 
 # $(call grade_1333_baseline_build,BENCH,BINARY) defines the rule of one bench's Verilator build
@@ -148,6 +157,7 @@ $(eval $(call grade_1333_baseline_build,crossing,crossing))
 $(eval $(call grade_1333_baseline_build,gated,gated))
 $(eval $(call grade_1333_baseline_build,readout,readout_$(GRADE_1333_BASELINE_PERIOD)))
 $(eval $(call grade_1333_baseline_build,loop_latency,loop_latency))
+$(eval $(call grade_1333_baseline_build,retiming,retiming))
 
 # COPIES
 $(GRADE_1333_BASELINE_GATED)/.applied: $(GATED_BENCH_FILES) tests/gated/gated_tests.svh $(TWO_CLOCK_GATED_PATCH)
@@ -162,6 +172,16 @@ $(GRADE_1333_BASELINE_READOUT)/readout_tb.sv: tests/two_clock/readout_tb.sv
 	mkdir -p $(@D)
 	sed 's/^\(  localparam real CORE_PERIOD = \)0\.833;$$/\1$(GRADE_1333_BASELINE_PERIOD);/' $< > $@
 	test "$$(diff $< $@ | grep -c '^>')" = 1 || { rm -f $@; echo "readout_tb.sv: no CORE_PERIOD line to set"; exit 1; }
+
+# Release 3.2's source with the grade's corrected aligned tests, for their runs on release 3.2's RTL
+GRADE_1333_CORRECTED_32 := $(GRADE_1333_BASELINE_BUILD)/corrected_3_2
+.PHONY: grade-1333-corrected-3-2-source
+grade-1333-corrected-3-2-source: $(GRADE_1333_CORRECTED_32)/.applied
+$(GRADE_1333_CORRECTED_32)/.applied: $(TWO_CLOCK_SOURCE)/.applied $(GRADE_1333_BENCH_PATCH)
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp -r $(TWO_CLOCK_SOURCE)/rtl $(TWO_CLOCK_SOURCE)/model $(TWO_CLOCK_SOURCE)/tb $(@D)/
+	$(call apply_patch,$(@D),$(GRADE_1333_BENCH_PATCH))
+	touch $@
 
 # RUNS
 .PHONY: grade-1333-baseline grade-1333-baseline-builds
