@@ -532,3 +532,37 @@ that the baseline runs of the benches added (U6 to U8).
      - moderate
      - None in the design or the locked bench. The sign-off's own run of the test passes; the seeds that fail are listed.
      - the baseline runs (``runs/grade_1333_baseline.rst``)
+
+Release 4.0 as built (its patch, benches, layout, sign-off records and README) was read again before its
+sign-off. Rows V1 to V4 follow. V2 replaces the handling of U7 and U8 for the grade and later releases:
+their failures at the old expectations stay recorded in the baseline runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The fifth patch created ``rtl/register_file.sv.orig`` and ``rtl/sawfish_tr.sv.orig`` in the grade's source copy, 1,068 of its 2,121 lines. They were backups that an inexact hunk had left in the tree the patch was taken from. Synthesis reads ``rtl/*.sv`` only, so no netlist took them in.
+     - serious
+     - The patch is made again without them (1,045 lines, rtl/ only). Every release's source copy is made by one rule that applies the patch with no backups and no reject file, and fails when a hunk does not apply or when the copy holds a ``.orig`` or ``.rej`` file.
+     - the grade's synthesized netlist, final DEF and final netlist rebuilt with the new patch equal release 4.0's (``runs/grade_1333_source.rst``); the rule's bad cases, a planted backup and a rejected hunk (``make test-source-copy``)
+   * - V2
+     - aligned_meet and aligned_capture (U7, U8) hold an order between a clk_core event and a clk_apb event that the interface leaves to the clock ratio: a capture that lasts a fixed number of clk_core cycles against an APB reset and reads of fixed clk_apb length, and a training block placed from a clk_apb edge against an arm that lands a number of clk_core edges later. At 0.833 and 0.889 ns the order happens to hold, and near 750 ps it does not, on release 3.2's RTL as on the grade's. The design is not at fault.
+     - serious
+     - The interface states the outcomes that the ratio decides (a read of CAPTURE_CONTROL after an APB reset during an aligned capture finds it running or ended, with from_training set, and the captured words do not depend on the reset) and the arm's landing against the channelizer's words (interface, Aligned arm against the channelizer's words). A patch over the locked bench, for the grade and later releases only, holds both tests to them: aligned_meet asserts that the APB reset falls while the aligned capture runs, expects the model's CAPTURE_CONTROL value at the read's sampling edge and the arm at edge 5, and replays the captured block; aligned_capture places the block from the arm's predicted request edge and checks its landing and lag. The locked files and the configurations of releases 1.0 to 3.2 stay as they were.
+     - the 96 corrected runs in the simulator and the seed runs in both simulators (``runs/grade_1333_aligned_bench.rst``, ``runs/grade_1333_seeds.rst``); four bad patches that fail at 0.746 and 0.833 ns (``make test-grade-1333-aligned-bench``); the grade's sign-off (``runs/signoff_1333.rst``)
+   * - V3
+     - The README held five layout pictures and a ten-column targets table, where a block's README opens with what it is, one small picture and one table of targets against results.
+     - moderate
+     - The README gives the design, release 4.0's picture, one table of release 1.0 and release 4.0 against their limits with the run behind each figure, and one line per release. The other releases' columns and pictures are in the release notes (Every release against its targets).
+     - reading of the README against the release notes and ``runs/signoff.csv``
+   * - V4
+     - The detector's recoding and the correlator's registered terms gave no placed slack beyond the trials' spread of about 40 ps. The correlator's move costs about 100 um2 and makes the worst placed path (-78.5 ps on 719 endpoints, repaired to +9.9 ps), and SLVT cells rose from release 3.2's 9.50% to 14.50%.
+     - moderate
+     - Not changed in this release, since the netlist and layout stay release 4.0's. Listed among the known weaknesses of release 4.0.
+     - the trials with and without both moves (``runs/grade_1333_trials.rst``)

@@ -4,6 +4,20 @@ Release runs
 Release 4.0
 -----------
 
+With the bench correction and the fifth patch made again, ``signoff run signoff/sawfish_tr_1333.toml
+--release`` ran in the working checkout, with the locked limits beside it, on the rebuilt layout (byte for
+byte release 4.0's, ``runs/grade_1333_source.rst``) and the recorded row of commit 817617d. It took 22
+minutes 10 seconds and ended SIGNOFF PASS, 31 passed, with the fault caught and the record's 16 figures equal
+(``runs/signoff_1333.rst``).
+
+``.ci/run`` in a fresh clone of commit 817617d with an empty HOME passed in 17 minutes 48 seconds, with
+release 4.0's lane now applying the bench correction in the source copy and running the corrected aligned
+tests with their four bad patches at 0.746 and 0.833 ns and the source-copy rule's two bad cases. It was not
+alone: four Verilator builds at low priority and the first 3.5 minutes of a sign-off run shared the
+machine. The earlier alone figure is 11 minutes 19 seconds at commit 8524f0a (below).
+
+The first sign-off runs of release 4.0, before the correction, follow.
+
 ``signoff run signoff/sawfish_tr_1333.toml --release`` ran in the working checkout, with the locked limits
 beside it, on the layout of ``runs/grade_1333_layout.rst`` and the recorded row of commit eb2b143. It took 15
 minutes 27 seconds and ended SIGNOFF FAIL, 27 passed, failed on bench, coverage, mutants and gatesim, each on

@@ -71,6 +71,8 @@ grade_1333_trials, two moves    global route    +7.9      0         n/a       0 
 grade_1333_layout, placed       placement       -78.5     n/a       n/a       n/a       n/a      n/a        n/a
 grade_1333_layout               final           +7.6      0         +9.7      0         0        7,106.4    47,897
 signoff_1333                    sign-off        +11.6     0         +10.3     n/a       0        7,106.4    47,897
+grade_1333_source               final           +7.6      0         +9.7      0         0        7,106.4    47,897
+signoff_1333, corrected bench   sign-off        +11.6     0         +10.3     n/a       0        7,106.4    47,897
 ==============================  ==============  ========  ========  ========  ========  =======  =========  ========
 
 The two_clock rows are release 3.2 on the RTL with all four patches (``runs/two_clock_trials.rst``,
@@ -84,7 +86,10 @@ and the flow's final report; the obstruction trials give the router's violations
 register files' obstruction; "two moves" is the version without the detector's recoding and the
 correlator's registered terms, read at global route. grade_1333_layout's final slack is the flow's final
 report, its placed slack that of the per-class report (the correlator's one-hot choice). signoff_1333 is
-the recorded sign-off (``runs/signoff_1333.rst``), which ends FAIL and OPEN on the locked run aligned_meet.
+the first recorded sign-off (``runs/signoff_1333.rst``), which ended FAIL and OPEN on the locked run
+aligned_meet. grade_1333_source is the same layout rebuilt from synthesis with the fifth patch made again,
+byte for byte (``runs/grade_1333_source.rst``), and "signoff_1333, corrected bench" its recorded sign-off
+with the corrected aligned tests, SIGNOFF PASS.
 
 The slack of first_route, global_route_overflow and the gated_trials and gated_layout rows is that after
 the repair that follows the tree, on placement estimates. That of final_layout and final_layout_frozen is from the flow's final report with

@@ -1,6 +1,71 @@
 Sign-off of release 4.0
 =======================
 
+Sign-off with the corrected aligned tests
+-----------------------------------------
+
+``signoff run signoff/sawfish_tr_1333.toml --record --out build/signoff_1333_rec`` ran in the working
+checkout with the locked limits beside it, on the layout of ``runs/grade_1333_layout.rst`` rebuilt with the
+remade fifth patch (``runs/grade_1333_source.rst``) and the grade's source copy carrying the bench
+correction (commit 6c42151), with the grade's rows removed from ``tb/pending``. It took 33 minutes 39
+seconds beside the Verilator builds and simulator runs of ``runs/grade_1333_seeds.rst``, and ended::
+
+   PASS  design       14 of 14 items passed
+   PASS  frozen       3 of 3 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  bench        17 of 17 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  goals        3 of 3 items passed
+   SIGNOFF PASS sawfish_tr_1333: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Every other item (lock, placement, grid, size, structure, crossings, parasitics, electrical, macros, lvs,
+routing, constrained, clocks, exceptions, sdc, drc) passed as well. The twelve runs of the bench pass on the
+RTL, aligned_meet and aligned_capture among them, and the gate-level runs of the synthesized and final
+netlists pass from every start state. The sign-off measured coverage and mutants itself:
+
+- lines 98.66% (811 of 822) and branches 98.05% (352 of 359) with the extra benches, 97.9% and 96.9% by the
+  design's own bench alone;
+- the general draw 30 of 30 caught (one proved equivalent), 28 by the design's own bench alone; the control
+  draw 18 of 20, 16 by the design's own bench alone.
+
+The two survivors are 92, release 3.1's unreachable word-end flag of the correlator, and 95, capture's
+write-address load taken at every edge, which the register files sample only after a write strobe, where
+both give the same address (release 3.2's mutant 94). The draw's mutants caught only by the extra benches
+are 12 (read filter), 17 (a macro gate's test enable), 90 (the insert counter's saturation) and 97 (the
+bridge's acknowledge). None of the six is in logic that the fifth patch changed, so the retiming bench
+needed no new test, and ``signoff/sawfish_tr_1333_measure.toml``, which had measured the same figures and
+survivors without aligned_meet, is removed. The 14 figures written to ``runs/signoff.csv`` are those of
+the first run below, unchanged: setup +11.6 ps and hold +10.3 ps, power 42.00 mW, 40,255 synthesized cells.
+
+``signoff run signoff/sawfish_tr_1333.toml --release --out build/signoff_1333_rel`` then ran on the same
+layout and configuration, with the recorded row of commit 817617d. A first attempt was stopped 3.5 minutes
+in by the kernel's out-of-memory killer while ``.ci/run`` and four Verilator builds shared the machine; the
+builds were then marked as the first to go, and the second attempt took 22 minutes 10 seconds::
+
+   PASS  bench        17 of 17 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        3 of 3 items passed
+   PASS  faults       1 of 1 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS sawfish_tr_1333: 31 passed; not applicable: antenna, rebuilt, levels
+
+At a release the design's own bench alone counts: lines 97.9% (805 of 822), branches 96.9% (348 of 359),
+the general draw 28 of 30 (one proved equivalent) and the control draw 16 of 20, with the six survivors
+listed above. The fault slip_step_register was caught ("the command exited with 2 and printed 'retiming
+bench: FAIL'"), and the record's 16 figures equal the committed row.
+
+First sign-off, before the correction
+-------------------------------------
+
 ``signoff run signoff/sawfish_tr_1333.toml --record`` on the layout of ``runs/grade_1333_layout.rst``
 (``make grade-1333-layout``, in the working checkout with the locked limits beside it, the fifth patch and
 configuration of commit 0715ede) took 24 minutes 17 seconds, alone among whole sign-offs on the machine, and

@@ -188,7 +188,8 @@ $(GRADE_1333_CORRECTED_32)/.applied: $(TWO_CLOCK_SOURCE)/.applied $(GRADE_1333_B
 
 grade-1333-baseline-builds: $(if $(filter verilator,$(GRADE_1333_BASELINE_SIMULATORS)),$(GRADE_1333_BASELINE_BINARIES))
 
-grade-1333-baseline: $(GRADE_1333_BASELINE_GATED)/.applied $(GRADE_1333_BASELINE_READOUT)/readout_tb.sv grade-1333-baseline-builds
+grade-1333-baseline: $(GRADE_1333_BASELINE_GATED)/.applied \
+	$(if $(filter readout,$(GRADE_1333_BASELINE_BENCHES)),$(GRADE_1333_BASELINE_READOUT)/readout_tb.sv) grade-1333-baseline-builds
 	@test -f $(GRADE_1333_BASELINE_TB)/sawfish_tr_tb.sv || { echo "grade 1333 baseline: FAIL, no source in $(GRADE_1333_BASELINE_SOURCE)"; exit 1; }
 	@rm -rf $(GRADE_1333_BASELINE_RUNS) && mkdir -p $(foreach simulator,$(GRADE_1333_BASELINE_SIMULATORS),$(foreach bench,$(GRADE_1333_BASELINE_BENCHES),$(GRADE_1333_BASELINE_RUNS)/$(simulator)/$(bench)))
 	@touch $(GRADE_1333_BASELINE_RUNS)/failures.txt
