@@ -4,6 +4,9 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FLOW_CONFIG ?= flow/config.mk
 # Constraints that a speed grade reads ahead of the project's own, such as its clk_core period
 SDC_SETTINGS ?=
+# A Python with the klayout module, for the GDS layer comparison of release 2.1. The environment's own
+# PYTHON_EXE wins where it is set.
+PYTHON_EXE ?= python3
 
 include tools/tools.mk
 include tools/simulation.mk
