@@ -81,7 +81,9 @@ Tests:
   5, and replays the block; aligned_capture places its block from the predicted request edge and checks the
   landing and the lag. Four bad patches fail the tests at 0.746 and 0.833 ns (``make
   test-grade-1333-aligned-bench``). The locked files and the configurations of releases 1.0 to 3.2 are
-  unchanged.
+  unchanged. With the correction the grade's RTL passes every bench of its configuration at 0.746 ns, seeds
+  1 to 12, 433 runs in the simulator and 433 in Verilator, and release 3.2's RTL passes the two corrected
+  tests at 0.833 and 0.746 ns in both (``runs/grade_1333_seeds.rst``).
 - The retiming bench (new files) holds every access to its clk_core edge and reaches gaps and slips at the
   edges where a retimed register loads, table accesses on those edges and in a recoded coefficient's read
   stage, the loop's settings written at each of the seven positions of the loop, and ACCUMULATOR reads
@@ -98,6 +100,11 @@ Open items and weaknesses:
   the extra benches catch, 92, release 3.1's unreachable word-end flag, and 95, capture's write-address
   load taken at every edge, equivalent at the register files' pins. None is in logic that the fifth patch
   changed.
+- Release 4.0's whole ``make signoff`` from a clean checkout has not been completed. A first attempt from a
+  fresh clone of commit abb8c0f stopped in release 2.1's GDS layer comparison, whose Python came from the
+  environment, after releases 1.0 to 2.1's spare base had passed. The rest of the recipe, resumed in the same
+  clone with that fixed, gave release 2.1's ECO OPEN on its one item and release 3.0 PASS, all byte for
+  byte, and ended with the session before releases 3.1 to 4.0 (``runs/release.rst``).
 - The corrected aligned tests ran on the gate-level netlists only in the sign-off's own gate-level runs,
   which pass on both netlists from each of their four start states.
 - The detector's recoding and the correlator's registered terms are in the patch because the plan calls for

@@ -16,6 +16,40 @@ tests with their four bad patches at 0.746 and 0.833 ns and the source-copy rule
 alone: four Verilator builds at low priority and the first 3.5 minutes of a sign-off run shared the
 machine. The earlier alone figure is 11 minutes 19 seconds at commit 8524f0a (below).
 
+The whole ``make signoff`` with release 4.0 in it was started from a fresh clone of commit abb8c0f (every
+change of the release but its records), with an empty build folder and an empty HOME, and with the
+environment cut to PATH, HOME and TERM. It rebuilt releases 1.0, 1.1, 2.0 and 2.1's spare base, each final
+DEF and netlist equal to its record (602f7b9e.../198678ce..., 112866a7.../aa88ef4d..., 795ea19e.../b8fbff9c...,
+38f3745f.../17969d5f...), with their checks, views and sign-offs::
+
+   SIGNOFF PASS sawfish_tr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sawfish_tr_capture_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sawfish_tr_1200: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sawfish_tr_1200_spare: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+It then stopped after 99 minutes 44 seconds in release 2.1's GDS layer comparison::
+
+   /bin/sh: 1: scripts/gds_layer_diff.py: Permission denied
+   make[1]: *** [eco/insert.mk:104: insert-gds-layers] Error 1
+
+The rule ran the script through ``$(PYTHON_EXE)``, which the machine's environment sets and the cut
+environment did not, so the shell tried to run the script itself. The main make file now defaults
+``PYTHON_EXE`` to ``python3``, which has the klayout module (commit b20d9a8). Release 3.2's whole run had
+kept the machine's environment, so it never met this.
+
+The rest of the recipe then ran in the same clone, from the step that stopped, with ``PYTHON_EXE=python3``
+and a new empty HOME. It gave SIGNOFF OPEN for the release 2.1 ECO on its
+M1 'tool:' row alone (the same 40 VIA12 cuts, with the sign-off at 1.6d) and SIGNOFF PASS for release 3.0,
+each final DEF and netlist equal to its record (486afc74.../3603ba16..., 578a004e.../7af5b31f...), with every
+check and bad case of both releases passing::
+
+   SIGNOFF OPEN sawfish_tr_1200_insert_eco (not signed off): 28 passed; open: frozen; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sawfish_tr_1200_compact: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+It was in release 3.1's checks when these records were written, and it ends with the session, so releases
+3.1, 3.2 and 4.0 were not reached. That is not the whole clean run that the release needs: the whole ``make
+signoff`` from a fresh clone of the final commit is the first run of the next session.
+
 The first sign-off runs of release 4.0, before the correction, follow.
 
 ``signoff run signoff/sawfish_tr_1333.toml --release`` ran in the working checkout, with the locked limits
