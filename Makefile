@@ -335,10 +335,22 @@ test-pins-check:
 
 # CLOCK AND CELL CHECKS
 # Insertion delay, skew and offsets of clk_core at every corner: on the tree as built, before repair, and on
-# the final layout with its extracted parasitics. The tap-table clock pins carry the listed offsets.
+# the final layout with its extracted parasitics. A release's offset pins are those of its offset table
+# (Intentional clock offsets): the four tap-table clock pins where its settings feed the tap tables from a
+# level above the leaf (TAP_TABLE_CLOCK_LEVELS above 0, releases 1.0 to 3.0), and none where they do not
+# (releases 3.1 to 4.0), whose tap-table pins are then held to the skew with every other sink.
+TAP_TABLE_CLOCK_LEVELS = $(shell $(MAKE) -s --no-print-directory -f $(FLOW_CONFIG) -f scripts/setting.mk setting NAME=TAP_TABLE_CLOCK_LEVELS)
+CLOCK_OFFSET_PINS = $(if $(filter-out 0,$(TAP_TABLE_CLOCK_LEVELS)),u_tap_table_*.u_ram/clk)
 CLOCK_CHECK_ENV = CLOCK_CHECK_SDC='$(abspath $(SDC_SETTINGS) constraints/$(DESIGN).func.sdc)' CLOCK_CHECK_PARASITICS=$(abspath flow/parasitics.tcl) \
-	CLOCK_OFFSET_PINS='u_tap_table_*.u_ram/clk'
-check-clock:
+	CLOCK_OFFSET_PINS='$(CLOCK_OFFSET_PINS)'
+# The bad case takes the XI tap table's clock behind six buffers: an offset over its bound where the table is
+# an offset pin, and the latest sink of a skew over 80 ps where it is balanced.
+CLOCK_BAD_CASE_FAIL = $(if $(CLOCK_OFFSET_PINS),FAIL: u_tap_table_xi.u_ram/clk offset,FAIL: skew .* latest sink u_tap_table_xi.u_ram/clk)
+.PHONY: clock-offset-setting
+clock-offset-setting:
+	@echo "$(FLOW_CONFIG): TAP_TABLE_CLOCK_LEVELS $(TAP_TABLE_CLOCK_LEVELS), offset pins '$(CLOCK_OFFSET_PINS)'"
+	@echo "$(TAP_TABLE_CLOCK_LEVELS)" | grep -Eqx '[0-9]+' || { echo "clock check: FAIL, no TAP_TABLE_CLOCK_LEVELS in $(FLOW_CONFIG)"; exit 1; }
+check-clock: clock-offset-setting
 	mkdir -p $(CHECK_DIR)
 	CLOCK_CHECK_DEF=$(abspath $(FLOW_RESULTS))/4_1_tree.def $(CLOCK_CHECK_ENV) \
 	  $(call run_layout_script,scripts/check_clock.tcl,$(CHECK_DIR)/check_clock_tree.log) || { grep FAIL $(CHECK_DIR)/check_clock_tree.log; exit 1; }
@@ -359,7 +371,7 @@ check-cells:
 # 11 um from the YI table, the clock check a tap-table clock behind six extra buffers, the cell check a layout
 # turned to SLVT and one whose hold buffers are renamed and upsized (with the utilization bound lifted, since
 # the upsizing raises it too), the pin check a moved pin.
-test-checks: test-pins-check
+test-checks: test-pins-check clock-offset-setting
 	mkdir -p $(CHECK_DIR)
 	! FLOORPLAN_CASE=$(abspath tests/cases/tap_tables_facing_west.tcl) FLOORPLAN_ODB=$(abspath $(FLOW_RESULTS))/2_floorplan.odb \
 	  $(FLOORPLAN_CHECK_ENV) $(call run_layout_script,scripts/check_floorplan.tcl,$(CHECK_DIR)/bad_case.log)
@@ -370,7 +382,7 @@ test-checks: test-pins-check
 	grep -q 'check_floorplan: FAIL, 1 faults' $(CHECK_DIR)/bad_channel_case.log
 	! CLOCK_CASE=$(abspath tests/cases/clock_late_table.tcl) CLOCK_CHECK_DEF=$(abspath $(FLOW_RESULTS))/4_1_tree.def $(CLOCK_CHECK_ENV) \
 	  $(call run_layout_script,scripts/check_clock.tcl,$(CHECK_DIR)/bad_clock_case.log)
-	grep 'FAIL: u_tap_table_xi.u_ram/clk offset' $(CHECK_DIR)/bad_clock_case.log
+	grep '$(CLOCK_BAD_CASE_FAIL)' $(CHECK_DIR)/bad_clock_case.log
 	! CELLS_CASE=$(abspath tests/cases/cells_all_slvt.tcl) $(CELLS_CHECK_ENV) \
 	  $(call run_layout_script,scripts/check_cells.tcl,$(CHECK_DIR)/bad_cells_case.log)
 	grep 'FAIL: SLVT cells' $(CHECK_DIR)/bad_cells_case.log

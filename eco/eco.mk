@@ -111,7 +111,7 @@ eco-test-layout-checks:
 	grep 'FAIL: SLVT cells' $(CHECK_DIR)/bad_cells_case.log
 	! CLOCK_CASE=$(abspath tests/cases/clock_late_table.tcl) $(ECO_CLOCK_CHECK) \
 	  $(call run_layout_script,scripts/check_clock.tcl,$(CHECK_DIR)/bad_clock_case.log)
-	grep 'FAIL: u_tap_table_xi.u_ram/clk offset' $(CHECK_DIR)/bad_clock_case.log
+	grep '$(CLOCK_BAD_CASE_FAIL)' $(CHECK_DIR)/bad_clock_case.log
 
 # PICTURE
 # The ECO layout with the cells that the ECO added in one colour and its new flops in another

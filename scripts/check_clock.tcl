@@ -39,7 +39,8 @@ if {[info exists ::env(CLOCK_CHECK_SPEF)]} {
 
 # ARRIVALS
 # The arrival of each rising-edge register and SRAM clock pin of clk_core, midway between early and late,
-# counted from the clk_core pin. Pins with an intentional offset are kept apart.
+# counted from the clk_core pin. Pins of the release's offset table (CLOCK_OFFSET_PINS, empty where it lists
+# none) are kept apart, held to the offset bound from the mean; every other sink counts in the skew.
 proc arrival {pin corner {clock clk_core}} {
     with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
     if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} { return "" }
@@ -47,6 +48,11 @@ proc arrival {pin corner {clock clk_core}} {
 }
 
 set sinks [all_registers -clock clk_core -rise_clock clk_core -edge_triggered -clock_pins]
+if {[llength $offset_pins]} {
+    puts "offset pins: $offset_pins"
+} else {
+    puts "offset pins: none, every clk_core sink is held to the skew"
+}
 if {[llength $sinks] < 1000} { fail "only [llength $sinks] clk_core sinks found" }
 puts [format "%-8s %10s %10s %10s %8s  %s" corner "min (ps)" "max (ps)" "mean (ps)" "skew" "latest sink"]
 foreach corner $corners {
@@ -68,7 +74,9 @@ foreach corner $corners {
     dict for {name time} $balanced { if {$time == $latest} { set last $name } }
     puts [format "%-8s %10.1f %10.1f %10.1f %8.1f  %s" $corner $earliest $latest $mean [expr {$latest - $earliest}] $last]
     if {$latest > $insertion_limit} { fail [format "%s insertion %.1f ps over %.0f ps at %s" $last $latest $insertion_limit $corner] }
-    if {$latest - $earliest > $skew_limit} { fail [format "skew %.1f ps over %.0f ps at %s" [expr {$latest - $earliest}] $skew_limit $corner] }
+    if {$latest - $earliest > $skew_limit} {
+        fail [format "skew %.1f ps over %.0f ps at %s, latest sink %s" [expr {$latest - $earliest}] $skew_limit $corner $last]
+    }
 
     # Offsets count from the mean arrival of the balanced sinks.
     dict for {name time} $offsets {

@@ -50,7 +50,7 @@ stage-test-layout-checks:
 	grep -q 'check_cells: 1 failures' $(CHECK_DIR)/bad_hold_case.log
 	! CLOCK_CASE=$(abspath tests/cases/clock_late_table.tcl) $(STAGE_CLOCK_CHECK) \
 	  $(call run_layout_script,scripts/check_clock.tcl,$(CHECK_DIR)/bad_clock_case.log)
-	grep 'FAIL: u_tap_table_xi.u_ram/clk offset' $(CHECK_DIR)/bad_clock_case.log
+	grep '$(CLOCK_BAD_CASE_FAIL)' $(CHECK_DIR)/bad_clock_case.log
 
 # SPARE CHECKS
 # The spare netlist proved equal to the patched RTL that the grade implements, scan shift through every
