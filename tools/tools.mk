@@ -46,6 +46,10 @@ run_reference = $(GATESYN) ref --top sawfish_tr \
 # $(call run_equivalence,JOB_DIR) runs in the job's real folder, since eqcheck refuses symbolic links in its
 # paths. Only exit 0 passes: 2 means no answer.
 run_equivalence = cd $$(realpath $(1)) && { $(EQCHECK) --config job.yaml > job.log 2>&1 || { tail -n 20 job.log; exit 1; }; } && tail -n 1 job.log
+# $(call run_equivalence_refused,JOB_DIR) passes only where the proof finds the two designs unequal (exit 1):
+# a pass, no answer (2) or a refused input fails it.
+run_equivalence_refused = cd $$(realpath $(1)) && { $(EQCHECK) --config job.yaml > job.log 2>&1; status=$$?; tail -n 1 job.log; \
+	test $$status = 1 || { echo "equivalence bad case: FAIL, exit $$status where 1 (not equivalent) was expected"; tail -n 20 job.log; exit 1; }; }
 
 EQ_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) \
 	$(foreach macro,$(EQ_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
