@@ -31,7 +31,7 @@ EQ_DIR := $(BUILD)/equivalence
 # Weak cells as in the platform, scan flops (placed only by the swap), and the Q-output flops without a scan twin
 FLOW_DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
 
-.PHONY: check-pins test-pins-check ci ci-release function eco-function insert-function early equivalence-placed signoff synth floorplan place cts route finish layout equivalence equivalence-final ci-flow check-floorplan check-clock check-cells test-checks picture unit-picture clean-flow handoff test-handoff-check
+.PHONY: check-pins test-pins-check ci ci-release function eco-function insert-function grade-1333-function early equivalence-placed test-equivalence-placed signoff synth floorplan place cts route finish layout equivalence equivalence-final ci-flow check-floorplan check-clock check-cells test-checks picture unit-picture clean-flow handoff test-handoff-check
 
 # CONTINUOUS INTEGRATION
 # The bench on the RTL with its coverage and mutants, the flow through global placement with its checks, the placed and
@@ -42,12 +42,13 @@ CI_DIR := build/ci
 PLACED_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
 PLACED_NETLIST := $(FLOW_RESULTS)/3_3_place_gp.v
 
-# The function checks of release 1.0's source, of the patched source (which releases 1.1 and 2.0 share)
-# and of the doubly patched source of release 2.1 (which the derivative shares), and the flows of release
-# 1.0, the grade, the derivative, releases 3.1 and 3.2 and the 1,333 MHz grade run side by side.
+# The function checks of release 4.0's source, of release 1.0's source, of the patched source (which
+# releases 1.1 and 2.0 share) and of the doubly patched source of release 2.1 (which the derivative shares),
+# and the flows of release 1.0, the grade, the derivative, releases 3.1 and 3.2 and the 1,333 MHz grade run
+# side by side.
 ci:
 	$(MAKE) --no-print-directory eco-source insert-source gated-source two-clock-source grade-1333-source $(CELL_MODEL_DIR)/.done
-	$(MAKE) --no-print-directory -j4 --output-sync=target function eco-function insert-function ci-release grade-ci compact-ci gated-ci two-clock-ci grade-1333-ci
+	$(MAKE) --no-print-directory -j4 --output-sync=target grade-1333-function function eco-function insert-function ci-release grade-ci compact-ci gated-ci two-clock-ci grade-1333-ci
 	@echo "ci passed"
 
 # Each lane runs its own steps in order.
@@ -69,6 +70,11 @@ eco-function: eco-source
 insert-function: insert-source
 	signoff run $(INSERT_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/insert_function
 
+# The release 4.0 configuration's function checks on the copy with all five patches and the aligned tests'
+# correction
+grade-1333-function: grade-1333-source
+	signoff run $(GRADE_1333_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/grade_1333_function
+
 $(PLACED_NETLIST): $(PLACED_ODB)
 	STAGE_ODB=$(abspath $(PLACED_ODB)) NETLIST_OUT=$(abspath $@) $(call run_layout_script,scripts/write_netlist.tcl,$@.log)
 
@@ -83,6 +89,21 @@ equivalence-placed: $(PLACED_NETLIST)
 	$(call run_reference,$(EQ_PLACED_DIR)/in,$(RTL_FILES))
 	$(call prepare_equivalence,$(PLACED_NETLIST),$(SYNTH_DIR)/stages,$(EQ_PLACED_DIR))
 	$(call run_equivalence,$(EQ_PLACED_DIR))
+
+# The placed proof must find a netlist with one gate changed after placement unequal to the RTL: the first
+# two-input AND outside the spare cells turned into an OR (tests/cases/placed_gate_changed.sed). The
+# reference of the proof above is reused.
+EQ_PLACED_BAD_DIR := $(BUILD)/equivalence_placed_bad
+test-equivalence-placed: $(PLACED_NETLIST)
+	test -f $(EQ_PLACED_DIR)/in/reference.v || { echo "equivalence bad case: run equivalence-placed first"; exit 1; }
+	rm -rf $(EQ_PLACED_BAD_DIR) && mkdir -p $(EQ_PLACED_BAD_DIR)/in
+	sed -f tests/cases/placed_gate_changed.sed $(PLACED_NETLIST) > $(EQ_PLACED_BAD_DIR)/placed_gate_changed.v
+	diff $(PLACED_NETLIST) $(EQ_PLACED_BAD_DIR)/placed_gate_changed.v | grep '^[<>]' | tee $(EQ_PLACED_BAD_DIR)/change.txt
+	test "$$(grep -c '^> *OR2x2_ASAP7_75t_' $(EQ_PLACED_BAD_DIR)/change.txt)" = 1 && test "$$(wc -l < $(EQ_PLACED_BAD_DIR)/change.txt)" = 2
+	cp $(EQ_PLACED_DIR)/in/reference.v* $(EQ_PLACED_BAD_DIR)/in/
+	$(call prepare_equivalence,$(EQ_PLACED_BAD_DIR)/placed_gate_changed.v,$(SYNTH_DIR)/stages,$(EQ_PLACED_BAD_DIR))
+	$(call run_equivalence_refused,$(EQ_PLACED_BAD_DIR))
+	@echo "the placed proof refuses a netlist with one gate changed"
 
 test-floorplan-check:
 	mkdir -p $(CHECK_DIR)

@@ -128,11 +128,12 @@ compact-offsets:
 
 # CONTINUOUS INTEGRATION
 # The derivative's flow through global placement with its spares and stitch, the floorplan check against its
-# own settings, the early sign-off, which also holds the derivative's limits to their lock and writes the
+# own settings, the placed netlist proved equal to the RTL with both patches, the early sign-off, which also holds the derivative's limits to their lock and writes the
 # placed DEF, and the pin check with its bad cases on that DEF.
 .PHONY: compact-ci
 compact-ci: compact-synth
 	$(COMPACT_LAYOUT_ENV) $(COMPACT_MAKE) -j1 ci-flow
+	$(COMPACT_MAKE) -j1 equivalence-placed
 	$(COMPACT_MAKE) -j1 CI_DIR=$(CI_DIR)/compact early
 	$(COMPACT_CHECK_MAKE) PINS_CHECK_DEF=$(COMPACT_RESULTS)/3_3_place_gp.def check-pins test-pins-check
 

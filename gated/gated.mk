@@ -138,12 +138,13 @@ gated-offsets:
 	$(MAKE) --no-print-directory grade-offsets OFFSETS_RESULTS=$(GATED_RESULTS) OFFSETS_BUILD=$(GATED_CHECKS_BUILD)
 
 # CONTINUOUS INTEGRATION
-# Release 3.1's flow through global placement with its spares and stitch, the floorplan check, the early
-# sign-off on the placed DEF, the pin check with its bad cases, the extra bench with its bad patches, and the
+# Release 3.1's flow through global placement with its spares and stitch, the floorplan check, the placed
+# netlist proved equal to the RTL, the early sign-off on the placed DEF, the pin check with its bad cases, the extra bench with its bad patches, and the
 # reset check's valid bits with their bad case.
 .PHONY: gated-ci
 gated-ci: gated-synth $(CELL_MODEL_DIR)/.done
 	$(GATED_LAYOUT_ENV) $(GATED_MAKE) -j1 ci-flow
+	$(GATED_MAKE) -j1 equivalence-placed
 	$(GATED_MAKE) -j1 CI_DIR=$(CI_DIR)/gated early
 	$(GATED_CHECK_MAKE) PINS_CHECK_DEF=$(GATED_RESULTS)/3_3_place_gp.def check-pins test-pins-check
 	$(MAKE) --no-print-directory gated-bench test-gated-bench

@@ -197,12 +197,15 @@ grade-1333-picture:
 	ls -l doc/layout_1333.png
 
 # CONTINUOUS INTEGRATION
-# Release 4.0's flow through global placement with its spares and stitch, the floorplan check, the early
-# sign-off on the placed DEF, the pin check with its bad cases, the retiming bench with its bad patches, the
-# source-copy rule's bad cases, and the corrected aligned tests with their bad patches.
+# Release 4.0's flow through global placement with its spares and stitch, the floorplan check, the placed
+# netlist proved equal to the RTL with the proof's bad case, the early sign-off on the placed DEF, the pin
+# check with its bad cases, the retiming bench with its bad patches, the source-copy rule's bad cases, and
+# the corrected aligned tests with their bad patches. The configuration's function checks run in their own
+# lane (grade-1333-function).
 .PHONY: grade-1333-ci
 grade-1333-ci: grade-1333-synth $(CELL_MODEL_DIR)/.done
 	$(GRADE_1333_LAYOUT_ENV) $(GRADE_1333_MAKE) -j1 ci-flow
+	$(GRADE_1333_MAKE) -j1 equivalence-placed test-equivalence-placed
 	$(GRADE_1333_MACRO_ENV) $(GRADE_1333_MAKE) -j1 CI_DIR=$(CI_DIR)/grade_1333 early
 	$(GRADE_1333_CHECK_MAKE) PINS_CHECK_DEF=$(GRADE_1333_RESULTS)/3_3_place_gp.def check-pins test-pins-check
 	$(MAKE) --no-print-directory grade-1333-bench test-grade-1333-bench test-source-copy

@@ -176,13 +176,14 @@ two-clock-offsets:
 	$(TWO_CLOCK_MACRO_ENV) $(MAKE) --no-print-directory grade-offsets OFFSETS_RESULTS=$(TWO_CLOCK_RESULTS) OFFSETS_BUILD=$(TWO_CLOCK_CHECKS_BUILD)
 
 # CONTINUOUS INTEGRATION
-# Release 3.2's flow through global placement with its spares and stitch, the floorplan check, the early
-# sign-off on the placed DEF, the pin check with its bad cases, the crossing tests with their bad patches,
+# Release 3.2's flow through global placement with its spares and stitch, the floorplan check, the placed
+# netlist proved equal to the RTL, the early sign-off on the placed DEF, the pin check with its bad cases, the crossing tests with their bad patches,
 # release 3.1's extra bench on this release, and the reset check's valid bits with their bad case.
 TWO_CLOCK_CI_BENCH ?= two-clock-bench test-two-clock-bench two-clock-gated-bench
 .PHONY: two-clock-ci
 two-clock-ci: two-clock-synth $(TWO_CLOCK_REGISTER_FILE_LEF) $(CELL_MODEL_DIR)/.done
 	$(TWO_CLOCK_LAYOUT_ENV) $(TWO_CLOCK_MAKE) -j1 ci-flow
+	$(TWO_CLOCK_MAKE) -j1 equivalence-placed
 	$(TWO_CLOCK_MACRO_ENV) $(TWO_CLOCK_MAKE) -j1 CI_DIR=$(CI_DIR)/two_clock early
 	$(TWO_CLOCK_CHECK_MAKE) PINS_CHECK_DEF=$(TWO_CLOCK_RESULTS)/3_3_place_gp.def check-pins test-pins-check
 	$(if $(TWO_CLOCK_CI_BENCH),$(MAKE) --no-print-directory $(TWO_CLOCK_CI_BENCH))
