@@ -133,7 +133,7 @@ Ports
 APB transfers
 -------------
 
-The slave follows APB3. A transfer starts with ``apb_psel`` high and ``apb_penable`` low, and completes in the first access cycle with ``apb_pready`` high. Every transfer has wait states while it crosses to clk_core and back, typically 6 to 10 clk_apb cycles, and longer where a memory access waits. ``apb_pslverr`` is high in the completing cycle of a transfer that fails. From release 3.2 a capture-buffer read does not cross: it takes three clk_apb cycles (one wait state), or two when it fails.
+The slave follows APB3. A transfer starts with ``apb_psel`` high and ``apb_penable`` low, and completes in the first access cycle with ``apb_pready`` high. Every transfer has wait states while it crosses to clk_core and back, 5 to 7 clk_apb cycles from setup to completion, more where a memory access waits. ``apb_pslverr`` is high in the completing cycle of a transfer that fails. From release 3.2 a capture-buffer read does not cross: it takes three clk_apb cycles (one wait state), or two when it fails.
 
 A transfer that crosses is carried by a four-phase handshake, and a new one starts only once the core side has dropped the acknowledge of the one before. A transfer set up in the cycle after the previous one completes therefore takes one clk_apb cycle more than one set up after an idle gap. With clk_core at 833 ps and clk_apb at 5 ns, a register read or write in the bench takes 5 clk_apb edges from the setup-phase edge to the completing edge after an idle gap, and 6 when set up right after another transfer.
 
@@ -142,6 +142,8 @@ A transfer fails, and has no effect, when:
 - its address is not in the register map, or ``apb_paddr[1:0]`` is not zero;
 - it writes a read-only location;
 - the core domain is in reset when the transfer starts or while it waits (a write may still land in the second case).
+
+A failed read returns 0.
 
 Reserved bits read as zero and ignore writes.
 
@@ -255,7 +257,7 @@ access, and any edge at which the address differs from the last one read for the
 outputs are those of a read at every edge, so firmware can't tell release 3.1 from 3.0. After scan shift,
 a core reset and a reload of the tap tables are required before functional use.
 
-A write of the low half of a REFERENCE word is held in a staging register of that bank, and the write of the high half writes the whole word. Reads return each half from the bank. The SRAMs have no initial contents, so a location read before it is written returns unknown data.
+A write of the low half of a REFERENCE word is held in a staging register of that bank, and the write of the high half writes the whole word. The staging register has no reset, so it keeps its value through both resets and is undefined after power-up. Reads return each half from the bank. The SRAMs have no initial contents, so a location read before it is written returns unknown data.
 
 Requests that meet
 ------------------
@@ -273,6 +275,8 @@ Requests that meet
        clocks and tap-table reads).
    * - APB access to a reference bank while the correlator reads it
      - The correlator reads first. The APB access waits for a cycle in which the correlator does not read that bank.
+   * - REFERENCE write to a word of the leaf being measured
+     - The measurement uses the old or the new word (free). Firmware writes a leaf only while the correlator is not armed with it.
    * - APB read of a capture buffer while capture is armed (to release 3.1)
      - Capture writes first. The read waits for a cycle without a capture write to that buffer, so it can wait until capture is done. The data read is the word as it stands at that cycle.
    * - APB read of a capture buffer while a capture is armed or running (from release 3.2)
@@ -305,7 +309,7 @@ Requests that meet
    * - ``core_rst_n`` between the correlator's arm and capture's (from release 1.1)
      - Both measurements stop and capture takes no arm.
    * - CONTROL.clear, a skew, gain or override write during traffic
-     - Takes effect at one clk_core edge within the access. The order against the datapath within the access is free.
+     - Takes effect at one clk_core edge within the access. The order against the datapath within the access is free. Before release 3.2 every access of core-side state acts, or is sampled, at one clk_core edge within the access; releases 3.2 and 4.0 fix that edge (Release 4.0).
    * - IRQ_STATUS write of 1 in the cycle that sets the same bit
      - The bit stays set.
    * - SLIP_COUNT write in the cycle of a slip
@@ -324,7 +328,7 @@ Release 3.2
 Release 3.2 changes three things at the ports, and firmware can tell it by ID 0x53540003:
 
 - A capture-buffer read is answered on the clk_apb side in three cycles, so a full read-out of both
-  buffers takes 1,536 clk_apb cycles, against 6 to 10 cycles a word through the handshake before.
+  buffers takes 1,536 clk_apb cycles, against 5 to 7 or more cycles a word through the handshake before.
 - A capture-buffer read while a capture is armed or running, as the clk_apb side knows it, completes at
   once with ``apb_pslverr`` and data 0, where release 3.1 waited for a cycle without a capture write. The
   wait is not kept, since an aligned capture armed from training may wait indefinitely for its training
@@ -344,23 +348,26 @@ Release 4.0, the 1,333 MHz grade, has release 3.2's ports, register map, ID (0x5
 cycle for cycle, with clk_core at 750 ps. A transfer that crosses takes the same number of clk_core edges
 as in release 3.2, so with clk_core faster it takes the same or fewer clk_apb cycles. Every access of
 core-side state acts, or is sampled, at a fixed clk_core edge of the access, counted from the first
-clk_core edge after the access-phase clk_apb edge (the request edge):
+clk_core edge after the clk_apb edge at which the request rises (the request edge). That is the
+access-phase edge, or the edge after it for a transfer set up in the cycle after one that crossed. With R
+the request edge:
 
-============================================================  ======================
-access                                                        edge after the request
-============================================================  ======================
-register write                                                4
-write through a pulse (CONTROL.clear, TRAIN_CONTROL arm)      5
-tap-table read or write                                       5
-register read                                                 4
-SLIP_COUNT and IRQ_STATUS read                                3
-ACCUMULATOR read                                              1
-============================================================  ======================
+========================================================  ==============================================
+access                                                    edge
+========================================================  ==============================================
+register write                                            the register takes the value at R+4
+write through a pulse (CONTROL.clear, TRAIN_CONTROL arm)  acts at R+5
+tap-table read or write                                   takes the table's port at R+5
+register read                                             returns the register's value after R+3
+SLIP_COUNT and IRQ_STATUS read                            returns the value after R+3, which holds the
+                                                          slips of NCO updates at R+2 or earlier
+ACCUMULATOR read                                          holds the symbols that the output register
+                                                          drove at R+0 or earlier
+========================================================  ==============================================
 
-These are release 3.2's edges, counted in the reference model's pipeline, which places some registers an
-edge away from the RTL. They were measured on release 3.2, and the grade's retiming bench holds every access
-of the grade to them, so a setting written in traffic (LOOP_GAIN, FREQ_OVERRIDE, CONTROL.loop_open or
-CONTROL.clear) reaches the same loop update as in release 3.2, and a read returns the same value.
+The edges hold for releases 3.2 and 4.0. They were measured on release 3.2, and the grade's retiming bench
+holds every access of the grade to them, so a setting written in traffic (LOOP_GAIN, FREQ_OVERRIDE,
+CONTROL.loop_open or CONTROL.clear) reaches the same loop update as in release 3.2, and a read returns the same value.
 
 Aligned arm against the channelizer's words
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -378,8 +385,8 @@ edge after the request  event
                         (the first counted slots)
 ======================  ========================================================================
 
-Edge -1 is the last clk_core edge at or before the access-phase clk_apb edge. The first counted word F
-is the first valid word taken at or after it. The number of words between a clk_apb edge and F therefore
+Edge -1 is the last clk_core edge at or before the clk_apb edge at which the request rises. The first
+counted word F is the first valid word taken at or after it. The number of words between a clk_apb edge and F therefore
 depends on the clock ratio and phase, and a block placed from a clk_apb edge moves by a word or more
 between 833 ps and 746 ps.
 

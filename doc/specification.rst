@@ -65,7 +65,7 @@ The NCO phase is the read point relative to window sample 8, in units of 2^-20 s
 
 ``step_used`` is the loop filter's ``step`` register, or the FREQ_OVERRIDE register while CONTROL.loop_open is 1. The accumulate and both comparisons complete in one cycle.
 
-A phase beyond +2 samples means that the leaf is slower than nominal and the read point has run one symbol ahead. Moving it back by two samples repeats the previous symbol, so word k's slot 0 is sent invalid (insert). A phase below -2 samples means that the leaf is faster than nominal, and moving the read point forward skips one symbol (discard). A discard increments the discard counter, sets IRQ_STATUS.discard and is flagged with the word to the correlator and capture. Both slots of a discarded word are valid. From release 2.1 an insert also sets IRQ_STATUS.insert.
+A phase beyond +2 samples means that the leaf is slower than nominal and the read point has run one symbol ahead. Moving it back by two samples repeats the previous symbol, so word k's slot 0 is sent invalid (insert). A phase below -2 samples means that the leaf is faster than nominal, and moving the read point forward skips one symbol (discard). A discard increments the discard counter, sets IRQ_STATUS.discard and is flagged with the word to the correlator and capture. Both slots of a discarded word are valid. From release 2.1 an insert also sets IRQ_STATUS.insert. The NCO flags a slip at its update for word k (edge k+1), and the slip counters count it, and IRQ_STATUS.insert or .discard is set, at the next edge (k+2).
 
 Tap-table address
 ~~~~~~~~~~~~~~~~~
@@ -82,7 +82,7 @@ The table is read with this address at edge k+3 (from release 3.1 the table take
 Tap-table access from APB
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An APB read or write of a tap table takes that table's port for exactly one cycle, at some edge k+3 within the access. Word k of that rail then reuses the coefficient register's previous value, and its offset is the rail's previous offset plus the slip step of word k (minus two for an insert, plus two for a discard, else zero). The other three rails are not affected. The read point thus stays within the fraction of a sample that the previous coefficients describe, including at a phase wrap and in a slip cycle.
+An APB read or write of a tap table takes that table's port for exactly one cycle, at some edge k+3 within the access. Word k of that rail then reuses the coefficient register's previous value, and its offset is the rail's previous offset plus the slip step of word k (minus two for an insert, plus two for a discard, else zero). The coefficient register and the offset load at every edge, valid word or not. The other three rails are not affected. The read point thus stays within the fraction of a sample that the previous coefficients describe, including at a phase wrap and in a slip cycle.
 
 Interpolator
 ~~~~~~~~~~~~
@@ -167,9 +167,9 @@ The reference banks hold the training blocks, one bank per polarization. Leaf L 
 
     accumulator[r][2L+p] = sum over n = 0 to 142 of reference[select[r]][n-L] * sample_p(r, n)
 
-Each accumulator is 16 bits, which holds the largest sum (128 x 128) without overflow. After symbol 142 the correlator searches each rail's 32 bins for the largest absolute value, taking the lowest bin on a tie, and reports the bin and its signed value. It then sets TRAIN_STATUS.done and IRQ_STATUS.training, at most 64 clk_core cycles after the output register drove symbol 142.
+Each accumulator is 16 bits, which holds the largest sum (128 x 128) without overflow. After symbol 142 the correlator searches each rail's 32 bins for the largest absolute value, taking the lowest bin on a tie, and reports the bin and its signed value. Until done is set, TRAIN_PEAK shows the search's running result. It then sets TRAIN_STATUS.done and IRQ_STATUS.training, at most 64 clk_core cycles after the output register drove symbol 142. IRQ_STATUS.training is set at the edge after TRAIN_STATUS.done.
 
-- A discarded symbol inside the window shifts the rest of the block by one lag. A word that carries the discard flag and holds at least one counted symbol sets TRAIN_STATUS.invalid, the words of the first and the last symbol included.
+- A discarded symbol inside the window shifts the rest of the block by one lag. A word that carries the discard flag and holds at least one counted symbol sets TRAIN_STATUS.invalid, the words of the first and the last symbol included. The bit is set at that word, while the unit is busy.
 - The bins are one input sample apart. The fractional skew of a rail is found by firmware from the peak bin b and its neighbours, which are all readable: ``delta = (A[b+1] - A[b-1]) / (2 * (2*A[b] - A[b-1] - A[b+1]))`` samples, added to b. The difference between two rails' results is their residual skew.
 - Before carrier and polarization recovery a rail can hold any of the four transmitted components with either sign. Firmware repeats the measurement over up to four training blocks with the selections rotated, and keeps for each rail the selection with the largest absolute peak. The sign of the peak gives the sign of the component.
 - An arm while the correlator is busy is ignored. An accepted arm clears the accumulators and the peak results, and the accumulators hold partial sums while the correlator is busy.
@@ -178,7 +178,7 @@ Each accumulator is 16 bits, which holds the largest sum (128 x 128) without ove
 Capture
 -------
 
-An arm of capture stores the next 256 valid symbols of each polarization, packed two to a 64-bit word, into the capture buffer of that polarization. It starts with the slots that the output register drives at the clk_core edge at which capture takes the arm, so every word that enters ``chn_*`` after the arming APB write has completed is captured. A symbol of polarization X is 32 bits: XI on time in bits 7 to 0, XI midpoint in 15 to 8, XQ on time in 23 to 16 and XQ midpoint in 31 to 24 (Y alike). Symbol 2m goes to bits 31 to 0 of word m and symbol 2m+1 to bits 63 to 32. A word is written once both its symbols are known. Capture then sets CAPTURE_CONTROL.done and IRQ_STATUS.capture, at most 64 clk_core cycles after the output register drove symbol 255. A word that carries the discard flag and holds at least one captured symbol sets CAPTURE_CONTROL.invalid. An arm while capture is busy is ignored.
+An arm of capture stores the next 256 valid symbols of each polarization, packed two to a 64-bit word, into the capture buffer of that polarization. It starts with the slots that the output register drives at the clk_core edge at which capture takes the arm, so every word that enters ``chn_*`` after the arming APB write has completed is captured. A symbol of polarization X is 32 bits: XI on time in bits 7 to 0, XI midpoint in 15 to 8, XQ on time in 23 to 16 and XQ midpoint in 31 to 24 (Y alike). Symbol 2m goes to bits 31 to 0 of word m and symbol 2m+1 to bits 63 to 32. A word is written once both its symbols are known. Capture then sets CAPTURE_CONTROL.done and IRQ_STATUS.capture, at most 64 clk_core cycles after the output register drove symbol 255. IRQ_STATUS.capture is set at the edge after CAPTURE_CONTROL.done. A word that carries the discard flag and holds at least one captured symbol sets CAPTURE_CONTROL.invalid. The bit is set at that word, while the unit is busy. An arm while capture is busy is ignored.
 
 Capture with training
 ~~~~~~~~~~~~~~~~~~~~~
@@ -257,7 +257,7 @@ Words captured at the input register from the sixth clk_core edge after ``core_r
 APB reset alone
 ~~~~~~~~~~~~~~~
 
-``apb_presetn`` low ends any access without a response, drops the request to the core side, and drives ``apb_pready``, ``apb_pslverr``, ``apb_prdata`` and ``apb_irq`` low. The reset reaches the APB side through its synchronizer and two register stages, so these outputs are low from the third clk_apb edge after ``apb_presetn`` falls, and an access may still complete before that edge. An access that starts while the reset is being released waits and is answered once it ends. The datapath, registers, SRAMs and counters are not affected, and an interrupt still pending in the core domain shows again on ``apb_irq`` after the reset. A write whose request reached the core side before the reset may land. After its reset the APB side raises a request only once it sees the acknowledge low.
+``apb_presetn`` low ends any access without a response, drops the request to the core side, and drives ``apb_pready``, ``apb_pslverr``, ``apb_prdata`` and ``apb_irq`` low. The reset reaches the APB side through its synchronizer and two register stages, so these outputs are low from the third clk_apb edge after ``apb_presetn`` falls, and an access may still complete before that edge. An access that starts while the reset is being released waits and is answered once it ends. The datapath, registers, SRAMs and counters are not affected, and an interrupt still pending in the core domain shows again on ``apb_irq`` after the reset. A write whose request rose before the reset reached the APB side (the third clk_apb edge after ``apb_presetn`` falls) may land. After its reset the APB side raises a request only once it sees the acknowledge low.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
