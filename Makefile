@@ -47,7 +47,7 @@ PLACED_NETLIST := $(FLOW_RESULTS)/3_3_place_gp.v
 # and the flows of release 1.0, the grade, the derivative, releases 3.1 and 3.2 and the 1,333 MHz grade run
 # side by side.
 ci:
-	$(MAKE) --no-print-directory eco-source insert-source gated-source two-clock-source grade-1333-source $(CELL_MODEL_DIR)/.done
+	$(MAKE) --no-print-directory eco-source insert-source gated-source two-clock-source grade-1333-source two-clock-gated-bench-copy $(CELL_MODEL_DIR)/.done
 	$(MAKE) --no-print-directory -j4 --output-sync=target grade-1333-function function eco-function insert-function ci-release grade-ci compact-ci gated-ci two-clock-ci grade-1333-ci
 	@echo "ci passed"
 
@@ -72,7 +72,7 @@ insert-function: insert-source
 
 # The release 4.0 configuration's function checks on the copy with all five patches and the aligned tests'
 # correction
-grade-1333-function: grade-1333-source
+grade-1333-function: grade-1333-source two-clock-gated-bench-copy
 	signoff run $(GRADE_1333_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/grade_1333_function
 
 $(PLACED_NETLIST): $(PLACED_ODB)

@@ -73,10 +73,18 @@ two_clock_gated_run = { ( $(call run_simulation,sawfish_tr_gated_tb,$(MACRO_MODE
 	$(TWO_CLOCK_GATED_BENCH)/gated_probe.sv $(TWO_CLOCK_GATED_BENCH)/sawfish_tr_gated_tb.sv,-I$(TWO_CLOCK_GATED_BENCH) \
 	$(TWO_CLOCK_BENCH_OPTIONS) +test=$(1),$(2)) ) > /dev/null && tail -n 1 $(2) | grep -qx 'BENCH PASS'; }
 
-two-clock-gated-bench: two-clock-source
-	@rm -rf $(TWO_CLOCK_GATED_BENCH) && mkdir -p $(TWO_CLOCK_GATED_BENCH)/runs
-	@cp tests/gated/gated_probe.sv tests/gated/gated_tests.svh tests/gated/sawfish_tr_gated_tb.sv $(TWO_CLOCK_GATED_BENCH)/
-	@patch -s -d $(TWO_CLOCK_GATED_BENCH) -p1 --no-backup-if-mismatch < $(TWO_CLOCK_GATED_PATCH)
+# The patched copy is made once, so that release 4.0's sign-off configuration, which reads it, and this bench
+# can run side by side.
+.PHONY: two-clock-gated-bench-copy
+two-clock-gated-bench-copy: $(TWO_CLOCK_GATED_BENCH)/.copied
+$(TWO_CLOCK_GATED_BENCH)/.copied: tests/gated/gated_probe.sv tests/gated/gated_tests.svh tests/gated/sawfish_tr_gated_tb.sv $(TWO_CLOCK_GATED_PATCH)
+	rm -rf $(TWO_CLOCK_GATED_BENCH) && mkdir -p $(TWO_CLOCK_GATED_BENCH)
+	cp tests/gated/gated_probe.sv tests/gated/gated_tests.svh tests/gated/sawfish_tr_gated_tb.sv $(TWO_CLOCK_GATED_BENCH)/
+	patch -s -d $(TWO_CLOCK_GATED_BENCH) -p1 --no-backup-if-mismatch < $(TWO_CLOCK_GATED_PATCH)
+	touch $@
+
+two-clock-gated-bench: two-clock-source $(TWO_CLOCK_GATED_BENCH)/.copied
+	@rm -rf $(TWO_CLOCK_GATED_BENCH)/runs && mkdir -p $(TWO_CLOCK_GATED_BENCH)/runs
 	@failed=""; \
 	for test in $(GATED_BENCH_TESTS); do \
 	  log=$(TWO_CLOCK_GATED_BENCH)/runs/$$test.log; \
