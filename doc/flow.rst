@@ -273,13 +273,16 @@ table faces west (``tests/cases/tap_tables_facing_west.tcl``).
 (``scripts/check_pins.tcl``). CI runs it on the placed DEF and ``make layout`` on the final one, and ``make
 test-pins-check`` shows it failing on a pin moved by one track (``tests/cases/pin_moved.tcl``).
 
-``make check-clock`` measures clk_core insertion, skew and the tap-table offsets at SS, TT and FF on the
-tree as built and on the final layout with its parasitics (``scripts/check_clock.tcl``), and reports the
-clk_apb tree's insertion beside it. ``make
+``make check-clock`` measures clk_core insertion, skew and offsets at SS, TT and FF on the tree as built
+and on the final layout with its parasitics (``scripts/check_clock.tcl``), and reports the clk_apb tree's
+insertion beside it. The offset pins are those of the release's offset table (Intentional clock offsets):
+the four tap-table clock pins in releases 1.0 to 3.0, whose settings feed the tables from a level above
+the leaf, and none from release 3.1, where every clk_core sink counts in the skew. ``make
 check-cells`` holds the final DEF to a utilization of 65%, hold buffers under 8% of the standard-cell area
 and SLVT cells at most 28% of the cells (``scripts/check_cells.tcl``). ``make test-checks`` also shows the
 clock check failing on a tap-table clock behind six extra buffers
-(``tests/cases/clock_late_table.tcl``) and the cell check on a layout turned to SLVT
+(``tests/cases/clock_late_table.tcl``), as an offset over its bound where the table is an offset pin and as a
+skew over 80 ps led by that pin where it is not, and the cell check on a layout turned to SLVT
 (``tests/cases/cells_all_slvt.tcl``). ``make picture`` draws ``doc/layout.png`` from the final DEF, and ``make unit-picture`` draws
 ``doc/layout_units.png``, with the registers of each unit in a colour of their own.
 

@@ -621,15 +621,16 @@ The scan chains hold 1,010 or 1,011 flops on each of the seven clk_core chains a
 which now holds the read pipeline.
 
 Insertion delay from the pin, from ``make two-clock-checks`` on the final layout, to every register and
-macro clock pin through the gates:
+macro clock pin through the gates, the tap tables included (the clk_core figures from its run in the whole
+``make signoff`` of commit 59a7e3e, ``runs/release.rst``; the latest sink at SS is tap table YQ's clock pin):
 
 ==================================  =========  =========  =========
 Insertion delay from the pin        SS (ps)    TT (ps)    FF (ps)
 ==================================  =========  =========  =========
 clk_core, earliest sink             263.8      197.9      161.8
 clk_core, mean                      269.5      203.2      168.0
-clk_core, latest sink               294.3      221.6      182.5
-clk_core skew                       30.5       23.6       20.7
+clk_core, latest sink               294.4      221.6      182.5
+clk_core skew                       30.6       23.6       20.7
 clk_apb, mean                       278.8      198.7      154.0
 clk_apb, latest sink                305.6      218.4      169.6
 clk_apb skew                        30.0       22.6       18.7

@@ -160,8 +160,8 @@ APB-to-core          +63.8 ps on core_read_data[4]           0, one clk_core per
 crossing at SS       (``make two-clock-crossing``)
 Gating checks        226 ps setup at SS, 85.5 ps hold at     0
                      FF, worst of the ten gates
-clk_core insertion   294.3 ps latest, 269.5 ps mean          350 ps
-clk_core skew        30.5 ps at SS                           80 ps
+clk_core insertion   294.4 ps latest, 269.5 ps mean          350 ps
+clk_core skew        30.6 ps at SS, every sink               80 ps
 clk_apb insertion    305.6 ps latest, 278.8 ps mean, skew    no limit
                      30.0 ps at SS
 Shift-mode hold      +34.0 ps (clk_apb to clk_core), +26.6   0
@@ -178,7 +178,9 @@ Global route         no edge over the reserve, M6 32.6%      no overflow
 ===================  ======================================  ======================
 
 Hold at FF into the register files is 33.2 and 32.3 ps on the write ports and 37.2 and 35.2 ps on the read
-ports (``make two-clock-macro-inputs``). The hold-buffer share is the count from the databases (2,789
+ports (``make two-clock-macro-inputs``). The clk_core skew is taken over every sink, the tap tables
+included, whose YQ clock pin is the latest at SS (``make two-clock-checks`` in the whole ``make signoff`` of
+commit 59a7e3e, ``runs/release.rst``). The hold-buffer share is the count from the databases (2,789
 buffers, 218.2 um2), which takes the whole post-tree repair stage, its setup pass included. Power on release 3.1's traffic window is 39.24 mW
 against 39.76 mW, and 27.32, 28.87 and 26.33 mW on the whole workload, training and capture runs
 (``runs/power_two_clock.rst``).
@@ -740,7 +742,7 @@ drop, power) rest on their typical-only views and are estimates.
      - 284.9 ps
      - 276.9 ps
      - 283.9 ps (a macro pin behind its gate)
-     - 294.3 ps (a macro pin behind its gate)
+     - 294.4 ps (a macro pin behind its gate)
      - 281.1 ps (a macro pin behind its gate)
    * - clk_core skew at SS (``check-clock``)
      - 80 ps
@@ -751,7 +753,7 @@ drop, power) rest on their typical-only views and are estimates.
      - 30.0 ps
      - 17.3 ps
      - 29.9 ps
-     - 30.5 ps
+     - 30.6 ps
      - 27.7 ps
    * - intentional offsets, early at SS (``check-clock``)
      - each under 100 ps
