@@ -100,11 +100,13 @@ Open items and weaknesses:
   the extra benches catch, 92, release 3.1's unreachable word-end flag, and 95, capture's write-address
   load taken at every edge, equivalent at the register files' pins. None is in logic that the fifth patch
   changed.
-- Release 4.0's whole ``make signoff`` from a clean checkout has not been completed. A first attempt from a
-  fresh clone of commit abb8c0f stopped in release 2.1's GDS layer comparison, whose Python came from the
-  environment, after releases 1.0 to 2.1's spare base had passed. The rest of the recipe, resumed in the same
-  clone with that fixed, gave release 2.1's ECO OPEN on its one item and release 3.0 PASS, all byte for
-  byte, and ended with the session before releases 3.1 to 4.0 (``runs/release.rst``).
+- The whole ``make signoff`` from a fresh clone of commit 59a7e3e rebuilt releases 1.0 to 4.0 byte for byte
+  and gave eight SIGNOFF PASS and release 2.1's ECO OPEN on its one item, in 305 minutes 28 seconds with CI
+  beside it for part of the time (``runs/release.rst``). An earlier attempt, from commit abb8c0f, had
+  stopped on an environment fault and ended before release 3.1.
+- CI now proves every placed netlist equal to its RTL and runs release 4.0's function group. That lane runs
+  for the whole of CI, which took 36 minutes 25 seconds beside the whole sign-off, over its 20-minute aim
+  (``runs/ci_checks.rst``).
 - The corrected aligned tests ran on the gate-level netlists only in the sign-off's own gate-level runs,
   which pass on both netlists from each of their four start states.
 - The detector's recoding and the correlator's registered terms are in the patch because the plan calls for

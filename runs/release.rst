@@ -4,6 +4,34 @@ Release runs
 Release 4.0
 -----------
 
+The whole ``make signoff`` ran from a fresh clone of commit 59a7e3e (release 4.0 with the clock check
+taking each release's offset pins from its own offset table), with an empty build folder, an empty HOME and
+the machine's environment otherwise. It passed (exit 0) in 305 minutes 28 seconds. It was not alone for all
+of it: two CI runs of ``runs/ci_checks.rst`` ran beside it for 21 and 36 minutes. It rebuilt every release
+byte for byte, each final DEF and netlist equal to its record (602f7b9e.../198678ce..., 112866a7.../aa88ef4d...,
+795ea19e.../b8fbff9c..., 38f3745f.../17969d5f..., 486afc74.../3603ba16..., 578a004e.../7af5b31f...,
+e1932476.../c7400689..., e500039f.../7413dab8..., 6aa3bd0b.../952f26d7...). Release 4.0's synthesized netlist
+is fc31ef75..., and its hand-off views equal those of ``runs/grade_1333_source.rst`` by MD5, the GDS
+after its 262 library and structure time records are set to zero (9f61d5d8...). Every check and bad case of
+every release passed, and the sign-offs ended::
+
+   SIGNOFF PASS sawfish_tr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sawfish_tr_capture_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sawfish_tr_1200: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sawfish_tr_1200_spare: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN sawfish_tr_1200_insert_eco (not signed off): 28 passed; open: frozen; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sawfish_tr_1200_compact: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sawfish_tr_1200_gated: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sawfish_tr_1200_two_clock: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sawfish_tr_1333: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The release 2.1 ECO is open on its one 'tool:' row, the frozen check's count of the same 40 VIA12 cuts as M1
+changes (sign-off 1.6d). The commits after 59a7e3e change CI's lanes, the documents and the records, and
+none of the steps that ``make signoff`` runs but ``two-clock-gated-bench``, whose copy of release 3.1's
+extra bench became a file target of its own (commit 004b3e9) with the same content.
+
+The earlier attempt follows.
+
 With the bench correction and the fifth patch made again, ``signoff run signoff/sawfish_tr_1333.toml
 --release`` ran in the working checkout, with the locked limits beside it, on the rebuilt layout (byte for
 byte release 4.0's, ``runs/grade_1333_source.rst``) and the recorded row of commit 817617d. It took 22
