@@ -105,7 +105,7 @@ Open items and weaknesses:
   beside it for part of the time (``runs/release.rst``). An earlier attempt, from commit abb8c0f, had
   stopped on an environment fault and ended before release 3.1.
 - CI now proves every placed netlist equal to its RTL and runs release 4.0's function group. That lane runs
-  for the whole of CI, which took 36 minutes 25 seconds beside the whole sign-off, over its 20-minute aim
+  for the whole of CI, which took 35 minutes 45 seconds alone, over its 20-minute aim
   (``runs/ci_checks.rst``).
 - The corrected aligned tests ran on the gate-level netlists only in the sign-off's own gate-level runs,
   which pass on both netlists from each of their four start states.

@@ -65,8 +65,15 @@ Release 4.0's function group, in the same run::
 locked limits beside it.) The group ran from the start of the parallel step to its end, about 36 minutes;
 the last of the other lanes, release 4.0's flow lane, ended about 4 minutes before it. With four lanes at a
 time, the four function lanes took the first four places and the flow lanes started as the three shorter
-ones ended, after 18 to 21 minutes. CI is therefore over its 20-minute aim. No run of CI alone was made with this lane; the last alone
-figure, without it, is 11 minutes 19 seconds at commit 8524f0a (``runs/release.rst``).
+ones ended, after 18 to 21 minutes. CI is therefore over its 20-minute aim.
+
+Run alone
+~~~~~~~~~
+
+``.ci/run`` in a fresh clone of commit 0d83a24 with an empty HOME, alone on the machine, passed in 35
+minutes 45 seconds, with the same six placed proofs equal, the bad case unequal (exit 1) and release 4.0's
+function group passing (bench 2,045 s, coverage 2,068 s). The lane of that group sets CI's time alone too.
+The last alone figure without it is 11 minutes 19 seconds at commit 8524f0a (``runs/release.rst``).
 
 The function group's failure on a bad input is the sign-off's own check and is not tested by the project.
 The release run of ``runs/signoff_1333.rst`` shows it catching its planted fault.
